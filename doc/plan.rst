@@ -1,0 +1,307 @@
+Astern-CMS design specification
+===============================
+
+Astern-CMS is a sliding-window count-min sketch for one ingress pipeline of a
+switch ASIC. Every packet is hashed into one cell of each of `NUM_ROWS` rows.
+An update increments the current epoch's count in each of its cells and
+returns the estimate, which is the smallest window count over the rows. A
+query returns the estimate without an increment. Register packets configure
+the block in band. One packet is accepted in every core cycle, and its result
+leaves 9 cycles later.
+
+The block is one flat level, `astern_cms`, built in ASAP7 at 1.125 GHz
+(888 ps) with 20 SRAM macros at five rows. What is seen at the ports and
+registers is specified in the interface document (Astern-CMS interface). This
+document gives the function, the pipeline, the clocking and resets, the
+floorplan and the budgets behind it.
+
+Function
+--------
+
+A cell holds a 4-bit epoch tag and four 15-bit segments. Segment `e mod 4`
+counts epoch `e`, so the four segments together cover the current epoch and
+the three before it, which is the sliding window. Epoch numbers are kept
+modulo 16, the range of the tag.
+
+An access in epoch E first forms the age `a = (E - tag) mod 16`. The segments
+of the `min(a, 4)` epochs after the tag hold counts from four or more epochs
+before E, so they are cleared. An update then adds one to segment `E mod 4`,
+saturating at 32767, and writes the cell back with tag E. The window count is
+the sum of the four segments, at most 4 x 32767 = 131068, which needs 17 bits.
+The estimate is the minimum window count over the rows after the packet's own
+increment, and the heavy-hitter flag compares it with a programmable
+threshold.
+
+Each row hashes the 96-bit key with its own 96x9 XOR matrix. Index bit j is
+the parity of the key bits selected by matrix row j. The two top index bits
+select one of the row's four banks, and the low seven the word.
+
+Sweeper and epoch length
+------------------------
+
+The age is only correct while it is below 16, so every cell must be rewritten
+within 15 epochs of its last write. The sweeper takes every slot that carries
+no update or query and rewrites one cell of every row in it, at the sweep
+index. A sweep clears the stale segments and writes the cell back with the
+current tag, so it never changes a window count.
+
+The parser leaves at least one slot in 64 free of updates and queries. One
+pass over 512 cells then takes at most 512 x 64 = 32,768 cycles, or 29.13 us
+at 1.125 GHz. The block is specified to rewrite every cell within 12 epochs,
+which leaves three epochs of margin below the aliasing limit for a pass that
+starts just after a cell's previous sweep. The epoch must therefore last at
+least 29.13 us / 12 = 2.427 us, which is 379.3 periods of the 6.4 ns time
+reference. The minimum `EPOCH_LEN` is 380 ticks. The reset value is 512 ticks
+(3.28 us), with which a pass takes at most 8.9 epochs and the window of four
+epochs spans 13.1 us.
+
+After a core reset the sweeper runs a clear pass that writes a zero cell with
+tag 0 into every cell in 512 consecutive cycles, with `ing_ready` low. Normal
+sweeping starts at cell 0 when the clear pass ends, about 517 cycles after the
+release.
+
+Pipeline
+--------
+
+A packet moves through ten register stages, S0 to S9. Stage k ends with a
+register, so a packet sampled into S0 at edge t loads the egress register at
+edge t + 9.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 70
+
+   * - Stage
+     - Unit
+     - Work
+   * - S0
+     - `cms_ingress`
+     - Ingress register under the pins. A packet is taken when `ing_valid`
+       and `ing_ready` are high.
+   * - S1
+     - `cms_ingress`, `cms_regs`, `cms_epoch`, `cms_sweep`
+     - Decode. Register writes take effect and reads take their value.
+       The epoch is sampled. A sweep or clear takes the sketch slot of a
+       cycle without an update or query. The key, operation and epoch are
+       copied to a register above each row.
+   * - S2
+     - `cms_hash`
+     - AND terms of the matrix and the first XOR levels.
+   * - S3
+     - `cms_hash`
+     - Last XOR levels and the index register. A sweep or clear takes the
+       sweep index instead.
+   * - S4
+     - `cms_row`, `cms_bank`
+     - The index travels to the bank pins, and the selected macro samples
+       its read address.
+   * - S5
+     - `cms_row`
+     - Bank select of the read data into the read register. The index is
+       compared with those of the three writing operations ahead.
+   * - S6
+     - `cms_row`
+     - Loop: forwarding select, age compare, stale clear, increment and
+       saturation, into the result register.
+   * - S7
+     - `cms_row`, `cms_bank`
+     - The result register is written into the selected macro. The row's
+       window sum is registered.
+   * - S8
+     - `cms_min`
+     - Row sums carried north, first level of the minimum.
+   * - S9
+     - `cms_min`, `cms_egress`
+     - Last levels of the minimum, heavy-hitter compare, egress register
+       under the pins.
+
+Forwarding
+~~~~~~~~~~
+
+An operation reads its cell at the end of S4 and its result is written at the
+end of S7. The three operations ahead of it can therefore hold newer data for
+the same cell, and the one three ahead writes on the same edge as the read,
+which the macro does not define. The operation one ahead has its result in
+the loop's own result register, and the two before it in a two-entry history
+of written results. The index compare is made in S5 and registered, so the
+loop holds only a 4-way select with the newest match first, the age compare,
+the clear, the 15-bit increment and the saturation. A query writes nothing,
+so it is never a forwarding source. Sweeps and clears are.
+
+Configuration
+~~~~~~~~~~~~~
+
+Each row's hash matrix is held in that row's `cms_hash`, beside the logic that
+reads it, and written through a word port from `cms_regs`. A write takes
+effect at the end of the packet's S1 cycle, and the matrix is read only in S2,
+so the packet behind a write hashes with the new matrix and the one ahead with
+the old.
+
+The heavy-hitter compare is made in S9, seven cycles after a threshold write
+reaches the register file. `cms_min` therefore keeps its own copy of the
+threshold, loaded when the write packet itself reaches S9 with its data in
+the readback field. Each packet is then compared with the threshold that was
+in force when it was accepted.
+
+Clocks, resets and crossings
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 15 55
+
+   * - Clock
+     - Period
+     - Shift period
+     - Loads
+   * - `core_clk`
+     - 888 ps
+     - 10 ns
+     - Every register and macro but the tick toggle
+   * - `ref_clk`
+     - 6.4 ns
+     - 10 ns
+     - `cms_tick` and its reset synchronizer
+
+`cms_tick` toggles one register on every `ref_clk` edge. `cms_epoch` brings
+the toggle into the core domain through a three-stage `cms_sync` and counts
+its edges as ticks. This is the only crossing between the clocks. Its delay is
+bounded to one core period with the clock latencies ignored, and hold is not
+checked on it. During a core reset the edge detector follows the synchronizer,
+so no tick is seen at the release.
+
+Each reset pin is asserted asynchronously and released through a two-stage
+`cms_reset_sync` in its own domain. ASAP7 has no scan flop with an
+asynchronous reset, so every other register has a synchronous reset. The
+synchronizer's output falls asynchronously, and a reset net that spans the
+block would reach some data pins before a clock edge and others after it. Two
+plain register stages on the same clock therefore follow the synchronizer,
+and only the last one resets the logic. The reset then acts on one timed edge
+everywhere, and a result at the egress is either whole or absent. In scan mode
+`scan_mode` bypasses the synchronizers.
+
+A core reset takes effect on the third `core_clk` edge after the assertion at
+the latest and needs one more edge to clear the synchronous registers, so the
+minimum length of each reset is four cycles of its own clock, with the clock
+running. A reference reset alone stops the ticks. It returns the toggle to 0
+on the third `ref_clk` edge after the assertion, which loses that edge's tick
+when the toggle was 0 and never adds one.
+
+In `func` mode `scan_en` and `scan_mode` are held at 0. In `shift` mode both
+are 1 and both clocks run at 10 ns. Registers that load on an enable are
+clock-gated in groups of eight or more through `cms_clock_gate`, whose test
+enable is `scan_en`. Scan uses eight chains, seven on `core_clk` and one on
+`ref_clk`, so that no chain mixes clocks.
+
+Memories
+--------
+
+Each row has four `fakeregfile_128x64` macros (128 words of 64 bits, one read
+port and one write port, 8.36 x 33.6 um). Of each macro's inputs, 80 are timed
+and the 64 mask pins are tied high. The kit gives only a typical Liberty view
+(0.7 V, 25 C, clock to output 218 ps, setup and hold 50 ps), so timing uses
+it with a 10% derate, and every figure that rests on it is an estimate. The
+kit's Verilog for this macro has other ports, so the project has its own
+behavioural model, in which a read of the word written on the same edge
+returns unknown data.
+
+Floorplan
+---------
+
+The core is a rectangle of about 1.5:1 with the long side north. Its area is
+the synthesized cell area, scan flops included, plus the macro area, divided
+by 0.46.
+
+The macros form one tile per row along the south edge, in row order from west
+to east. A tile has two columns of two macros. The west column is mirrored so
+that all four pin edges face a channel of about 16 um in the middle, where
+that row's `cms_row` is placed, and a path from the read register reaches at
+most two macros deep. A tile is 8.36 + 16 + 8.36 = 32.7 um wide and
+2 x 33.6 = 67.2 um tall. Neighbouring tiles meet back to back with a gap of
+about 2 um for straps and taps.
+
+The north band, about 65 um deep, holds the ingress and egress registers under
+their pins, the decoder, registers, epoch manager and sweeper near the centre,
+each row's hash above its own tile, and the minimum near the centre. Soft
+blockages keep the hash logic and the register file out of the macro channels.
+
+Pins
+~~~~
+
+The ingress and egress buses sit in the middle 150 um of the north edge in the
+spine's bit order, ingress and egress alternating: the valid bits first, then
+the handles (each handle bit beside its egress twin), the type, the key and
+the result fields. The order is fixed in the pin script and held from the
+first placement on. Clocks, resets and scan pins are on the west edge, with
+the clocks at mid-height.
+
+Power grid
+----------
+
+The grid uses M1 and M2 rails, M5 and M6 straps, and M8 and M9 straps that
+carry power only. Signals are routed on M1 to M7. The macros are joined by M5
+straps over their M4 power stripes. The block is fed on M9 at a regular array
+of points per rail at about a 50 um pitch, VDD and VSS offset by half a pitch,
+and each macro is taken at 1.5 mW. The static drop must stay within 2.5% of
+the supply on each rail.
+
+Clock tree
+----------
+
+The core clock enters on the west edge and runs in a trunk to the centre of
+the north band, from which the register tree and the macro clock pins are
+built. The macro clock pins are taken off the tree builder's macro tree and
+hung on the register tree. They are clocked about 50 ps early at SS (at least
+25 ps early at FF), so that the 50 ps hold time of their 1,600 timed inputs is
+met by skew rather than by delay cells. The read path gains that time, and the
+address and write paths into the macros have the margin to give it. Flops and
+clock buffers are LVT.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Budget
+     - Figure
+   * - Period
+     - 888 ps at SS, 0.63 V, 100 C, 5% derate on cells and nets, 10% on the
+       macros
+   * - Uncertainty
+     - Setup 25 ps, hold 8 ps, hold also at FF
+   * - Ingress
+     - Input delay 400 ps, so about 430 ps from the pin to the S0 register
+   * - Egress
+     - Output delay 355 ps against the mean clock arrival, so about 450 ps
+       from the egress register to its pin
+   * - SRAM read
+     - 240 ps clock to output (derated) from a clock 50 ps early, then bank
+       select and the read register
+   * - Loop
+     - About 450 ps of logic in S6
+   * - Vt
+     - SLVT at most 25% of cells, LVT and RVT free
+   * - Utilization
+     - 46% at the floorplan
+   * - IR drop
+     - 2.5% per rail at 1.5 mW per macro
+   * - Latency
+     - 9 cycles, within the limit of 10
+   * - Throughput
+     - One packet per cycle, 1000 results per 1000 cycles
+
+Port budgets are taken against the mean clock arrival at the registers, so
+the insertion delay does not count against them.
+
+ECO readiness
+-------------
+
+Two functional changes are planned after the netlist freeze. ECO (a) lets a
+packet with `ing_mirror` set return an estimate without an increment. ECO (b)
+adds a sticky, readable sweep-overrun status bit, set when a pass spans more
+than 12 epochs, in the reserved bit 0 of STATUS. Both are scripts on the
+routed base database. The base layout holds spare cells (flops, NAND, NOR,
+XOR, inverters and multiplexers with their inputs tied) in every tile channel,
+near the decoder and near the sweeper and status register.
