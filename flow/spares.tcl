@@ -1,0 +1,81 @@
+# spare cells for functional ECOs, inputs tied low; spare flops hang on core_clk so that they are leaves of the
+# tree, and only the logic spares are dont_touch, since a dont_touch flop stops the tree builder
+set spare_set {
+  SDFHx1_ASAP7_75t_L 2
+  NAND2x1_ASAP7_75t_L 2
+  NOR2x1_ASAP7_75t_L 2
+  XOR2x1_ASAP7_75t_L 2
+  INVx1_ASAP7_75t_L 3
+  AO22x1_ASAP7_75t_L 2
+}
+set tie_master TIELOx1_ASAP7_75t_L
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set clock_net [[$block findBTerm core_clk] getNet]
+
+proc centre {block pattern} {
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]] && [[$inst getMaster] isCore]} {
+      lassign [$inst getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr count
+    }
+  }
+  if {$count == 0} {
+    utl::error FLW 30 "no placed cell matches $pattern"
+  }
+  list [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+}
+
+# places: every tile channel, the decoder, the sweeper and status register
+set places {}
+foreach region [$block getRegions] {
+  if {[regexp {^row_(\d+)$} [$region getName] -> row]} {
+    set box [lindex [$region getBoundaries] 0]
+    dict set places "row$row" [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] [$region getGroups]]
+  }
+}
+dict set places decoder [concat [centre $block "u_ingress.*"] {{}}]
+dict set places sweeper [concat [centre $block "u_sweep.*"] {{}}]
+
+set created 0
+dict for {place spot} $places {
+  lassign $spot x y group
+  set tie [odb::dbInst_create $block [$db findMaster $tie_master] "spare_${place}_tie"]
+  set tie_net [odb::dbNet_create $block "spare_${place}_low"]
+  [$tie findITerm L] connect $tie_net
+  $tie setLocation $x $y
+  $tie setPlacementStatus PLACED
+  set cells [list $tie]
+  dict for {master count} $spare_set {
+    for {set i 0} {$i < $count} {incr i} {
+      set kind [string tolower [lindex [split $master _] 0]]
+      set inst [odb::dbInst_create $block [$db findMaster $master] "spare_${place}_${kind}_$i"]
+      foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[string match SDF* $master] && [$mterm getName] eq "CLK"} {
+          $iterm connect $clock_net
+        } elseif {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] ni {POWER GROUND}} {
+          $iterm connect $tie_net
+        }
+      }
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      if {![string match SDF* $master]} {
+        $inst setDoNotTouch 1
+      }
+      lappend cells $inst
+      incr created
+    }
+  }
+  foreach group $group {
+    foreach inst $cells { $group addInst $inst }
+  }
+}
+global_connect
+utl::info FLW 31 "$created spare cells at [dict size $places] places"

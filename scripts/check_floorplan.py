@@ -1,0 +1,246 @@
+#!/usr/bin/env python3
+"""Holds the placed DEF and the flow settings to the floorplan and scan targets."""
+import argparse
+import re
+import sys
+
+ASPECT = (1.40, 1.60)
+UTILIZATION = (44.0, 50.0)
+NORTH_SPAN_UM = 150.0
+CHANNEL_UM = (15.0, 17.0)
+TILE_GAP_UM = (1.5, 3.0)
+CLOCK_FROM_MIDDLE_UM = 5.0
+SIGNAL_LAYERS = [f"M{i}" for i in range(1, 8)]
+MACRO = "fakeregfile_128x64"
+
+
+def read_settings(path, settings=None):
+    settings = {} if settings is None else settings
+    with open(path) as handle:
+        for line in handle:
+            include = re.match(r"\s*include\s+(\S+)", line)
+            if include:
+                read_settings(include.group(1), settings)
+            match = re.match(r"\s*export\s+(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
+            if match:
+                settings[match.group(1)] = match.group(2)
+    return settings
+
+
+def read_lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        macro = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if words[:1] == ["MACRO"]:
+                    macro = words[1]
+                elif macro and words[:1] == ["SIZE"]:
+                    sizes[macro] = float(words[1]) * float(words[3])
+                elif words[:1] == ["END"] and words[1:2] == [macro]:
+                    macro = None
+    return sizes
+
+
+def read_def(path):
+    design = {"components": {}, "pins": {}, "rows": [], "regions": {}}
+    with open(path) as handle:
+        text = handle.read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [float(v) / units for v in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+    design["die"] = die
+    for match in re.finditer(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
+        x, y, count, _, step, _ = (int(v) for v in match.groups())
+        design["rows"].append((x / units, y / units, (x + count * step) / units))
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S).group(1)
+    for match in re.finditer(r"- (\S+) (\S+)(.*?);", section, re.S):
+        place = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\w+)", match.group(3))
+        location = (int(place.group(2)) / units, int(place.group(3)) / units, place.group(4), place.group(1)) if place else None
+        design["components"][match.group(1).replace("\\", "")] = (match.group(2), location)
+    section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.M | re.S).group(1)
+    for chunk in section.split("\n    - ")[1:]:
+        name = chunk.split()[0]
+        layer = re.search(r"\+ LAYER (\w+)", chunk)
+        place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", chunk)
+        if "+ SPECIAL" in chunk:
+            continue
+        design["pins"][name.replace("\\", "")] = (layer.group(1) if layer else None,
+                                                 (int(place.group(1)) / units, int(place.group(2)) / units) if place else None)
+    regions = re.search(r"^REGIONS \d+ ;(.*?)^END REGIONS", text, re.M | re.S)
+    if regions:
+        for match in re.finditer(r"- (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)(.*?);", regions.group(1), re.S):
+            box = [int(v) / units for v in match.groups()[1:5]]
+            design["regions"][match.group(1)] = (box, "FENCE" in match.group(6))
+    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S).group(1)
+    nets = {}
+    for match in re.finditer(r"^    - (\S+)(.*?);", section, re.M | re.S):
+        nets[match.group(1).replace("\\", "")] = [(inst.replace("\\", ""), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", match.group(2))]
+    design["nets"] = nets
+    return design
+
+
+def scan_enable_pins(design):
+    """SE pins reached from the scan_en port through buffers and pairs of inverters, by polarity."""
+    output_net = {}
+    for net, pins in design["nets"].items():
+        for inst, pin in pins:
+            if pin == "Y":
+                output_net[inst] = net
+    reached = {True: 0, False: 0}
+    pending = [("scan_en", True)]
+    seen = set()
+    while pending:
+        net, upright = pending.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        for inst, pin in design["nets"].get(net, []):
+            master = design["components"].get(inst, ("",))[0]
+            if pin == "SE":
+                reached[upright] += 1
+            elif pin == "A" and master.startswith(("BUF", "HB")) and inst in output_net:
+                pending.append((output_net[inst], upright))
+            elif pin == "A" and master.startswith("INV") and inst in output_net:
+                pending.append((output_net[inst], not upright))
+    return reached
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEF files, for areas")
+    args = parser.parse_args()
+
+    findings = []
+    settings = read_settings(args.settings)
+    sizes = read_lef_sizes(args.lef)
+    design = read_def(args.def_file)
+
+    def check(condition, text):
+        if not condition:
+            findings.append(text)
+
+    # routing layers
+    check(settings.get("MAX_ROUTING_LAYER") == "M7", f"MAX_ROUTING_LAYER is {settings.get('MAX_ROUTING_LAYER')}, not M7")
+    check(settings.get("MIN_ROUTING_LAYER") in SIGNAL_LAYERS, f"MIN_ROUTING_LAYER {settings.get('MIN_ROUTING_LAYER')} is no signal layer")
+    for name in ("IO_PLACER_H", "IO_PLACER_V"):
+        check(settings.get(name) in SIGNAL_LAYERS, f"{name} {settings.get(name)} is no signal layer")
+
+    # outline and utilization
+    core = [float(v) for v in settings["CORE_AREA"].split()]
+    die = [float(v) for v in settings["DIE_AREA"].split()]
+    check(all(abs(a - b) < 0.001 for a, b in zip(die, design["die"])), f"die {design['die']} differs from DIE_AREA {die}")
+    width, height = core[2] - core[0], core[3] - core[1]
+    aspect = width / height
+    check(ASPECT[0] <= aspect <= ASPECT[1], f"core aspect {aspect:.3f} outside {ASPECT}")
+    cell_area = 0.0
+    macro_area = 0.0
+    missing = set()
+    for master, _ in design["components"].values():
+        if master not in sizes:
+            missing.add(master)
+        elif master == MACRO:
+            macro_area += sizes[master]
+        elif not master.startswith(("FILLER", "DECAP")):
+            cell_area += sizes[master]
+    check(not missing, f"no LEF size for {sorted(missing)}")
+    utilization = 100.0 * (cell_area + macro_area) / (width * height)
+    check(UTILIZATION[0] <= utilization <= UTILIZATION[1], f"utilization {utilization:.1f}% outside {UTILIZATION}")
+
+    # macros: tiles along the south edge, rows west to east, pin edges facing the channel
+    tiles = {}
+    for name, (master, location) in design["components"].items():
+        if master != MACRO:
+            continue
+        match = re.match(r"g_row\[(\d+)\]\.u_row\.g_bank\[(\d)\]\.u_bank\.u_macro$", name)
+        if not match or location is None:
+            findings.append(f"macro {name} is not a placed row bank")
+            continue
+        row, bank = int(match.group(1)), int(match.group(2))
+        x, y, orientation, status = location
+        tiles.setdefault(row, {})[bank] = (x, y, orientation)
+        check(status == "FIXED", f"macro {name} is {status}")
+        check(orientation == ("FN" if bank < 2 else "N"), f"macro {name} is {orientation}, the {'west' if bank < 2 else 'east'} column is {'MY' if bank < 2 else 'R0'}")
+        if bank % 2 == 0:
+            check(abs(y - core[1]) < 0.001, f"macro {name} is not flush with the core's south edge")
+    macro_width = 8.36
+    previous_right = None
+    for row in sorted(tiles):
+        banks = tiles[row]
+        if sorted(banks) != [0, 1, 2, 3]:
+            findings.append(f"row {row} has banks {sorted(banks)}")
+            continue
+        channel = banks[2][0] - (banks[0][0] + macro_width)
+        check(CHANNEL_UM[0] <= channel <= CHANNEL_UM[1], f"row {row} channel {channel:.2f} um outside {CHANNEL_UM}")
+        check(banks[0][0] == banks[1][0] and banks[2][0] == banks[3][0], f"row {row} columns are not aligned")
+        if previous_right is not None:
+            gap = banks[0][0] - previous_right
+            check(TILE_GAP_UM[0] <= gap <= TILE_GAP_UM[1], f"gap {gap:.2f} um before row {row} outside {TILE_GAP_UM}")
+        previous_right = banks[2][0] + macro_width
+    check(len(tiles) == 5, f"{len(tiles)} tiles, 5 expected")
+
+    # keep-outs: no row under a macro or its halo, and each channel fenced for its row
+    halo_x = float(settings.get("MACRO_ROWS_HALO_X", 0))
+    halo_y = float(settings.get("MACRO_ROWS_HALO_Y", 0))
+    for row in tiles:
+        for bank, (x, y, _) in tiles[row].items():
+            for row_x0, row_y, row_x1 in design["rows"]:
+                if row_x0 < x + macro_width + halo_x - 0.001 and row_x1 > x - halo_x + 0.001 and y - halo_y - 0.26 < row_y < y + 33.6 + halo_y - 0.001:
+                    findings.append(f"a row at y {row_y} reaches into the keep-out of row {row} bank {bank}")
+                    break
+        region = design["regions"].get(f"row_{row}")
+        if region is None or not region[1]:
+            findings.append(f"row {row} has no fence over its channel")
+        elif tiles[row].get(0) and tiles[row].get(2):
+            box = region[0]
+            check(abs(box[0] - (tiles[row][0][0] + macro_width)) < 0.01 and abs(box[2] - tiles[row][2][0]) < 0.01,
+                  f"fence row_{row} {box} does not cover its channel")
+
+    # pins
+    die_width, die_height = design["die"][2], design["die"][3]
+    north = []
+    for name, (layer, place) in design["pins"].items():
+        if place is None:
+            findings.append(f"pin {name} is not placed")
+            continue
+        check(layer in SIGNAL_LAYERS, f"pin {name} on {layer}, above M7")
+        x, y = place
+        if name.startswith(("ing_", "egr_")):
+            check(abs(y - die_height) < 0.5, f"pin {name} is not on the north edge")
+            check(abs(x - die_width / 2) <= NORTH_SPAN_UM / 2 + 0.5, f"pin {name} lies outside the middle {NORTH_SPAN_UM} um")
+            north.append((x, name))
+        else:
+            check(x < 0.5, f"pin {name} is not on the west edge")
+            if name in ("core_clk", "ref_clk"):
+                check(abs(y - die_height / 2) <= CLOCK_FROM_MIDDLE_UM, f"clock pin {name} is {y - die_height / 2:+.1f} um from mid-height")
+    order = [name for _, name in sorted(north)]
+    check(order[:2] == ["ing_valid", "egr_valid"], f"north pins begin with {order[:2]}, not the valid bits")
+    for bit in range(16):
+        ingress, egress = f"ing_handle[{bit}]", f"egr_handle[{bit}]"
+        if ingress in order and egress in order:
+            check(abs(order.index(ingress) - order.index(egress)) == 1, f"{ingress} is not beside {egress}")
+    for a, b in zip(order, order[1:]):
+        if a.startswith("ing_key") and b.startswith("ing_key"):
+            check(int(a[8:-1]) < int(b[8:-1]), f"ing_key bits out of order at {a}, {b}")
+
+    # scan: every plain register swapped, each scan flop on scan_en
+    scan_flops = sum(1 for name, (master, _) in design["components"].items() if master.startswith("SDFH") and not name.startswith("spare_"))
+    plain_flops = [name for name, (master, _) in design["components"].items() if master.startswith("DFFHQN")]
+    check(not plain_flops, f"{len(plain_flops)} flops without scan, such as {plain_flops[:3]}")
+    clock_gates = sum(1 for master, _ in design["components"].values() if master.startswith("ICG"))
+    reached = scan_enable_pins(design)
+    check(reached[True] == scan_flops + clock_gates and reached[False] == 0,
+          f"scan_en reaches {reached[True]} of {scan_flops} scan flops and {clock_gates} clock gates, and {reached[False]} inverted")
+
+    print(f"core {width:.3f} x {height:.3f} um, aspect {aspect:.3f}, utilization {utilization:.2f}% "
+          f"(cells {cell_area:.1f} um2, macros {macro_area:.1f} um2), {scan_flops} scan flops, {len(north)} north pins")
+    for text in findings:
+        print(f"FAIL: {text}")
+    print("FLOORPLAN CHECK FAIL" if findings else "FLOORPLAN CHECK PASS")
+    return 1 if findings else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

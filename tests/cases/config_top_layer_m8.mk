@@ -1,0 +1,2 @@
+include flow/config.mk
+export MAX_ROUTING_LAYER = M8
