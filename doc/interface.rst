@@ -159,7 +159,7 @@ returns `egr_rdata` = 0.
 Sketch function
 ---------------
 
-The sketch has `NUM_ROWS` rows (5 in this revision) of 512 cells. A cell is
+The sketch has `NUM_ROWS` rows (6 in this revision) of 512 cells. A cell is
 64 bits wide:
 
 .. list-table::

@@ -1,7 +1,7 @@
 module astern_cms
   import cms_pkg::*;
 #(
-  parameter int NUM_ROWS = 5
+  parameter int NUM_ROWS = 6
 ) (
   input  logic                   ing_valid,
   input  logic [KEY_BITS-1:0]    ing_key,
