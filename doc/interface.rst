@@ -296,11 +296,12 @@ Writes to read-only registers are ignored. Reserved bits read as zero.
 Hash word w = 3j + k (j = 0 to 8, k = 0 to 2) holds `M_r[j][32k + 31 : 32k]`,
 bit b of the word being `M_r[j][32k + b]`.
 
-The reset value of the matrices comes from a 32-bit xorshift generator, so
-that the sketch hashes usefully before software programs it. For row r the
-state starts at `0x9E3779B9 * (r + 1)` (mod 2^32). For each word w in turn,
-from 0 to 26, the state is updated by `s ^= s << 13`, `s ^= s >> 17`,
-`s ^= s << 5`, and the word's reset value is the new state. Software is
+The reset value of the matrices comes from an integer mix, so that the sketch
+hashes usefully before software programs it. Word w of row r resets to
+`f(0x9E3779B9 * (27 r + w + 1))`, all arithmetic mod 2^32, where `f(s)` is
+`s ^= s >> 16`, `s *= 0x85EBCA6B`, `s ^= s >> 13`, `s *= 0xC2B2AE35`,
+`s ^= s >> 16`. The multiplies keep the rows free of any common linear
+relation, which a linear generator would give them. Software is
 expected to program its own independent matrices.
 
 The reset value of THRESHOLD lies above every estimate, so `egr_heavy` stays

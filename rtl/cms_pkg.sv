@@ -34,15 +34,17 @@ package cms_pkg;
   localparam logic [EPOCH_LEN_BITS-1:0] EPOCH_LEN_RESET = 16'h0200;
   localparam logic [COUNT_BITS-1:0] THRESHOLD_RESET = 17'h1FFFF;
 
-  // xorshift reset value of hash word w of a row
+  // reset value of hash word w of a row
+  // The multiplies make the words nonlinear in the word number, so that no
+  // linear relation ties the rows' matrices together.
   function automatic logic [31:0] hash_reset(input int row, input int word);
     logic [31:0] state;
-    state = 32'h9E3779B9 * 32'(row + 1);
-    for (int w = 0; w <= word; w++) begin
-      state = state ^ (state << 13);
-      state = state ^ (state >> 17);
-      state = state ^ (state << 5);
-    end
+    state = 32'h9E3779B9 * 32'(row * HASH_WORDS + word + 1);
+    state = state ^ (state >> 16);
+    state = state * 32'h85EBCA6B;
+    state = state ^ (state >> 13);
+    state = state * 32'hC2B2AE35;
+    state = state ^ (state >> 16);
     return state;
   endfunction
 
