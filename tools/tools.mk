@@ -5,52 +5,67 @@ EQCHECK ?= eqcheck
 
 ORFS_WORK := $(CURDIR)/$(FLOW_DIR)/orfs
 ORFS_RESULTS := $(ORFS_WORK)/results/asap7/astern_cms/base
+# the netlist, the SDC and the hooks are held old, so that only the input records below decide what runs again
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk PROJECT_ROOT=$(CURDIR) WORK_HOME=$(ORFS_WORK) \
 	OPENROAD_EXE=$(LAYPNR) DONT_USE_CELLS="$(DONT_USE_CELLS)" \
-	-o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc
+	-o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc $(foreach hook,$(wildcard flow/*.tcl),-o $(CURDIR)/$(hook))
 
 # synthesis
-$(SYNTH_NETLIST): tools/synth.tcl $(RTL_FILES) $(FUNC_SDC) | $(FLOW_DIR)/synth
+$(FLOW_DIR)/synth/inputs.sha256: FORCE | $(FLOW_DIR)/synth
+	@$(STAGE_INPUTS) $@ tools/synth.tcl $(RTL_FILES) $(FUNC_SDC) $(SDC_PROCEDURES) \
+		--value "dont_use=$(DONT_USE_CELLS)" --value "tool=$$($(GATESYN) --version)"
+
+$(SYNTH_NETLIST): $(FLOW_DIR)/synth/inputs.sha256
 	rm -rf $(FLOW_DIR)/synth/stages
 	DONT_USE_CELLS="$(DONT_USE_CELLS)" $(GATESYN) tools/synth.tcl $(FLOW_DIR)/synth $(FUNC_SDC) $(RTL_FILES) \
 		> $(FLOW_DIR)/synth/synth.log 2>&1 || (tail -30 $(FLOW_DIR)/synth/synth.log; exit 1)
 	grep -E "Warning|FLOW-04" $(FLOW_DIR)/synth/synth.log || true
 
-# a stage is run again when one of its hooks or settings is newer than its database
-define stale
-	@for input in $(2); do \
-		if [ -f $(ORFS_RESULTS)/$(1).odb ] && [ $$input -nt $(ORFS_RESULTS)/$(1).odb ]; then \
-			echo "$$input changed: $(1) runs again"; rm -f $(ORFS_RESULTS)/$(1).odb; fi; done
-endef
+# floorplan to global placement, each stage restarted when its own inputs changed
+$(FLOW_DIR)/place/layout_inputs.sha256: $(SYNTH_NETLIST) FORCE | $(FLOW_DIR)/place
+	@$(STAGE_INPUTS) $@ $(SYNTH_NETLIST) $(LAYOUT_INPUTS) \
+		--value "dont_use=$(DONT_USE_CELLS)" --value "tool=$$($(LAYPNR) -version)"
 
-$(PLACED_ODB): $(SYNTH_NETLIST) $(FUNC_SDC) $(wildcard flow/*.tcl) flow/config.mk | $(FLOW_DIR)/place
+$(PLACED_ODB): $(FLOW_DIR)/place/layout_inputs.sha256
 	mkdir -p $(ORFS_RESULTS)
-	cp -p $(SYNTH_NETLIST) $(ORFS_RESULTS)/1_2_yosys.v
-	cp -p $(FUNC_SDC) $(ORFS_RESULTS)/1_2_yosys.sdc
-	$(call stale,1_synth,$(SYNTH_NETLIST) $(FUNC_SDC))
-	$(call stale,2_1_floorplan,flow/config.mk flow/dont_use.tcl flow/pins.tcl flow/scan_swap.tcl)
-	$(call stale,2_2_floorplan_macro,flow/macro_place.tcl flow/regions.tcl)
-	$(call stale,2_4_floorplan_pdn,flow/pdn.tcl)
-	$(call stale,3_3_place_gp,flow/spares.tcl)
+	cmp -s $(SYNTH_NETLIST) $(ORFS_RESULTS)/1_2_yosys.v || cp $(SYNTH_NETLIST) $(ORFS_RESULTS)/1_2_yosys.v
+	cmp -s $(FUNC_SDC) $(ORFS_RESULTS)/1_2_yosys.sdc || cp $(FUNC_SDC) $(ORFS_RESULTS)/1_2_yosys.sdc
+	@$(STAGE_INPUTS) $(ORFS_RESULTS)/1_synth.sha256 --remove $(ORFS_RESULTS)/1_synth.odb \
+		$(ORFS_RESULTS)/1_2_yosys.v $(ORFS_RESULTS)/1_2_yosys.sdc $(SDC_PROCEDURES) --value "tool=$$($(LAYPNR) -version)"
+	@$(STAGE_INPUTS) $(ORFS_RESULTS)/2_1_floorplan.sha256 --remove $(ORFS_RESULTS)/2_1_floorplan.odb \
+		$(FLOORPLAN_INPUTS) --value "dont_use=$(DONT_USE_CELLS)"
+	@$(STAGE_INPUTS) $(ORFS_RESULTS)/2_2_floorplan_macro.sha256 --remove $(ORFS_RESULTS)/2_2_floorplan_macro.odb \
+		$(MACRO_INPUTS)
+	@$(STAGE_INPUTS) $(ORFS_RESULTS)/2_4_floorplan_pdn.sha256 --remove $(ORFS_RESULTS)/2_4_floorplan_pdn.odb \
+		$(PDN_INPUTS)
+	@$(STAGE_INPUTS) $(ORFS_RESULTS)/3_3_place_gp.sha256 --remove $(ORFS_RESULTS)/3_3_place_gp.odb \
+		$(PLACE_INPUTS)
 	$(ORFS) $(ORFS_RESULTS)/3_3_place_gp.odb
-	cp -p $(ORFS_RESULTS)/3_3_place_gp.odb $@
+	cmp -s $(ORFS_RESULTS)/3_3_place_gp.odb $@ && touch $@ || cp $(ORFS_RESULTS)/3_3_place_gp.odb $@
 
 # placed views and timing
-$(PLACED_DEF): $(PLACED_ODB) flow/report_place.tcl | $(FLOW_DIR)/place
+$(FLOW_DIR)/place/report_inputs.sha256: FORCE | $(FLOW_DIR)/place
+	@$(STAGE_INPUTS) $@ flow/report_place.tcl $(FUNC_SDC) $(SDC_PROCEDURES) \
+		--value "libraries=$(LAYOUT_LIBS)" --value "tool=$$($(LAYPNR) -version)"
+
+$(PLACED_DEF) $(PLACED_NETLIST) &: $(PLACED_ODB) $(FLOW_DIR)/place/report_inputs.sha256
 	PLACED_ODB=$(PLACED_ODB) PLACE_DIR=$(FLOW_DIR)/place LIB_FILES="$(LAYOUT_LIBS)" FUNC_SDC=$(FUNC_SDC) \
 		DONT_USE_CELLS="$(DONT_USE_CELLS)" \
 		$(LAYPNR) -threads 8 -exit flow/report_place.tcl > $(FLOW_DIR)/place/report_place.log 2>&1 \
 		|| (tail -30 $(FLOW_DIR)/place/report_place.log; exit 1)
 
-$(PLACED_IMAGE): $(PLACED_DEF) flow/image.tcl
+$(FLOW_DIR)/place/image_inputs.sha256: FORCE | $(FLOW_DIR)/place
+	@$(STAGE_INPUTS) $@ flow/image.tcl --value "tool=$$($(OPENROAD) -version)"
+
+$(PLACED_IMAGE): $(PLACED_DEF) $(FLOW_DIR)/place/image_inputs.sha256
 	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(PLACED_DEF) IMAGE=$@ \
 		$(OPENROAD) -no_init -threads 8 -exit flow/image.tcl > $(FLOW_DIR)/place/image.log 2>&1 \
 		|| (tail -30 $(FLOW_DIR)/place/image.log; exit 1)
 
 # checks on the placed database, one session for each mode
 check-place-mode: $(PLACED_DEF)
-	PLACED_ODB=$(PLACED_ODB) LIB_FILES="$(LAYOUT_LIBS)" SDC=$(SDC) MODE=$(MODE) \
+	PLACED_ODB=$(or $(ODB),$(PLACED_ODB)) LIB_FILES="$(LAYOUT_LIBS)" SDC=$(SDC) MODE=$(MODE) \
 		$(LAYPNR) -threads 8 -exit scripts/check_place.tcl > $(FLOW_DIR)/place/check_place.$(MODE).log 2>&1 || true
 	grep -E "^(FAIL|CHECK)" $(FLOW_DIR)/place/check_place.$(MODE).log | head -40
 	grep -q "^CHECK PASS $(MODE)" $(FLOW_DIR)/place/check_place.$(MODE).log
@@ -59,9 +74,21 @@ check-place-run: $(PLACED_DEF)
 	$(MAKE) --no-print-directory check-place-mode MODE=func SDC=$(FUNC_SDC)
 	$(MAKE) --no-print-directory check-place-mode MODE=shift SDC=$(SHIFT_SDC)
 
+# a copy of the placed database with one macro cut off the grid must fail the supply check
+SUPPLY_FAULT_ODB := $(FLOW_DIR)/place/supply_fault.odb
+check-supply-fault: $(PLACED_DEF)
+	PLACED_ODB=$(PLACED_ODB) FAULT_ODB=$(SUPPLY_FAULT_ODB) \
+		$(LAYPNR) -exit tests/cases/macro_off_grid.tcl > $(FLOW_DIR)/place/supply_fault.log 2>&1 \
+		|| (tail -30 $(FLOW_DIR)/place/supply_fault.log; exit 1)
+	! $(MAKE) --no-print-directory check-place-mode MODE=supply ODB=$(SUPPLY_FAULT_ODB) SDC=$(FUNC_SDC) \
+		> $(FLOW_DIR)/place/fault_supply.log 2>&1
+	grep -q "FAIL: supply net VDD is not in one piece" $(FLOW_DIR)/place/fault_supply.log
+
 # equivalence of the placed netlist with the RTL; the checker refuses linked paths and inputs in its own folder
-.PHONY: eqcheck check-place-run check-place-mode
+.PHONY: eqcheck check-equivalence check-place-run check-place-mode check-supply-fault
 EQUIV_DIR := $(FLOW_DIR)/eqcheck
+check-equivalence: eqcheck
+
 eqcheck: $(PLACED_DEF)
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
@@ -69,7 +96,7 @@ eqcheck: $(PLACED_DEF)
 		--findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/astern_cms.ref.v $(RTL_FILES) \
 		> $(EQUIV_DIR)/ref.log 2>&1 || (tail -20 $(EQUIV_DIR)/ref.log; exit 1)
 	perl -0pe 's/,\s*scan_out\);/);/; s/\n output \[7:0\] scan_out;/\n wire [7:0] scan_out;/' \
-		$(FLOW_DIR)/place/astern_cms.v > $(EQUIV_DIR)/in/astern_cms.placed.v
+		$(PLACED_NETLIST) > $(EQUIV_DIR)/in/astern_cms.placed.v
 	cp -r $(FLOW_DIR)/synth/stages $(EQUIV_DIR)/in/stages
 	sed -e "s|LIBERTY_FILES|[$(shell echo $(LAYOUT_LIBS) | sed 's/ /, /g')]|" tools/eqcheck.yaml > $(EQUIV_DIR)/job.yaml
 	cd $$(realpath $(EQUIV_DIR)) && $(EQCHECK) --config job.yaml > run.log 2>&1; \
