@@ -14,10 +14,20 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 
 # floorplan
-# (4,881.5 um2 of cells with scan flops + 5,617.9 um2 of macro LEF area) / 0.46 = 22,825 um2,
-# so 185.03 x 123.35 um at 1.5:1, on the site grid 185.004 x 123.39 um (45.99%)
-export DIE_AREA = 0 0 187.164 127.71
-export CORE_AREA = 1.08 2.16 186.084 125.55
+# Six rows give 5,806.6 um2 of cells with scan flops and 24 macros of 8.36 x 33.6 um (6,741.5 um2 in the LEF).
+# The core at 46% is then 12,548.1 / 0.46 = 27,278 um2, or 202.28 x 134.85 um at 1.5:1, and on the site grid
+# (0.054 x 0.27 um) 3,745 sites by 500 rows: 202.23 x 135.0 um, 45.96% and 1.498:1.
+# The tile row is six tiles of 8.36 + channel + 8.36 um with 2 um gaps and a 1 um macro halo at each end,
+# which fits 202.23 um for a channel of at most 14.99 um. The 14.5 um channel gives a row of 197.32 um, which
+# the 46% outline holds for any cell area above about 5,440 um2. It keeps 12.5 um of placement rows between
+# the halos, where one row's engine (216 um2) fills 22% of the channel.
+# The north band is 135.0 - 68.16 = 66.8 um deep. Its lower 40 um is the hash band of each tile, where one
+# row's hash (610 um2) fills 49%. A 36 um band was filled to 54%, too close to the placement density of 0.55.
+export DIE_AREA = 0 0 204.39 139.32
+export CORE_AREA = 1.08 2.16 203.31 137.16
+export TILE_CHANNEL_WIDTH = 14.5
+export TILE_GAP_WIDTH = 2.0
+export HASH_BAND_DEPTH = 40.0
 export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/dont_use.tcl
 export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/pins.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan_swap.tcl

@@ -1,7 +1,7 @@
 # one tile per row along the south edge, rows west to east; a tile is two columns of two
 # macros, the west column mirrored so that all pin edges face the channel between them
-set channel 16.0
-set tile_gap 2.0
+set channel $::env(TILE_CHANNEL_WIDTH)
+set tile_gap $::env(TILE_GAP_WIDTH)
 set stack_gap 0.96
 
 set block [ord::get_db_block]

@@ -33,3 +33,6 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 utl::info FLW 4 "$swapped flops swapped for scan flops"
+
+# the swap drops the crossing exceptions that name the old flops, so the constraints are read again
+read_sdc $::env(RESULTS_DIR)/1_synth.sdc

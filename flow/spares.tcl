@@ -43,14 +43,46 @@ foreach region [$block getRegions] {
 dict set places decoder [concat [centre $block "u_ingress.*"] {{}}]
 dict set places sweeper [concat [centre $block "u_sweep.*"] {{}}]
 
+# the spares of one place go side by side on legal sites, a few um per row, rows upward from the spot
+proc place_in_rows {block cells x y} {
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] <= $x && $x < [$box xMax]} {
+      lappend rows [list [$box yMin] $row]
+    }
+  }
+  set rows [lsort -integer -index 0 $rows]
+  set index [lsearch -integer -sorted -index 0 -bisect $rows $y]
+  set index [expr {max($index, 0)}]
+  set span [expr {6 * [$block getDbUnitsPerMicron]}]
+  set left {}
+  foreach inst $cells {
+    set width [[$inst getMaster] getWidth]
+    if {$left eq {} || $left + $width > min($start + $span, [[$row getBBox] xMax])} {
+      if {$index >= [llength $rows]} {
+        utl::error FLW 32 "no row left for the spares at ($x, $y) in database units"
+      }
+      set row [lindex $rows $index 1]
+      incr index
+      set site [[$row getSite] getWidth]
+      set origin [lindex [$row getOrigin] 0]
+      set start [expr {$origin + max(0, ($x - $span / 2 - $origin) / $site) * $site}]
+      set left $start
+    }
+    $inst setOrient [$row getOrient]
+    $inst setLocation $left [[$row getBBox] yMin]
+    $inst setPlacementStatus FIRM
+    set left [expr {$left + $width}]
+  }
+}
+
 set created 0
 dict for {place spot} $places {
   lassign $spot x y group
   set tie [odb::dbInst_create $block [$db findMaster $tie_master] "spare_${place}_tie"]
   set tie_net [odb::dbNet_create $block "spare_${place}_low"]
   [$tie findITerm L] connect $tie_net
-  $tie setLocation $x $y
-  $tie setPlacementStatus PLACED
   set cells [list $tie]
   dict for {master count} $spare_set {
     for {set i 0} {$i < $count} {incr i} {
@@ -64,8 +96,6 @@ dict for {place spot} $places {
           $iterm connect $tie_net
         }
       }
-      $inst setLocation $x $y
-      $inst setPlacementStatus PLACED
       if {![string match SDF* $master]} {
         $inst setDoNotTouch 1
       }
@@ -73,6 +103,7 @@ dict for {place spot} $places {
       incr created
     }
   }
+  place_in_rows $block $cells $x $y
   foreach group $group {
     foreach inst $cells { $group addInst $inst }
   }

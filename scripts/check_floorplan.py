@@ -7,7 +7,9 @@ import sys
 ASPECT = (1.40, 1.60)
 UTILIZATION = (44.0, 50.0)
 NORTH_SPAN_UM = 150.0
-CHANNEL_UM = (15.0, 17.0)
+CHANNEL_UM = (14.0, 17.0)
+ROW_COUNTS = (4, 5, 6)
+SITE_UM = 0.054
 TILE_GAP_UM = (1.5, 3.0)
 CLOCK_FROM_MIDDLE_UM = 5.0
 SIGNAL_LAYERS = [f"M{i}" for i in range(1, 8)]
@@ -165,6 +167,10 @@ def main():
         check(orientation == ("FN" if bank < 2 else "N"), f"macro {name} is {orientation}, the {'west' if bank < 2 else 'east'} column is {'MY' if bank < 2 else 'R0'}")
         if bank % 2 == 0:
             check(abs(y - core[1]) < 0.001, f"macro {name} is not flush with the core's south edge")
+    rows = {int(match.group(1)) for match in (re.match(r"g_row\[(\d+)\]\.", name) for name in design["components"]) if match}
+    check(len(rows) in ROW_COUNTS and rows == set(range(len(rows))), f"the netlist has rows {sorted(rows)}")
+    channel_setting = float(settings.get("TILE_CHANNEL_WIDTH", "nan"))
+    check(CHANNEL_UM[0] <= channel_setting <= CHANNEL_UM[1], f"TILE_CHANNEL_WIDTH {channel_setting} outside {CHANNEL_UM}")
     macro_width = 8.36
     previous_right = None
     for row in sorted(tiles):
@@ -173,13 +179,13 @@ def main():
             findings.append(f"row {row} has banks {sorted(banks)}")
             continue
         channel = banks[2][0] - (banks[0][0] + macro_width)
-        check(CHANNEL_UM[0] <= channel <= CHANNEL_UM[1], f"row {row} channel {channel:.2f} um outside {CHANNEL_UM}")
+        check(abs(channel - channel_setting) <= SITE_UM, f"row {row} channel {channel:.3f} um, not the {channel_setting} um set")
         check(banks[0][0] == banks[1][0] and banks[2][0] == banks[3][0], f"row {row} columns are not aligned")
         if previous_right is not None:
             gap = banks[0][0] - previous_right
             check(TILE_GAP_UM[0] <= gap <= TILE_GAP_UM[1], f"gap {gap:.2f} um before row {row} outside {TILE_GAP_UM}")
         previous_right = banks[2][0] + macro_width
-    check(len(tiles) == 5, f"{len(tiles)} tiles, 5 expected")
+    check(sorted(tiles) == sorted(rows), f"tiles for rows {sorted(tiles)}, the netlist has rows {sorted(rows)}")
 
     # keep-outs: no row under a macro or its halo, and each channel fenced for its row
     halo_x = float(settings.get("MACRO_ROWS_HALO_X", 0))
@@ -190,6 +196,8 @@ def main():
                 if row_x0 < x + macro_width + halo_x - 0.001 and row_x1 > x - halo_x + 0.001 and y - halo_y - 0.26 < row_y < y + 33.6 + halo_y - 0.001:
                     findings.append(f"a row at y {row_y} reaches into the keep-out of row {row} bank {bank}")
                     break
+        if f"hash_{row}" not in design["regions"]:
+            findings.append(f"row {row} has no hash band")
         region = design["regions"].get(f"row_{row}")
         if region is None or not region[1]:
             findings.append(f"row {row} has no fence over its channel")

@@ -59,8 +59,14 @@ foreach inst [$block getInsts] {
     lappend macros $inst
   }
 }
-if {[llength $macros] != 20} {
-  fail "[llength $macros] macros, 20 expected"
+set rows {}
+foreach inst [$block getInsts] {
+  if {[regexp {^g_row\\?\[(\d+)\\?\]\.} [$inst getName] -> row] && $row ni $rows} {
+    lappend rows $row
+  }
+}
+if {[llength $macros] != 4 * [llength $rows]} {
+  fail "[llength $macros] macros, [expr {4 * [llength $rows]}] expected for [llength $rows] rows"
 }
 foreach inst $macros {
   set name [$inst getName]
@@ -84,6 +90,44 @@ for {set i 0} {$i < [llength $macros]} {incr i} {
     set other [[lindex $macros $j] getBBox]
     if {[$box xMin] < [$other xMax] && [$other xMin] < [$box xMax] && [$box yMin] < [$other yMax] && [$other yMin] < [$box yMax]} {
       fail "macros [[lindex $macros $i] getName] and [[lindex $macros $j] getName] overlap"
+    }
+  }
+}
+
+# spare cells: on a row's sites, held in place and apart from each other
+set spares {}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    lappend spares $inst
+  }
+}
+if {[llength $spares] == 0} {
+  fail "no spare cells"
+}
+foreach inst $spares {
+  set box [$inst getBBox]
+  set on_row 0
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$box yMin] == [$row_box yMin] && [$box xMin] >= [$row_box xMin] && [$box xMax] <= [$row_box xMax] &&
+        ([$box xMin] - [lindex [$row getOrigin] 0]) % [[$row getSite] getWidth] == 0 && [$inst getOrient] eq [$row getOrient]} {
+      set on_row 1
+      break
+    }
+  }
+  if {!$on_row} {
+    fail "spare [$inst getName] is not on a row's sites"
+  }
+  if {[$inst getPlacementStatus] ne "FIRM"} {
+    fail "spare [$inst getName] is [$inst getPlacementStatus], not FIRM"
+  }
+}
+for {set i 0} {$i < [llength $spares]} {incr i} {
+  set box [[lindex $spares $i] getBBox]
+  for {set j [expr {$i + 1}]} {$j < [llength $spares]} {incr j} {
+    set other [[lindex $spares $j] getBBox]
+    if {[$box xMin] < [$other xMax] && [$other xMin] < [$box xMax] && [$box yMin] < [$other yMax] && [$other yMin] < [$box yMax]} {
+      fail "spares [[lindex $spares $i] getName] and [[lindex $spares $j] getName] overlap"
     }
   }
 }
