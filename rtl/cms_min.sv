@@ -20,6 +20,7 @@ module cms_min
   logic threshold_clk;
   logic [COUNT_BITS-1:0] level_q [PAIRS];
   logic [COUNT_BITS-1:0] threshold_q;
+  logic [PAIRS-1:0] smallest;
 
   // S8 first level, an odd last row passes alone
   cms_clock_gate u_level_gate (
@@ -39,13 +40,27 @@ module cms_min
     end
   end
 
-  // S9 last levels and heavy-hitter compare
+  // S9 last levels, every pair of candidates compared side by side
+  // A candidate is the minimum when it is below each earlier one and not above
+  // each later one, so exactly one is selected.
   always_comb begin
-    estimate = level_q[0];
-    for (int p = 1; p < PAIRS; p++) begin
-      if (level_q[p] < estimate) begin
-        estimate = level_q[p];
+    for (int p = 0; p < PAIRS; p++) begin
+      smallest[p] = 1'b1;
+      for (int q = 0; q < PAIRS; q++) begin
+        if (q < p && level_q[p] >= level_q[q]) begin
+          smallest[p] = 1'b0;
+        end
+        if (q > p && level_q[p] > level_q[q]) begin
+          smallest[p] = 1'b0;
+        end
       end
+    end
+  end
+
+  always_comb begin
+    estimate = '0;
+    for (int p = 0; p < PAIRS; p++) begin
+      estimate = estimate | (level_q[p] & {COUNT_BITS{smallest[p]}});
     end
   end
 
@@ -65,6 +80,14 @@ module cms_min
     end
   end
 
-  assign heavy = estimate >= threshold_q;
+  // the minimum is at or above the threshold exactly when every candidate is
+  always_comb begin
+    heavy = 1'b1;
+    for (int p = 0; p < PAIRS; p++) begin
+      if (level_q[p] < threshold_q) begin
+        heavy = 1'b0;
+      end
+    end
+  end
 
 endmodule
