@@ -26,9 +26,9 @@ set_design_rules -same_polarity
 
 read_sdc -read_dir /opt/signoff $sdc
 
-# aim at 90% of the period: the estimate falls about 50 ps short on the wires of the row sums, the minimum
+# aim at 85% of the period: the estimate falls up to 90 ps short on the wires of the row sums, the minimum
 # and the loop, which cross the block after placement
-set_layout_estimate -figures {aim 0.9}
+set_layout_estimate -figures {aim 0.85}
 synthesize -stages $out_dir/stages
 
 write_netlist $out_dir/astern_cms.v
