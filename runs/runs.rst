@@ -1,0 +1,102 @@
+Runs
+====
+
+Each row is one run of the flow. Stage is the last stage reached. Timing is
+at SS in functional mode with derates, uncertainty, scan flops and clock
+gates, and with ideal clocks before the clock tree. Overflow is the global
+route estimate. Cells and area are placed standard cells without fill, taps
+or macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+     - Record
+   * - R001
+     - 1bd10bb
+     - synthesis, 5 rows
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 25,388
+     - 4,881.5
+     - r001_first_synthesis
+   * - R002a
+     - 651bcbb with FAx1
+     - global placement, 5 rows
+     - -83
+     - not recorded
+     - not recorded
+     - not run
+     - not run
+     - not recorded
+     - not recorded
+     - r002_five_row_placement
+   * - R002b
+     - 651bcbb
+     - global placement, 5 rows
+     - -22.9
+     - -48.3
+     - +8.0
+     - not run
+     - not run
+     - 29,272
+     - 5,143.3
+     - r002_five_row_placement
+   * - R003a
+     - 2902ad4
+     - global placement, 6 rows
+     - -87.7
+     - -1198.5
+     - not recorded
+     - not run
+     - not run
+     - not recorded
+     - not recorded
+     - r003_six_row_placement
+   * - R003b
+     - 712bff5
+     - global placement, 6 rows
+     - +3.3
+     - 0
+     - +8.3
+     - 0
+     - not run
+     - 34,304
+     - 6,085.7
+     - r003_six_row_placement
+   * - R004a
+     - 3e3985d, aim 0.9
+     - global placement, 6 rows
+     - -35.3
+     - -548.5
+     - +8.4
+     - not recorded
+     - not run
+     - not recorded
+     - not recorded
+     - r004_min_compare_and_aim
+   * - R004b
+     - 63bc7fb
+     - global placement, 6 rows
+     - +19.7
+     - 0
+     - +8.4
+     - 0
+     - not run
+     - 34,041
+     - 6,068.5
+     - r004_min_compare_and_aim
+
+DRC is counted only after detailed routing, which no run has reached yet.
