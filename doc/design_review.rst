@@ -23,10 +23,10 @@ and the test or run that covers it. Names of testbench runs are the
      - With the macro clock 50 ps after the flops, a channel flop's data
        reaches `wen_in` at FF about 30 to 45 ps after its clock, while hold
        needs 50 ps of skew, 50 ps of hold and 8 ps of uncertainty, a miss of
-       about 70 ps on each of 1,600 timed inputs.
+       about 70 ps on each of 1,600 timed inputs (1,920 at six rows).
      - The macro clock pins are clocked about 50 ps early at SS and at least
        25 ps early at FF. The read path gains the time. The mask pins are
-       tied, so 1,600 inputs are timed.
+       tied, so 1,600 inputs are timed at five rows and 1,920 at six.
      - Hold slack at FF and SS on every macro input after the clock tree, and
        the count of hold buffers, in the first routed run's record. Not run
        yet: the tree is built in the next step of the flow.
@@ -39,7 +39,7 @@ and the test or run that covers it. Names of testbench runs are the
        instead of 1.
      - The S9 compare has its own copy of the threshold, loaded when W reaches
        S9 with its data in the readback field.
-     - Testbench run `config`: a threshold write between back-to-back updates
+     - Testbench run `registers`: a threshold write between back-to-back updates
        of a flow near the threshold, in both directions, with the flag
        checked on the packets ahead of and behind the write.
    * - DR-3
@@ -59,9 +59,10 @@ and the test or run that covers it. Names of testbench runs are the
      - Tiles of 8.36 + 20 + 8.36 um with 2 um gaps need 191.6 um, and a first
        synthesis of 5,300 um2 of cells gives a 46% outline of
        188.7 x 125.8 um, narrower than the tiles.
-     - Channels of about 16 um, so the tile row needs about 180 um, which any
-       cell area above about 3,400 um2 gives. The rule is stated in the
-       specification's floorplan section.
+     - Channels of about 16 um, so five tiles need about 180 um. At six rows
+       the channels are 14.5 um and the tile row 197.3 um, which the 46%
+       outline holds for any cell area above about 5,440 um2. The rule is
+       stated in the specification's floorplan section.
      - The floorplan check in CI (utilization, aspect, macro positions) and
        the congestion map of the channels in the first placed run's record.
    * - DR-5
@@ -106,5 +107,6 @@ and the test or run that covers it. Names of testbench runs are the
        synchronizer, and only the last one resets the logic, so the reset
        acts on one timed edge. The stages count in the minimum reset length.
      - The reset structure check of the synthesized netlist (`make
-       check-resets`), and testbench run `resets` (results whole or absent
+       check-resets`, seen failing on a netlist whose synchronizer drives logic
+       directly), and testbench run `core_reset` (results whole or absent
        around each assertion).

@@ -208,7 +208,7 @@ Memories
 
 Each row has four `fakeregfile_128x64` macros (128 words of 64 bits, one read
 port and one write port, 8.36 x 33.6 um). Of each macro's inputs, 80 are timed
-and the 64 mask pins are tied high. The kit gives only a typical Liberty view
+and the 64 mask pins are tied high, so 1,920 inputs are timed at six rows. The kit gives only a typical Liberty view
 (0.7 V, 25 C, clock to output 218 ps, setup and hold 50 ps), so timing uses
 it with a 10% derate, and every figure that rests on it is an estimate. The
 kit's Verilog for this macro has other ports, so the project has its own
@@ -220,30 +220,68 @@ Floorplan
 
 The core is a rectangle of about 1.5:1 with the long side north. Its area is
 the synthesized cell area, scan flops included, plus the macro area, divided
-by 0.46.
+by 0.46. At six rows the synthesis gives 5,806.6 um2 of cells with scan flops
+and the 24 macros take 24 x 280.9 = 6,741.5 um2 in the LEF, so the core is
+27,278 um2, or 202.28 x 134.85 um at 1.5:1. On the site grid it is
+202.23 x 135.0 um (3,745 sites by 500 rows), at 45.96% and 1.498:1. The die
+adds a margin of about 1 um west and east and 2 um south and north for the
+pins.
 
 The macros form one tile per row along the south edge, in row order from west
 to east. A tile has two columns of two macros. The west column is mirrored so
-that all four pin edges face a channel of about 16 um in the middle, where
-that row's `cms_row` is placed, and a path from the read register reaches at
-most two macros deep. A tile is 8.36 + 16 + 8.36 = 32.7 um wide and
-2 x 33.6 = 67.2 um tall. Neighbouring tiles meet back to back with a gap of
-about 2 um for straps and taps.
+that all four pin edges face a channel in the middle, where that row's
+`cms_row` is placed, and a path from the read register reaches at most two
+macros deep. A tile is 2 x 33.6 = 67.2 um tall. Neighbouring tiles meet back
+to back with a gap of 2 um for straps and taps, and a halo of 1 um lies at
+each end of the row.
 
-The north band, about 65 um deep, holds the ingress and egress registers under
-their pins, the decoder, registers, epoch manager and sweeper near the centre,
-each row's hash above its own tile, and the minimum near the centre. Soft
-blockages keep the hash logic and the register file out of the macro channels.
+The tile row sets a floor on the core width. Six tiles with channels of width
+c need 6 x (8.36 + c + 8.36) + 5 x 2 + 2 x 1 um, which must fit in 202.23 um,
+so c can be at most 14.99 um. The channels are 14.5 um wide, since channels of 16 um fit only up to five
+rows, and the tile row is 197.32 um long. The 46%
+outline holds that row for any cell area above about 5,440 um2. Each row's
+engine takes about 216 um2, or 22% of its channel, which leaves the channel's
+tracks to the 240 timed macro pins that face it.
+
+The north band above the tiles is 66.8 um deep. Its lower 40 um holds each
+row's hash above its own tile, in a band of the tile's width. The upper part
+holds the ingress and egress registers under their pins, and the decoder,
+registers, epoch manager, sweeper and minimum near the centre. Each row's
+engine is fenced into its channel, and each hash is bound to its band. A gate
+joins a unit's region when every register and macro that it reads from and
+writes to belongs to that unit. Hard blockages cover the 2 um gaps between
+tiles.
 
 Pins
 ~~~~
 
-The ingress and egress buses sit in the middle 150 um of the north edge in the
-spine's bit order, ingress and egress alternating: the valid bits first, then
-the handles (each handle bit beside its egress twin), the type, the key and
-the result fields. The order is fixed in the pin script and held from the
-first placement on. Clocks, resets and scan pins are on the west edge, with
-the clocks at mid-height.
+The ingress and egress buses sit in the middle 150 um of the north edge on
+M5, spread evenly from x = 27.2 um to x = 177.2 um of the 204.4 um die, in the
+spine's bit order from west to east:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Group
+     - Pins, west to east
+   * - 1
+     - `ing_valid`, `egr_valid`, `ing_ready`
+   * - 2
+     - `ing_handle[i]`, `egr_handle[i]` for i = 0 to 15, each handle bit beside
+       its egress twin
+   * - 3
+     - the ingress fields `ing_type[0..1]`, `ing_mirror`, `ing_key[0..95]`
+       alternating one for one with the egress fields `egr_heavy`,
+       `egr_estimate[0..16]`, `egr_rdata[0..31]`
+   * - 4
+     - `ing_key[48..95]`, after the egress fields end
+
+The order is fixed in the pin script and held from the first placement on.
+Clocks, resets and scan pins are on the west edge on M4, 2 um apart from south
+to north: `scan_in[0..3]`, `scan_out[0..3]`, `scan_mode`, `core_rst_n`,
+`core_clk`, `ref_clk`, `ref_rst_n`, `scan_en`, `scan_in[4..7]`,
+`scan_out[4..7]`. The clocks sit at mid-height.
 
 Power grid
 ----------
@@ -260,12 +298,26 @@ Clock tree
 
 The core clock enters on the west edge and runs in a trunk to the centre of
 the north band, from which the register tree and the macro clock pins are
-built. The macro clock pins are taken off the tree builder's macro tree and
-hung on the register tree. They are clocked about 50 ps early at SS (at least
-25 ps early at FF), so that the 50 ps hold time of their 1,600 timed inputs is
-met by skew rather than by delay cells. The read path gains that time, and the
-address and write paths into the macros have the margin to give it. Flops and
-clock buffers are LVT.
+built. Flops and clock buffers are LVT.
+
+The macro clock pins are clocked about 50 ps early at SS and at least 25 ps
+early at FF, so that the 50 ps hold time of their 1,920 timed inputs (80 on
+each of 24 macros) is met by skew rather than by delay cells. The read path
+gains that time, and the address and write paths into the macros have the
+margin to give it: with ideal clocks after placement they have 423 ps of setup
+slack at SS, and the read path 481 ps.
+
+The tree builder puts macros on a tree of their own. The clock step therefore
+gives each macro clock pin (`rclk` and `wclk`, found by query) a clock latency
+of -50 ps before the tree is built, so that the builder realizes the advance
+as skew, with a bound on the remaining skew. If the builder keeps the macros
+on their own tree regardless, each macro clock pin is moved after the tree to
+the register-tree net whose arrival at SS lies closest to the mean flop
+arrival less 50 ps, and the emptied macro-tree buffers are removed. The
+project's clock script then measures each macro pin's advance over the mean
+flop arrival at SS and FF and fails outside 40 to 60 ps at SS or below 25 ps
+at FF. Buffer delays at FF are about 0.55 of those at SS, so the advance at SS
+may need to be about 55 ps.
 
 Budgets
 -------
