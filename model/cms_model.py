@@ -2,7 +2,6 @@
 import argparse
 import collections
 import dataclasses
-import itertools
 import sys
 
 MASK32 = 0xFFFFFFFF
@@ -25,6 +24,8 @@ EPOCH_LEN_RESET = 0x200
 THRESHOLD_RESET = 0x1FFFF
 HASH_WORDS = 27
 HASH_SEED = 0x9E3779B9
+MIX_FIRST = 0x85EBCA6B
+MIX_SECOND = 0xC2B2AE35
 
 ADDR_ID = 0x00
 ADDR_STATUS = 0x01
@@ -32,19 +33,30 @@ ADDR_EPOCH = 0x02
 ADDR_EPOCH_LEN = 0x03
 ADDR_THRESHOLD = 0x04
 
-# the clear pass may start a few cycles after the reset synchronizers release
-CLEAR_PASS_SLACK = 16
+# edge after the release of core_rst_n, counted from 1, that carries the clear of cell 0;
+# with scan_mode high the pin reaches the registers without the four reset stages
+FIRST_CLEAR_EDGE = 5
+FIRST_CLEAR_EDGE_SCAN = 1
+
+# ticks: the counter changes on core edge 4 after a ref_clk edge, the tick register is
+# forced to 0 on the third ref_clk edge after the assertion of ref_rst_n and toggles again
+# on the fifth after the release
+TRANSFER_EDGES = 4
+REF_ASSERT_EDGES = 3
+REF_RELEASE_EDGES = 5
+
+
+def mix(state):
+    state ^= state >> 16
+    state = (state * MIX_FIRST) & MASK32
+    state ^= state >> 13
+    state = (state * MIX_SECOND) & MASK32
+    state ^= state >> 16
+    return state
 
 
 def hash_reset_words(row):
-    state = (HASH_SEED * (row + 1)) & MASK32
-    words = []
-    for _ in range(HASH_WORDS):
-        state ^= (state << 13) & MASK32
-        state ^= state >> 17
-        state ^= (state << 5) & MASK32
-        words.append(state)
-    return words
+    return [mix((HASH_SEED * (HASH_WORDS * row + word + 1)) & MASK32) for word in range(HASH_WORDS)]
 
 
 def hash_address(row, word):
@@ -160,8 +172,8 @@ def edges_up_to(time_ps, first_edge_ps, period_ps):
 
 
 def tick_edges(tick_times_ps, first_edge_ps, period_ps):
-    # core edge on which each tick changes the tick counter (edge 4)
-    return [edges_up_to(t, first_edge_ps, period_ps) + 4 for t in tick_times_ps]
+    # core edge on which each tick changes the tick counter
+    return [edges_up_to(t, first_edge_ps, period_ps) + TRANSFER_EDGES for t in tick_times_ps]
 
 
 class EpochCounter:
@@ -191,32 +203,50 @@ def epochs_from_ticks(tick_times_ps, first_edge_ps, period_ps, epoch_len, edges)
     return result
 
 
-@dataclasses.dataclass
-class Timeline:
-    # tick timing under one choice of the reset latencies that the specification leaves
-    # open, where ref_assert is 0 when the tick register returns to 0 at the pin's assertion,
-    # else the ref_clk edge after the assertion that clears it, ref_release is the first
-    # ref_clk edge after the release that toggles again, and core_release the first
-    # core_clk edge after the core release that counts a tick
-    ref_assert: int
-    ref_release: int
-    core_release: int
-    toggle: int = 0
-    ref_state: str = "run"
-    ref_edges: int = 0
-    resume_edge: int = 0
-    pending: collections.deque = dataclasses.field(default_factory=collections.deque)
-    counter: EpochCounter = dataclasses.field(default_factory=EpochCounter)
+class Ticks:
+    # ticks on their way from ref_clk edges to the core's tick counter
 
-    def name(self):
-        return (f"ref_assert={self.ref_assert} ref_release={self.ref_release} "
-                f"core_release={self.core_release}")
+    def __init__(self):
+        self.toggle = 0
+        self.ref_state = "run"
+        self.ref_edges = 0
+        self.pending = collections.deque()
+        self.counter = EpochCounter()
+        self.resume_edge = 0
 
+    def ref_edge(self, base):
+        if self.ref_state == "run":
+            self.toggle ^= 1
+            self.pending.append(base + TRANSFER_EDGES)
+        elif self.ref_state == "asserting":
+            self.ref_edges += 1
+            if self.ref_edges < REF_ASSERT_EDGES:
+                self.toggle ^= 1
+                self.pending.append(base + TRANSFER_EDGES)
+            else:
+                if self.toggle:
+                    self.pending.append(base + TRANSFER_EDGES)
+                self.toggle = 0
+                self.ref_state = "held"
+        elif self.ref_state == "releasing":
+            self.ref_edges += 1
+            if self.ref_edges >= REF_RELEASE_EDGES:
+                self.toggle ^= 1
+                self.pending.append(base + TRANSFER_EDGES)
+                self.ref_state = "run"
 
-REF_ASSERT_CHOICES = (0, 1)
-REF_RELEASE_CHOICES = range(1, 7)
-CORE_RELEASE_CHOICES = range(1, 7)
-STATUS_OFFSETS = (-1, 0, 1)
+    def ref_reset(self, level):
+        self.ref_edges = 0
+        self.ref_state = "releasing" if level else "asserting"
+
+    def apply(self, edge, held, epoch_len):
+        while self.pending and self.pending[0] <= edge:
+            due = self.pending.popleft()
+            if due < edge:
+                continue
+            if held and (self.resume_edge is None or edge < self.resume_edge):
+                continue
+            self.counter.tick(epoch_len)
 
 
 @dataclasses.dataclass
@@ -227,8 +257,6 @@ class Expected:
     heavy: int = 0
     rdata: int = 0
     kind: str = "exact"
-    epochs: dict = None
-    sweep_index: int = 0
 
 
 class TraceError(Exception):
@@ -241,18 +269,18 @@ class Block:
     def __init__(self, header):
         self.period = header["core_period_ps"]
         self.first_edge = header["core_first_edge_ps"]
-        self.timelines = [Timeline(a, r, c) for a, r, c in itertools.product(
-            REF_ASSERT_CHOICES, REF_RELEASE_CHOICES, CORE_RELEASE_CHOICES)]
-        self.status_offsets = set(STATUS_OFFSETS)
+        self.ticks = Ticks()
         self.sketch = None
         self.edge = 0
         self.ready = 0
         self.previous_ready = 0
         self.core_reset_pin = 1
+        self.scan_mode = 0
+        self.first_clear_edge = FIRST_CLEAR_EDGE
         self.assert_base = None
         self.release_base = None
-        self.reset_edge = None
         self.state = "startup"
+        self.sweeps_from = None
         self.sweep_index = 0
         self.len_for_ticks = EPOCH_LEN_RESET
         self.expected = {}
@@ -271,41 +299,10 @@ class Block:
     # ref_clk edges and reset pins
 
     def ref_edge(self, time_ps):
-        base = self.edges_before(time_ps)
-        for t in self.timelines:
-            if t.ref_state == "run":
-                t.toggle ^= 1
-                t.pending.append(base + 4)
-            elif t.ref_state == "asserting":
-                t.ref_edges += 1
-                if t.ref_edges >= t.ref_assert:
-                    if t.toggle:
-                        t.pending.append(base + 4)
-                    t.toggle = 0
-                    t.ref_state = "held"
-                else:
-                    t.toggle ^= 1
-                    t.pending.append(base + 4)
-            elif t.ref_state == "releasing":
-                t.ref_edges += 1
-                if t.ref_edges >= t.ref_release:
-                    t.ref_state = "run"
-                    t.toggle ^= 1
-                    t.pending.append(base + 4)
+        self.ticks.ref_edge(self.edges_before(time_ps))
 
     def ref_reset(self, level, time_ps):
-        base = self.edges_before(time_ps)
-        for t in self.timelines:
-            t.ref_edges = 0
-            if level:
-                t.ref_state = "releasing"
-            elif t.ref_assert == 0:
-                if t.toggle:
-                    t.pending.append(base + 4)
-                t.toggle = 0
-                t.ref_state = "held"
-            else:
-                t.ref_state = "asserting"
+        self.ticks.ref_reset(level)
 
     def core_reset(self, level, time_ps):
         base = self.edges_before(time_ps)
@@ -314,8 +311,8 @@ class Block:
             self.assert_base = base
         else:
             self.release_base = base
-            for t in self.timelines:
-                t.resume_edge = base + t.core_release
+            self.first_clear_edge = FIRST_CLEAR_EDGE_SCAN if self.scan_mode else FIRST_CLEAR_EDGE
+            self.ticks.resume_edge = base + self.first_clear_edge
 
     # core_clk edges
 
@@ -331,50 +328,42 @@ class Block:
                 self.apply_core_reset(edge)
         if self.state == "reset" and self.core_reset_pin:
             self.state = "clear"
-        if self.state == "clear" and ready:
-            elapsed = edge - self.release_base
-            if not CELLS <= elapsed <= CELLS + CLEAR_PASS_SLACK:
-                self.fail(f"ing_ready rose {elapsed} edges after the core reset release")
-            for t in self.timelines:
-                if t.counter.epoch != 0:
-                    self.fail("epoch advanced during the clear pass")
-                    break
-            self.state = "run"
-            self.sweep_index = 0
-        elif self.state in ("reset", "clear") and ready:
+        since = None
+        ready_edge = self.first_clear_edge + CELLS - 1
+        if self.state == "clear":
+            since = edge - self.release_base
+            if ready:
+                if since != ready_edge:
+                    self.fail(f"ing_ready rose on edge {since} after the core reset release")
+                self.state = "run"
+                self.sweeps_from = edge + 1
+                self.sweep_index = 0
+            elif since == ready_edge:
+                self.fail(f"ing_ready still low on edge {ready_edge} after the core reset release")
+        elif self.state == "reset" and ready:
             self.fail("ing_ready high during a core reset")
-        self.apply_ticks(edge)
+        elif self.state == "run" and not ready and self.assert_base is None:
+            self.fail("ing_ready fell without a core reset")
+        held = self.state in ("reset", "clear")
+        self.ticks.apply(edge, held, self.len_for_ticks)
+        if self.sketch is not None:
+            self.len_for_ticks = self.sketch.epoch_len
+            if since is not None and self.first_clear_edge <= since <= ready_edge:
+                self.sketch.sweep_index = since - self.first_clear_edge
+                self.sketch.sweep(self.ticks.counter.epoch, clear=True)
 
     def apply_core_reset(self, edge):
-        self.reset_edge = edge
         self.assert_base = None
         self.release_base = None
         self.state = "reset"
         self.core_resets += 1
         self.len_for_ticks = EPOCH_LEN_RESET
-        for t in self.timelines:
-            t.counter = EpochCounter()
-            t.resume_edge = None
+        self.ticks.counter = EpochCounter()
+        self.ticks.resume_edge = None
         for launch in [e for e in self.expected if e >= edge]:
             del self.expected[launch]
         if self.sketch is not None:
             self.sketch.reset()
-
-    def apply_ticks(self, edge):
-        held = self.state in ("reset", "clear")
-        for t in self.timelines:
-            while t.pending and t.pending[0] <= edge:
-                due = t.pending.popleft()
-                if due < edge:
-                    continue
-                if held and (t.resume_edge is None or edge < t.resume_edge):
-                    continue
-                t.counter.tick(self.len_for_ticks)
-        if self.sketch is not None:
-            self.len_for_ticks = self.sketch.epoch_len
-
-    def epochs(self):
-        return {t.counter.epoch for t in self.timelines}
 
     def packet(self, kind, handle, key):
         self.packets += 1
@@ -388,36 +377,26 @@ class Block:
         if self.sketch is None and not (kind == READ and address == ADDR_ID):
             self.fail("a packet other than an ID read before the row count is known")
             return
+        epoch = self.ticks.counter.epoch
         if kind in (UPDATE, QUERY):
-            epochs = self.epochs()
-            if len(epochs) != 1:
-                self.fail(f"update or query on an epoch that the specification leaves open {sorted(epochs)}")
-            expect.estimate = self.sketch.operate(kind, key, min(epochs))
+            expect.estimate = self.sketch.operate(kind, key, epoch)
             expect.heavy = int(expect.estimate >= self.sketch.threshold)
         elif kind == WRITE:
-            data = (key >> 32) & MASK32
-            expect.rdata = data
-            if address == ADDR_EPOCH_LEN and any(self.edge + 1 in t.pending for t in self.timelines):
-                self.fail("EPOCH_LEN written in the cycle before a tick reaches the counter")
-            self.sketch.write(address, data)
+            expect.rdata = (key >> 32) & MASK32
+            self.sketch.write(address, expect.rdata)
         elif self.sketch is None:
             expect.kind = "id"
-        elif address == ADDR_EPOCH:
-            expect.kind = "epoch"
-            expect.epochs = {id(t): t.counter.epoch for t in self.timelines}
-        elif address == ADDR_STATUS:
-            expect.kind = "status"
-            expect.sweep_index = self.sweep_index
         else:
-            expect.rdata = self.sketch.read(address, 0)
+            self.sketch.sweep_index = self.sweep_index
+            expect.rdata = self.sketch.read(address, epoch)
         self.expected[self.edge + LATENCY] = expect
 
     def sweep_slot(self, had_update_or_query):
-        if self.state != "run" or had_update_or_query:
+        if self.state != "run" or self.edge < self.sweeps_from or had_update_or_query:
             return
         if self.sketch is not None:
             self.sketch.sweep_index = self.sweep_index
-            self.sketch.sweep(self.timelines[0].counter.epoch)
+            self.sketch.sweep(self.ticks.counter.epoch)
         self.sweep_index = (self.sweep_index + 1) % CELLS
         self.sweeps += 1
 
@@ -433,28 +412,14 @@ class Block:
             self.fail(f"missing result of handle {expect.handle:#06x} accepted on edge {expect.accepted}")
             return
         self.results_checked += 1
-        rdata = observed[3]
         if expect.kind == "id":
+            rdata = observed[3]
             if rdata >> 8 != ID_PREFIX or not 4 <= (rdata & 0xFF) <= 6:
                 self.fail(f"ID read {rdata:#010x}")
                 return
             self.sketch = Sketch(rdata & 0xFF)
             self.len_for_ticks = self.sketch.epoch_len
             expect.rdata = rdata
-        elif expect.kind == "epoch":
-            keep = [t for t in self.timelines if expect.epochs.get(id(t)) == rdata]
-            if keep:
-                self.timelines = keep
-                expect.rdata = rdata
-            else:
-                expect.rdata = min(expect.epochs.values())
-        elif expect.kind == "status":
-            keep = {d for d in self.status_offsets if ((expect.sweep_index + d) % CELLS) << 16 == rdata}
-            if keep:
-                self.status_offsets = keep
-                expect.rdata = rdata
-            else:
-                expect.rdata = expect.sweep_index << 16
         want = (expect.handle, expect.estimate, expect.heavy, expect.rdata)
         if observed != want:
             self.fail("result " + fields(observed) + ", expected " + fields(want))
@@ -480,6 +445,8 @@ def parse_trace(lines):
                 header = {words[i]: int(words[i + 1]) for i in range(2, len(words) - 1, 2)}
             elif what == "ref":
                 timed.append((int(words[2]), len(timed), ("edge",)))
+            elif what == "scan":
+                timed.append((int(words[3]), len(timed), ("scan", int(words[2]))))
             elif what == "reset":
                 if words[2] not in ("core", "ref"):
                     raise ValueError(f"unknown reset {words[2]}")
@@ -517,6 +484,8 @@ def check_trace(lines):
             time_ps, _, event = timed[position]
             if event[0] == "edge":
                 block.ref_edge(time_ps)
+            elif event[0] == "scan":
+                block.scan_mode = event[1]
             elif event[1] == "core":
                 block.core_reset(event[2], time_ps)
             else:
@@ -547,11 +516,8 @@ def main(argv=None):
         return 2
     for message in block.errors[:20]:
         print(f"MISMATCH {message}")
-    timeline = block.timelines[0].name() if block.timelines else "none"
     print(f"model: {block.packets} packets, {block.sweeps} sweeps, {block.results_checked} results checked, "
           f"{len(block.errors)} mismatches")
-    print(f"model: reset latencies consistent with the trace: {len(block.timelines)} ({timeline}), "
-          f"status offsets {sorted(block.status_offsets)}")
     if block.results_checked == 0 or block.core_resets == 0:
         print("TRACE ERROR no reset or no result in the trace")
         return 2

@@ -19,7 +19,10 @@ module astern_cms_tb;
   localparam int EPOCH_READ = 2;
   localparam int STATUS_READ = 3;
 
-  localparam int CLEAR_PASS_SLACK = 16;
+  // edge after the release of core_rst_n, counted from 1, that carries the clear of cell 0;
+  // with scan_mode high the pin reaches the registers without the four reset stages
+  localparam int FIRST_CLEAR_EDGE = 5;
+  localparam int FIRST_CLEAR_EDGE_SCAN = 1;
   localparam int HOLD_EPOCH_LEN = 'hFFFF;
 
   typedef struct {
@@ -46,8 +49,6 @@ module astern_cms_tb;
     bit heavy;
     logic [31:0] rdata;
     int kind;
-    int epochs[cms_timelines::COUNT];
-    int sweep_index;
   endclass
 
   // ports
@@ -61,6 +62,7 @@ module astern_cms_tb;
   logic [15:0] ing_handle = '0;
   logic [1:0] ing_type = '0;
   logic ing_mirror = 1'b0;
+  logic scan_mode = 1'b0;
   logic ing_ready;
   logic egr_valid;
   logic [15:0] egr_handle;
@@ -86,7 +88,7 @@ module astern_cms_tb;
     .core_rst_n(core_rst_n),
     .ref_rst_n(ref_rst_n),
     .scan_en(1'b0),
-    .scan_mode(1'b0),
+    .scan_mode(scan_mode),
     .scan_in(8'h00),
     .scan_out(scan_out)
   );
@@ -147,7 +149,7 @@ module astern_cms_tb;
 
   // clock edges and reset pins as seen by the scoreboard
 
-  cms_timelines timelines = new();
+  cms_ticks ticks = new();
   int core_edges = 0;
   longint core_edge_time = -1;
   longint ref_edge_time = -1;
@@ -186,7 +188,7 @@ module astern_cms_tb;
     ref_edge_time = $time;
     if ($time == core_edge_time || $time == pin_time)
       fail("a ref_clk edge coincides with a core_clk edge or a reset pin change");
-    timelines.ref_edge(core_edges);
+    ticks.ref_edge(core_edges);
     ref_edges_seen++;
     if (core_edges > 0)
       ref_phase_seen[int'(($time - core_edge_time) * 8 / core_period_ps)]++;
@@ -209,9 +211,15 @@ module astern_cms_tb;
     pin_time = $time;
     if ($time == core_edge_time || $time == ref_edge_time)
       fail("ref_rst_n changes on a clock edge");
-    timelines.ref_reset(level, core_edges);
+    ticks.ref_reset(level);
     if (trace)
       $display("trace reset ref %0d %0d", level, $time);
+  endtask
+
+  task automatic set_scan_mode(bit level);
+    scan_mode = level;
+    if (trace)
+      $display("trace scan %0d %0d", level, $time);
   endtask
 
   // scoreboard
@@ -222,12 +230,13 @@ module astern_cms_tb;
   int assert_base = 0;
   bit release_seen = 1'b0;
   int release_base = 0;
+  int first_clear_edge = FIRST_CLEAR_EDGE;
   bit ready_previous = 1'b0;
   int len_for_ticks = EPOCH_LEN_RESET;
   int sweep_index = 0;
   int last_sweep_cell = 0;
   int sweeps = 0;
-  bit status_offset_alive[3] = '{1'b1, 1'b1, 1'b1};
+  int sweeps_from = 0;
   expectation expected[$];
   int core_resets_seen = 0;
   int marked_before_reset = 0;
@@ -247,6 +256,7 @@ module astern_cms_tb;
   int heavy_results = 0;
   bit last_heavy = 1'b0;
   int threshold_moved = 0;
+  int epoch_len_beside_tick = 0;
   int flag_flips[2];
   int last_access_edge[MAX_ROWS][CELLS];
   int last_access_kind[MAX_ROWS][CELLS];
@@ -259,20 +269,20 @@ module astern_cms_tb;
     end else begin
       release_seen = 1'b1;
       release_base = core_edges;
-      timelines.core_release_at(core_edges);
+      first_clear_edge = scan_mode ? FIRST_CLEAR_EDGE_SCAN : FIRST_CLEAR_EDGE;
+      ticks.core_release_at(core_edges + first_clear_edge);
     end
   endtask
 
   function automatic void apply_core_reset(int edge_index);
     longint absolute;
-    int epoch;
     assert_pending = 1'b0;
     release_seen = 1'b0;
     state = RESET;
     core_resets_seen++;
     len_for_ticks = EPOCH_LEN_RESET;
-    void'(timelines.agreed(epoch, absolute));
-    timelines.core_reset_effect();
+    absolute = ticks.absolute;
+    ticks.core_reset_effect();
     expected.delete();
     marked_before_reset = 0;
     if (sketch != null) begin
@@ -301,21 +311,9 @@ module astern_cms_tb;
     last_access_kind[row][target_cell] = kind;
   endfunction
 
-  function automatic void first_alive_epoch(output int epoch, output longint absolute);
-    if (!timelines.agreed(epoch, absolute))
-      for (int h = 0; h < cms_timelines::COUNT; h++)
-        if (timelines.alive[h]) begin
-          epoch = timelines.epoch[h];
-          absolute = timelines.absolute[h];
-          return;
-        end
-  endfunction
-
   function automatic void process_packet(int edge_index, packet_t packet, logic [15:0] handle);
     expectation item;
     logic [7:0] address;
-    int epoch;
-    longint absolute;
     item = new();
     item.accepted = edge_index;
     item.launch = edge_index + LATENCY;
@@ -334,11 +332,9 @@ module astern_cms_tb;
     end
     case (packet.kind)
       UPDATE, QUERY: begin
-        if (!timelines.agreed(epoch, absolute))
-          fail("bench: an update or query on an epoch that the specification leaves open");
         for (int r = 0; r < sketch.num_rows; r++)
           cover_access(edge_index, int'(packet.kind), r, sketch.index(r, packet.key));
-        item.estimate = sketch.operate(int'(packet.kind), packet.key, epoch, absolute);
+        item.estimate = sketch.operate(int'(packet.kind), packet.key, ticks.epoch, ticks.absolute);
         item.heavy = item.estimate >= sketch.threshold;
         if (threshold_moved != 0 && item.heavy != last_heavy)
           flag_flips[(threshold_moved > 0) ? 1 : 0]++;
@@ -347,34 +343,28 @@ module astern_cms_tb;
       end
       WRITE: begin
         item.rdata = packet.key[63:32];
-        if (address == ADDR_EPOCH_LEN && timelines.tick_due(edge_index + 1))
-          fail("bench: EPOCH_LEN written in the cycle before a tick reaches the counter");
+        if (address == ADDR_EPOCH_LEN && ticks.tick_due(edge_index + 1))
+          epoch_len_beside_tick++;
         if (address == ADDR_THRESHOLD && int'(packet.key[48:32]) != sketch.threshold)
           threshold_moved = (int'(packet.key[48:32]) > sketch.threshold) ? 1 : -1;
         sketch.write(address, packet.key[63:32]);
       end
       default: begin
-        if (address == ADDR_EPOCH) begin
+        if (address == ADDR_EPOCH)
           item.kind = EPOCH_READ;
-          item.epochs = timelines.epoch;
-        end else if (address == ADDR_STATUS) begin
+        else if (address == ADDR_STATUS)
           item.kind = STATUS_READ;
-          item.sweep_index = sweep_index;
-        end else
-          item.rdata = sketch.read(address, 0, 0);
+        item.rdata = sketch.read(address, ticks.epoch, sweep_index);
       end
     endcase
     expected.push_back(item);
   endfunction
 
   function automatic void sweep_slot(int edge_index);
-    int epoch;
-    longint absolute;
-    first_alive_epoch(epoch, absolute);
     if (sketch != null) begin
       for (int r = 0; r < sketch.num_rows; r++)
         cover_access(edge_index, SWEEP, r, sweep_index);
-      sketch.sweep(sweep_index, epoch, absolute);
+      sketch.sweep(sweep_index, ticks.epoch, ticks.absolute);
     end
     last_sweep_cell = sweep_index;
     sweep_index = (sweep_index + 1) % CELLS;
@@ -387,8 +377,12 @@ module astern_cms_tb;
     bit fields_zero;
     if (state == STARTUP)
       return;
-    if ($isunknown({ing_ready, egr_valid, egr_handle, egr_estimate, egr_heavy, egr_rdata})) begin
-      fail("unknown value on ing_ready or an egress port");
+    if ($isunknown({ing_ready, egr_valid, egr_heavy})) begin
+      fail("unknown value on a control output (ing_ready, egr_valid or egr_heavy)");
+      return;
+    end
+    if ($isunknown({egr_handle, egr_estimate, egr_rdata})) begin
+      fail("unknown value on an egress data port");
       return;
     end
     fields_zero = (egr_handle == '0) && (egr_estimate == '0) && !egr_heavy && (egr_rdata == '0);
@@ -436,34 +430,16 @@ module astern_cms_tb;
         want_rdata = egr_rdata;
       end
       EPOCH_READ: begin
-        if (timelines.keep(item.epochs, int'(egr_rdata)))
-          want_rdata = egr_rdata;
-        else begin
-          for (int h = cms_timelines::COUNT - 1; h >= 0; h--)
-            if (timelines.alive[h])
-              want_rdata = 32'(item.epochs[h]);
-        end
-        if (egr_rdata < 16)
-          epoch_values_read[egr_rdata[3:0]]++;
+        if (egr_rdata == want_rdata)
+          epoch_values_read[want_rdata[3:0]]++;
       end
       STATUS_READ: begin
-        bit matched;
-        matched = 1'b0;
-        for (int offset = -1; offset <= 1; offset++)
-          if (status_offset_alive[offset + 1]
-              && egr_rdata == {7'd0, 9'(item.sweep_index + offset), 16'd0})
-            matched = 1'b1;
-        if (matched) begin
-          for (int offset = -1; offset <= 1; offset++)
-            if (egr_rdata != {7'd0, 9'(item.sweep_index + offset), 16'd0})
-              status_offset_alive[offset + 1] = 1'b0;
-          want_rdata = egr_rdata;
+        if (egr_rdata == want_rdata) begin
           if (status_last >= 0)
             sweep_progress += (int'(egr_rdata[24:16]) - status_last + CELLS) % CELLS;
           status_last = int'(egr_rdata[24:16]);
           status_reads++;
-        end else
-          want_rdata = {7'd0, 9'(item.sweep_index), 16'd0};
+        end
       end
       default: ;
     endcase
@@ -482,7 +458,6 @@ module astern_cms_tb;
   logic [15:0] accept_handle;
   int run_length = 0;
   int inserted_reads = 0;
-  int inserted_idles = 0;
   int ready_low_offers = 0;
 
   function automatic void sample_edge(int edge_index, bit ready_now);
@@ -497,27 +472,24 @@ module astern_cms_tb;
     if (state == RESET && release_seen && core_rst_n)
       state = CLEARING;
     if (state == CLEARING && ready_now) begin
-      int elapsed;
-      int epoch;
-      longint absolute;
-      elapsed = edge_index - release_base;
-      if (elapsed < CELLS || elapsed > CELLS + CLEAR_PASS_SLACK)
-        fail($sformatf("ing_ready rose %0d edges after the core reset release", elapsed));
-      if (!timelines.agreed(epoch, absolute) || epoch != 0)
-        fail("the epoch advanced during the clear pass");
+      if (edge_index - release_base != first_clear_edge + CELLS - 1)
+        fail($sformatf("ing_ready rose on edge %0d after the core reset release", edge_index - release_base));
       state = RUNNING;
+      sweeps_from = edge_index + 1;
       sweep_index = 0;
-      timelines.core_running();
+      ticks.core_running();
       for (int c = 0; c < CELLS; c++)
         for (int r = 0; r < MAX_ROWS; r++) begin
-          last_access_edge[r][c] = edge_index - CELLS + c;
+          last_access_edge[r][c] = release_base + first_clear_edge + c;
           last_access_kind[r][c] = CLEAR;
         end
     end else if ((state == RESET || state == CLEARING) && ready_now)
-      fail("ing_ready high during a core reset or its clear pass");
+      fail("ing_ready high during a core reset");
+    else if (state == CLEARING && edge_index - release_base == first_clear_edge + CELLS - 1)
+      fail($sformatf("ing_ready still low on edge %0d after the core reset release", first_clear_edge + CELLS - 1));
     else if (state == RUNNING && !ready_now && !assert_pending)
       fail("ing_ready fell without a core reset");
-    timelines.apply(edge_index, len_for_ticks);
+    ticks.apply(edge_index, len_for_ticks);
     if (sketch != null)
       len_for_ticks = sketch.epoch_len;
     sketch_slot = 1'b0;
@@ -534,7 +506,7 @@ module astern_cms_tb;
         window_last = edge_index;
       end
     end
-    if (state == RUNNING && !sketch_slot)
+    if (state == RUNNING && edge_index >= sweeps_from && !sketch_slot)
       sweep_slot(edge_index);
     check_result(edge_index);
     if (trace && egr_valid === 1'b1 && state != STARTUP)
@@ -574,6 +546,8 @@ module astern_cms_tb;
     return packet;
   endfunction
 
+  bit plant_unknown = 1'b0;
+
   // an empty queue gives idle slots, or updates of the filler cells when a test sets them
   int filler_base = 0;
   int filler_span = 0;
@@ -594,28 +568,14 @@ module astern_cms_tb;
     end else
       packet = idle_packet();
     if (packet.valid && ready_now && state == RUNNING && sketch != null) begin
-      int epoch;
       if (packet.aim == AIM_NEXT_SWEEP)
         packet.key = aimed_key(packet.key, (sweep_index + packet.aim_offset + CELLS) % CELLS);
       else if (packet.aim == AIM_LAST_SWEEP)
         packet.key = aimed_key(packet.key, (last_sweep_cell + packet.aim_offset + CELLS) % CELLS);
-      if (packet.kind == UPDATE || packet.kind == QUERY) begin
-        // an EPOCH read takes the slot while the epoch depends on a reset latency that
-        // the specification leaves open, and settles it
-        if (!timelines.epoch_next(edge_index + 1, len_for_ticks, epoch)) begin
-          packet = read_packet(ADDR_EPOCH);
-          from_queue = 1'b0;
-          inserted_reads++;
-        end else if (run_length >= 63) begin
-          packet = read_packet(ADDR_STATUS);
-          from_queue = 1'b0;
-          inserted_reads++;
-        end
-      end else if (packet.kind == WRITE && packet.key[7:0] == ADDR_EPOCH_LEN
-                   && timelines.tick_due(edge_index + 2)) begin
-        packet = idle_packet();
+      if ((packet.kind == UPDATE || packet.kind == QUERY) && run_length >= 63) begin
+        packet = read_packet(ADDR_STATUS);
         from_queue = 1'b0;
-        inserted_idles++;
+        inserted_reads++;
       end
     end
     ing_valid = packet.valid;
@@ -623,6 +583,10 @@ module astern_cms_tb;
     ing_key = packet.key;
     ing_handle = 16'(random32());
     ing_mirror = packet.mirror;
+    if (plant_unknown && !packet.valid) begin
+      ing_valid = 1'bx;
+      plant_unknown = 1'b0;
+    end
     accept_next = packet.valid && ready_now;
     accept_packet = packet;
     accept_handle = ing_handle;
@@ -643,7 +607,7 @@ module astern_cms_tb;
     drive_next(core_edges, ready_now);
   end
 
-  // stimulus helpers
+  // stimulus tasks
 
   function automatic packet_t make_packet(logic [1:0] kind, logic [95:0] key);
     packet_t packet;
@@ -714,18 +678,8 @@ module astern_cms_tb;
       @(negedge core_clk);
   endtask
 
-  function automatic int current_epoch();
-    int epoch;
-    longint absolute;
-    first_alive_epoch(epoch, absolute);
-    return epoch;
-  endfunction
-
   function automatic longint current_absolute();
-    int epoch;
-    longint absolute;
-    first_alive_epoch(epoch, absolute);
-    return absolute;
+    return ticks.absolute;
   endfunction
 
   task automatic wait_epochs(int epochs);
@@ -1257,25 +1211,15 @@ module astern_cms_tb;
       repeat (3) update(field_key(-1, c, 0));
   endtask
 
-  // the reset matrices of all rows together have rank 32 at most, so few keys reach the
-  // last cells of the clear pass in every row, and the key that reaches the latest
-  // block of cells in every row is taken
-  task automatic late_cell_update(output int cells[MAX_ROWS]);
+  // update number order after the clear pass takes cell 511 - (r + order) mod 4 in row r,
+  // so the first one meets the clears of cells 508 to 511 at distances 1 to 4
+  task automatic late_cell_update(int order, output int cells[MAX_ROWS]);
     int target[MAX_ROWS];
     logic [95:0] key;
-    logic [8:0] care;
-    bit found;
     for (int r = 0; r < MAX_ROWS; r++)
-      target[r] = CELLS - 1;
-    found = 1'b0;
-    care = 9'h1FC;
-    while (!found && care != 9'h100) begin
-      found = sketch.solve_key(target, care, random_key(), key);
-      if (!found)
-        care = care << 1;
-    end
-    if (!found)
-      fail("bench: no key reaches cells 256 to 511 in every row");
+      target[r] = CELLS - 1 - (r + order) % 4;
+    if (!sketch.solve_key(target, 9'h1FF, random_key(), key))
+      fail("bench: no key reaches the last cells of the clear pass in every row");
     for (int r = 0; r < sketch.num_rows; r++)
       cells[r] = sketch.index(r, key);
     push(make_packet(UPDATE, key));
@@ -1292,7 +1236,7 @@ module astern_cms_tb;
   task automatic observe_tick_count(int extra);
     wait_running();
     drain();
-    write_register(ADDR_EPOCH_LEN, timelines.max_count() + extra);
+    write_register(ADDR_EPOCH_LEN, ticks.count + extra);
     traffic(70, 8);
     write_register(ADDR_EPOCH_LEN, EPOCH_LEN_RESET);
     settle();
@@ -1315,7 +1259,7 @@ module astern_cms_tb;
         fail("bench: cells 504 to 511 were not all counted before the reset");
       stimulus.delete();
       for (int i = 0; i < 3; i++)
-        late_cell_update(first_cells[i]);
+        late_cell_update(i, first_cells[i]);
       wait_running();
       settle();
       program_fields();
@@ -1359,11 +1303,23 @@ module astern_cms_tb;
     core_reset_pulse(60);
     after_reset_traffic();
     observe_tick_count(3);
+
+    // in test mode the reset pin acts without its synchronizer
+    traffic(30, 16);
+    drain();
+    set_scan_mode(1'b1);
+    align_to_tick(2);
+    core_reset_pulse(4);
+    after_reset_traffic();
+    observe_tick_count(2);
+    set_scan_mode(1'b0);
     for (int d = 1; d <= 4; d++)
-      note($sformatf("core reset: %0d row updates %0d cycles after the clear of their cell",
-                     collision_seen[CLEAR][UPDATE][d], d));
-    note($sformatf("core reset: %0d resets, reset latencies consistent with the results:%s",
-                   core_resets_seen, timelines.describe()));
+      if (collision_seen[CLEAR][UPDATE][d] == 0)
+        fail($sformatf("bench: no update %0d cycles after the clear of its cell", d));
+      else
+        note($sformatf("core reset: %0d row updates %0d cycles after the clear of their cell",
+                       collision_seen[CLEAR][UPDATE][d], d));
+    note($sformatf("core reset: %0d resets", core_resets_seen));
   endtask
 
   task automatic test_ref_reset();
@@ -1393,7 +1349,12 @@ module astern_cms_tb;
       traffic(60, 16);
       settle();
     end
-    note($sformatf("ref reset: reset latencies consistent with the results:%s", timelines.describe()));
+    if (ticks.given_at_assertion == 0 || ticks.lost_at_assertion == 0)
+      fail($sformatf("bench: %0d ref resets gave the tick of the third edge and %0d lost it",
+                     ticks.given_at_assertion, ticks.lost_at_assertion));
+    else
+      note($sformatf("ref reset: %0d resets gave the tick of the third edge and %0d lost it",
+                     ticks.given_at_assertion, ticks.lost_at_assertion));
   endtask
 
   task automatic test_both_resets();
@@ -1419,7 +1380,30 @@ module astern_cms_tb;
       after_reset_traffic();
       observe_tick_count(3);
     end
-    note($sformatf("both resets: reset latencies consistent with the results:%s", timelines.describe()));
+  endtask
+
+  // +plant_x drives ing_valid unknown in one idle cycle, which the outputs must show
+  task automatic test_first_packets();
+    logic [95:0] flow;
+    watchdog_cycles = 1200;
+    startup();
+    flow = random_key();
+    update(flow);
+    update(flow);
+    query(flow);
+    write_register(ADDR_THRESHOLD, 2);
+    update(flow);
+    query(random_key());
+    read_register(ADDR_ID);
+    read_register(ADDR_EPOCH);
+    read_register(ADDR_THRESHOLD);
+    idle(2);
+    update(flow);
+    if ($test$plusargs("plant_x")) begin
+      drain();
+      plant_unknown = 1'b1;
+    end
+    settle();
   endtask
 
   task automatic test_random();
@@ -1484,6 +1468,10 @@ module astern_cms_tb;
       end
     end
     settle();
+    if (epoch_len_beside_tick == 0)
+      fail("bench: no EPOCH_LEN write executed on an edge that counts a tick");
+    else
+      note($sformatf("random: %0d EPOCH_LEN writes executed on an edge that counts a tick", epoch_len_beside_tick));
   endtask
 
   // run
@@ -1505,6 +1493,7 @@ module astern_cms_tb;
       "ref_reset": test_ref_reset();
       "both_resets": test_both_resets();
       "random": test_random();
+      "first_packets": test_first_packets();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     settle();
@@ -1515,10 +1504,8 @@ module astern_cms_tb;
       fail("no result checked");
     if (latency_known && results_checked > 0 && latency_min == latency_max)
       $display("FIGURE latency_cycles %0d", latency_min);
-    note($sformatf("%s: reset latencies (ref assertion, ref release, core release) consistent with the results:%s",
-                   test_name, timelines.describe()));
-    note($sformatf("%s: %0d cycles, %0d results checked, %0d sweeps, %0d packets offered while ing_ready was low, %0d reads and %0d idles inserted",
-                   test_name, core_edges, results_checked, sweeps, ready_low_offers, inserted_reads, inserted_idles));
+    note($sformatf("%s: %0d cycles, %0d results checked, %0d sweeps, %0d packets offered while ing_ready was low, %0d reads inserted",
+                   test_name, core_edges, results_checked, sweeps, ready_low_offers, inserted_reads));
     if (errors == 0)
       $display("BENCH PASS");
     else

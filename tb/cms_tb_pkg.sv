@@ -29,12 +29,12 @@ package cms_tb_pkg;
 
   function automatic logic [31:0] hash_reset_word(int row, int word);
     logic [31:0] state;
-    state = 32'h9E3779B9 * (row + 1);
-    for (int w = 0; w <= word; w++) begin
-      state = state ^ (state << 13);
-      state = state ^ (state >> 17);
-      state = state ^ (state << 5);
-    end
+    state = 32'h9E3779B9 * 32'(27 * row + word + 1);
+    state = state ^ (state >> 16);
+    state = state * 32'h85EBCA6B;
+    state = state ^ (state >> 13);
+    state = state * 32'hC2B2AE35;
+    state = state ^ (state >> 16);
     return state;
   endfunction
 
@@ -252,251 +252,122 @@ package cms_tb_pkg;
     endfunction
   endclass
 
-  // tick timing under each choice of the reset latencies that the specification leaves
-  // open, where a choice is dropped when an EPOCH read disagrees with it
-  class cms_timelines;
-    localparam int ASSERT_CHOICES = 2;
-    localparam int RELEASE_CHOICES = 6;
-    localparam int COUNT = ASSERT_CHOICES * RELEASE_CHOICES * RELEASE_CHOICES;
+  // ticks on their way from ref_clk edges to the core's tick counter
+  class cms_ticks;
+    // the counter changes on core edge 4 after a ref_clk edge, the tick register is forced
+    // to 0 on the third ref_clk edge after the assertion of ref_rst_n, and it toggles again
+    // on the fifth after the release
+    localparam int TRANSFER_EDGES = 4;
+    localparam int REF_ASSERT_EDGES = 3;
+    localparam int REF_RELEASE_EDGES = 5;
     localparam int RUN = 0;
     localparam int ASSERTING = 1;
     localparam int HELD = 2;
     localparam int RELEASING = 3;
 
-    int ref_assert[COUNT];
-    int ref_release[COUNT];
-    int core_release[COUNT];
-    bit alive[COUNT];
-    bit toggle[COUNT];
-    int ref_state[COUNT];
-    int ref_edges[COUNT];
-    int resume_edge[COUNT];
-    int count[COUNT];
-    int epoch[COUNT];
-    longint absolute[COUNT];
-    // an array of queues mixed up its entries in Verilator 5.046, so each choice keeps
-    // its ticks on the way to the counter in a small ring
-    localparam int RING = 8;
-    int pending[COUNT][RING];
-    int pending_head[COUNT];
-    int pending_size[COUNT];
+    bit toggle;
+    int ref_state;
+    int ref_edges;
+    int due[$];
     bit core_held;
+    int resume_edge;
+    int count;
+    int epoch;
+    longint absolute;
+    int given_at_assertion;
+    int lost_at_assertion;
 
     function new();
-      int h;
-      h = 0;
-      for (int a = 0; a < ASSERT_CHOICES; a++)
-        for (int r = 1; r <= RELEASE_CHOICES; r++)
-          for (int c = 1; c <= RELEASE_CHOICES; c++) begin
-            ref_assert[h] = a;
-            ref_release[h] = r;
-            core_release[h] = c;
-            alive[h] = 1'b1;
-            toggle[h] = 1'b0;
-            ref_state[h] = RUN;
-            resume_edge[h] = 0;
-            count[h] = 0;
-            epoch[h] = 0;
-            absolute[h] = 0;
-            pending_head[h] = 0;
-            pending_size[h] = 0;
-            h++;
-          end
+      toggle = 1'b0;
+      ref_state = RUN;
+      ref_edges = 0;
       core_held = 1'b0;
-    endfunction
-
-    function void push_tick(int h, int edge_index);
-      pending[h][(pending_head[h] + pending_size[h]) % RING] = edge_index;
-      pending_size[h]++;
-    endfunction
-
-    function int pending_at(int h, int i);
-      return pending[h][(pending_head[h] + i) % RING];
+      resume_edge = 0;
+      count = 0;
+      epoch = 0;
+      absolute = 0;
+      given_at_assertion = 0;
+      lost_at_assertion = 0;
     endfunction
 
     function void ref_edge(int base);
-      for (int h = 0; h < COUNT; h++) begin
-        case (ref_state[h])
-          RUN: begin
-            toggle[h] = !toggle[h];
-            push_tick(h, base + 4);
+      case (ref_state)
+        RUN: begin
+          toggle = !toggle;
+          due.push_back(base + TRANSFER_EDGES);
+        end
+        ASSERTING: begin
+          ref_edges++;
+          if (ref_edges < REF_ASSERT_EDGES) begin
+            toggle = !toggle;
+            due.push_back(base + TRANSFER_EDGES);
+          end else begin
+            if (toggle) begin
+              due.push_back(base + TRANSFER_EDGES);
+              given_at_assertion++;
+            end else
+              lost_at_assertion++;
+            toggle = 1'b0;
+            ref_state = HELD;
           end
-          ASSERTING: begin
-            ref_edges[h]++;
-            if (ref_edges[h] >= ref_assert[h]) begin
-              if (toggle[h])
-                push_tick(h, base + 4);
-              toggle[h] = 1'b0;
-              ref_state[h] = HELD;
-            end else begin
-              toggle[h] = !toggle[h];
-              push_tick(h, base + 4);
-            end
+        end
+        RELEASING: begin
+          ref_edges++;
+          if (ref_edges >= REF_RELEASE_EDGES) begin
+            toggle = !toggle;
+            due.push_back(base + TRANSFER_EDGES);
+            ref_state = RUN;
           end
-          RELEASING: begin
-            ref_edges[h]++;
-            if (ref_edges[h] >= ref_release[h]) begin
-              ref_state[h] = RUN;
-              toggle[h] = !toggle[h];
-              push_tick(h, base + 4);
-            end
-          end
-          default: ;
-        endcase
-      end
+        end
+        default: ;
+      endcase
     endfunction
 
-    function void ref_reset(bit level, int base);
-      for (int h = 0; h < COUNT; h++) begin
-        ref_edges[h] = 0;
-        if (level)
-          ref_state[h] = RELEASING;
-        else if (ref_assert[h] == 0) begin
-          if (toggle[h])
-            push_tick(h, base + 4);
-          toggle[h] = 1'b0;
-          ref_state[h] = HELD;
-        end else
-          ref_state[h] = ASSERTING;
-      end
+    function void ref_reset(bit level);
+      ref_edges = 0;
+      ref_state = level ? RELEASING : ASSERTING;
     endfunction
 
     function void core_reset_effect();
       core_held = 1'b1;
-      for (int h = 0; h < COUNT; h++) begin
-        count[h] = 0;
-        epoch[h] = 0;
-        resume_edge[h] = -1;
-      end
+      resume_edge = -1;
+      count = 0;
+      epoch = 0;
     endfunction
 
-    function void core_release_at(int base);
-      for (int h = 0; h < COUNT; h++)
-        resume_edge[h] = base + core_release[h];
+    // first core edge on which the released logic counts a tick
+    function void core_release_at(int edge_index);
+      resume_edge = edge_index;
     endfunction
 
     function void core_running();
       core_held = 1'b0;
     endfunction
 
+    function bit counts_on(int edge_index);
+      return !(core_held && (resume_edge < 0 || edge_index < resume_edge));
+    endfunction
+
     function void apply(int edge_index, int epoch_len);
-      for (int h = 0; h < COUNT; h++) begin
-        while (pending_size[h] > 0 && pending_at(h, 0) <= edge_index) begin
-          int due;
-          due = pending_at(h, 0);
-          pending_head[h] = (pending_head[h] + 1) % RING;
-          pending_size[h]--;
-          if (due == edge_index && alive[h]
-              && !(core_held && (resume_edge[h] < 0 || edge_index < resume_edge[h]))) begin
-            count[h]++;
-            if (count[h] >= ((epoch_len < 1) ? 1 : epoch_len)) begin
-              count[h] = 0;
-              epoch[h] = (epoch[h] + 1) & 15;
-              absolute[h]++;
-            end
+      while (due.size() > 0 && due[0] <= edge_index) begin
+        int edge_due;
+        edge_due = due.pop_front();
+        if (edge_due == edge_index && counts_on(edge_index)) begin
+          count++;
+          if (count >= ((epoch_len < 1) ? 1 : epoch_len)) begin
+            count = 0;
+            epoch = (epoch + 1) & 15;
+            absolute++;
           end
         end
       end
     endfunction
 
-    // epoch that a packet accepted on the next edge would use, if every live choice agrees
-    function bit epoch_next(int edge_index, int epoch_len, output int value);
-      bit first;
-      first = 1'b1;
-      value = 0;
-      for (int h = 0; h < COUNT; h++) begin
-        if (alive[h]) begin
-          int e;
-          int c;
-          e = epoch[h];
-          c = count[h];
-          for (int i = 0; i < pending_size[h]; i++)
-            if (pending_at(h, i) == edge_index
-                && !(core_held && (resume_edge[h] < 0 || edge_index < resume_edge[h]))) begin
-              c++;
-              if (c >= ((epoch_len < 1) ? 1 : epoch_len)) begin
-                c = 0;
-                e = (e + 1) & 15;
-              end
-            end
-          if (first)
-            value = e;
-          else if (e != value)
-            return 0;
-          first = 1'b0;
-        end
-      end
-      return 1;
-    endfunction
-
-    function bit agreed(output int value, output longint absolute_value);
-      bit first;
-      first = 1'b1;
-      value = 0;
-      absolute_value = 0;
-      for (int h = 0; h < COUNT; h++) begin
-        if (alive[h]) begin
-          if (first) begin
-            value = epoch[h];
-            absolute_value = absolute[h];
-          end else if (epoch[h] != value)
-            return 0;
-          first = 1'b0;
-        end
-      end
-      return 1;
-    endfunction
-
     function bit tick_due(int edge_index);
-      for (int h = 0; h < COUNT; h++)
-        if (alive[h])
-          for (int i = 0; i < pending_size[h]; i++)
-            if (pending_at(h, i) == edge_index)
-              return 1;
+      foreach (due[i])
+        if (due[i] == edge_index)
+          return 1;
       return 0;
-    endfunction
-
-    function int max_count();
-      int value;
-      value = 0;
-      for (int h = 0; h < COUNT; h++)
-        if (alive[h] && count[h] > value)
-          value = count[h];
-      return value;
-    endfunction
-
-    function int live();
-      int value;
-      value = 0;
-      for (int h = 0; h < COUNT; h++)
-        value += alive[h];
-      return value;
-    endfunction
-
-    // keep the choices whose epoch matches an EPOCH read, returns 0 when none is left
-    function bit keep(int predicted[COUNT], int observed);
-      int left;
-      left = 0;
-      for (int h = 0; h < COUNT; h++)
-        if (alive[h] && predicted[h] == observed)
-          left++;
-      if (left == 0)
-        return 0;
-      for (int h = 0; h < COUNT; h++)
-        if (predicted[h] != observed)
-          alive[h] = 1'b0;
-      return 1;
-    endfunction
-
-    function string describe();
-      string text;
-      if (live() == COUNT)
-        return " any";
-      text = "";
-      for (int h = 0; h < COUNT; h++)
-        if (alive[h])
-          text = {text, $sformatf(" %0d/%0d/%0d", ref_assert[h], ref_release[h], core_release[h])};
-      return text;
     endfunction
   endclass
 

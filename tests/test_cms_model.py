@@ -78,16 +78,30 @@ def test_clear_writes_zero_segments_with_the_epoch():
 
 # hash
 
-def test_reset_words_follow_the_xorshift_recurrence():
-    state = 0x9E3779B9
-    state ^= (state << 13) & 0xFFFFFFFF
-    state ^= state >> 17
-    state ^= (state << 5) & 0xFFFFFFFF
-    assert m.hash_reset_words(0)[0] == state
-    row1 = m.hash_reset_words(1)
-    assert len(row1) == 27
-    assert row1 != m.hash_reset_words(0)
-    assert all(0 <= w <= 0xFFFFFFFF for w in row1)
+def test_reset_words_follow_the_integer_mix():
+    def mix(s):
+        s ^= s >> 16
+        s = (s * 0x85EBCA6B) % 2**32
+        s ^= s >> 13
+        s = (s * 0xC2B2AE35) % 2**32
+        return s ^ (s >> 16)
+    assert m.hash_reset_words(0)[0] == mix(0x9E3779B9)
+    assert m.hash_reset_words(2)[5] == mix((0x9E3779B9 * 60) % 2**32)
+    assert m.hash_reset_words(5)[26] == mix((0x9E3779B9 * 162) % 2**32)
+    assert all(len(m.hash_reset_words(r)) == 27 for r in range(6))
+
+
+def test_reset_matrices_of_six_rows_have_full_rank():
+    pivots = {}
+    for r in range(6):
+        for row in m.matrix_rows(m.hash_reset_words(r)):
+            while row:
+                top = row.bit_length() - 1
+                if top not in pivots:
+                    pivots[top] = row
+                    break
+                row ^= pivots[top]
+    assert len(pivots) == 54
 
 
 def test_identity_matrix_takes_the_low_key_bits():
@@ -197,33 +211,40 @@ def test_epoch_wraps_modulo_sixteen():
 
 # ticks around a ref reset
 
-def test_ref_reset_clears_the_tick_register_and_stops_the_ticks():
-    block = m.Block({"core_period_ps": PERIOD, "core_first_edge_ps": FIRST})
-    block.ref_edge(edge_time(10) + 1)
-    block.ref_edge(edge_time(20) + 1)
-    block.ref_edge(edge_time(30) + 1)
-    block.ref_reset(0, edge_time(35) + 2)
-    block.ref_edge(edge_time(40) + 1)
-    block.ref_edge(edge_time(50) + 1)
-    at_pin = [t for t in block.timelines if t.ref_assert == 0][0]
-    on_edge = [t for t in block.timelines if t.ref_assert == 1][0]
-    assert list(at_pin.pending) == [14, 24, 34, 39]
-    assert list(on_edge.pending) == [14, 24, 34, 44]
-    assert at_pin.toggle == 0 and on_edge.toggle == 0
-
-
-def test_ticks_resume_on_the_chosen_edge_after_the_release():
-    block = m.Block({"core_period_ps": PERIOD, "core_first_edge_ps": FIRST})
-    block.ref_reset(0, edge_time(1) + 2)
-    block.ref_reset(1, edge_time(5) + 2)
+def ticks_through_a_ref_reset(toggle, ref_edges_before_release):
+    ticks = m.Ticks()
+    ticks.toggle = toggle
+    ticks.ref_reset(0)
+    for k in range(ref_edges_before_release):
+        ticks.ref_edge(10 * (k + 1))
+    ticks.ref_reset(1)
     for k in range(6):
-        block.ref_edge(edge_time(10 + 10 * k) + 1)
-    for t in block.timelines:
-        assert len(t.pending) == 6 - t.ref_release + 1
+        ticks.ref_edge(100 + 10 * k)
+    return list(ticks.pending)
+
+
+def test_ref_reset_counts_two_edges_and_gives_the_third_only_from_one():
+    assert ticks_through_a_ref_reset(0, 4)[:2] == [14, 24]
+    assert ticks_through_a_ref_reset(0, 4)[2] == 144
+    assert ticks_through_a_ref_reset(1, 4)[:3] == [14, 24, 34]
+
+
+def test_ticks_resume_on_the_fifth_ref_edge_after_the_release():
+    assert ticks_through_a_ref_reset(0, 4)[2:] == [144, 154]
+    assert ticks_through_a_ref_reset(1, 6)[3:] == [144, 154]
+
+
+def test_core_counts_ticks_from_edge_five_after_its_release():
+    ticks = m.Ticks()
+    ticks.resume_edge = 105
+    ticks.pending.extend([103, 104, 105, 106])
+    for edge in range(100, 108):
+        ticks.apply(edge, True, 1)
+    assert ticks.counter.epoch == 2
 
 
 def test_reset_lines_of_a_trace_are_not_ref_edges():
-    lines = startup_trace([1, 2, 21 << 16])
+    lines = startup_trace([1, 2, 20 << 16])
     header, timed, _, _ = m.parse_trace(lines)
     assert [e for _, _, e in timed if e[0] == "edge"] == []
     assert len([e for _, _, e in timed if e[0] == "reset"]) == 4
@@ -257,27 +278,27 @@ def startup_trace(results):
 
 
 def test_trace_check_passes_on_a_good_trace():
-    # slots from the ready edge to first + 19 hold no update, so 21 sweeps precede the read
-    block = m.check_trace(startup_trace([1, 2, 21 << 16]))
+    # slots first to first + 19 hold no update, so the read's own slot sweeps cell 20
+    block = m.check_trace(startup_trace([1, 2, 20 << 16]))
     assert block.errors == []
     assert block.results_checked == 4
-    assert block.status_offsets == {0}
+    assert block.sweeps == 39
 
 
 def test_trace_check_fails_on_a_changed_result():
-    block = m.check_trace(startup_trace([1, 3, 21 << 16]))
+    block = m.check_trace(startup_trace([1, 3, 20 << 16]))
     assert len(block.errors) == 1
     assert "estimate=3" in block.errors[0]
 
 
 def test_trace_check_fails_on_a_missing_result():
-    lines = [line for line in startup_trace([1, 2, 21 << 16]) if " 0003 " not in line or " pkt " in line]
+    lines = [line for line in startup_trace([1, 2, 20 << 16]) if " 0003 " not in line or " pkt " in line]
     block = m.check_trace(lines)
     assert any("missing result" in e for e in block.errors)
 
 
 def test_trace_check_rejects_an_unfinished_trace():
-    lines = [line for line in startup_trace([1, 2, 21 << 16]) if "trace end" not in line]
+    lines = [line for line in startup_trace([1, 2, 20 << 16]) if "trace end" not in line]
     try:
         m.check_trace(lines)
     except m.TraceError:
