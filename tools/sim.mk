@@ -1,0 +1,79 @@
+POPPY ?= poppy
+FLOW_HOME ?= /opt/orfs/flow
+RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+
+SIM_DIR := build/tb/sim
+SIM_BENCH ?= tb/cms_tb_pkg.sv tb/astern_cms_tb.sv
+SIM_CELLS := $(SIM_DIR)/cells.v
+SIM_SOURCES = $(SIM_CELLS) rtl/models/fakeregfile_128x64.sv $(RTL_FILES) $(SIM_BENCH)
+SIM_OPTIONS := --timescale 1ps/1ps -nospecify --top astern_cms_tb -Irtl -Itb --threads 1
+SIM_PERIOD := +period_ns=0.888
+SIM_PLUSARGS ?=
+
+SIM_RANDOM_TESTS ?= core_reset ref_reset both_resets
+SIM_SEEDS ?= 1 2 3
+MODEL_RUNS ?= test=workload test=random,seed=1 test=random,seed=2
+
+.PHONY: sim-random sim-xcheck model-check sim-fault-cases
+
+# the kit models the clock gate only under its RVT name, so the LVT cell that the RTL
+# instantiates is a renamed copy made at run time
+SIM_CELL_SOURCE := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+$(SIM_CELLS): $(SIM_CELL_SOURCE)
+	mkdir -p $(@D)
+	awk '/^primitive altos_latch /{on=1} on{print} on && /^endprimitive/{exit}' $< > $@.part
+	awk '/^module ICGx1_ASAP7_75t_R /,/^endmodule/' $< | sed 's/ICGx1_ASAP7_75t_R/ICGx1_ASAP7_75t_L/' >> $@.part
+	grep -q "^module ICGx1_ASAP7_75t_L " $@.part
+	mv $@.part $@
+
+# the simulator exits 0 on BENCH FAIL, so a run passes only on its last line
+SIM_JUDGE = if tail -n 1 $(1) | grep -qx "BENCH PASS" && ! grep -q "unknown value" $(1); \
+	then echo "pass $(1)"; else echo "FAIL $(1): $$(grep -m 1 -E "^ERROR|BENCH FAIL" $(1))"; false; fi
+
+# reset runs from random two-state starts of the design's registers and memories
+sim-random: $(SIM_CELLS)
+	@mkdir -p $(SIM_DIR)/random
+	@failed=0; for test in $(SIM_RANDOM_TESTS); do for seed in $(SIM_SEEDS); do \
+		log=$(SIM_DIR)/random/$$test.$$seed.log; \
+		$(POPPY) sim $(SIM_OPTIONS) --two-state=random:$$seed --two-state-module astern_cms $(SIM_SOURCES) \
+			+test=$$test $(SIM_PERIOD) $(SIM_PLUSARGS) > $$log 2>&1 || { tail -5 $$log; failed=1; continue; }; \
+		$(call SIM_JUDGE,$$log) || failed=1; \
+	done; done; exit $$failed
+
+# four-state run of the resets and a few packets, in which no output may be unknown
+sim-xcheck: $(SIM_CELLS)
+	@mkdir -p $(SIM_DIR)
+	@log=$(SIM_DIR)/xcheck.log; \
+	$(POPPY) sim $(SIM_OPTIONS) $(SIM_SOURCES) +test=first_packets $(SIM_PERIOD) $(SIM_PLUSARGS) > $$log 2>&1 \
+		|| { tail -5 $$log; exit 1; }; \
+	$(call SIM_JUDGE,$$log)
+
+# traces of the workload and random runs, replayed through the reference model
+model-check: $(SIM_CELLS)
+	@mkdir -p $(SIM_DIR)/model
+	@failed=0; for run in $(MODEL_RUNS); do \
+		trace=$(SIM_DIR)/model/$$run.trace; \
+		$(POPPY) sim $(SIM_OPTIONS) $(SIM_SOURCES) $$(echo +$$run | sed 's/,/ +/g') $(SIM_PERIOD) +trace \
+			> $$trace 2>&1 || { tail -5 $$trace; failed=1; continue; }; \
+		$(call SIM_JUDGE,$$trace) || failed=1; \
+		python3 model/cms_model.py $$trace > $$trace.model 2>&1; status=$$?; cat $$trace.model | tail -4; \
+		[ $$status -eq 0 ] || { echo "FAIL $$trace: the reference model disagrees (exit $$status)"; failed=1; }; \
+	done; exit $$failed
+
+# each target must fail on a bad input: an unknown test, a planted X and a changed result
+SIM_FAULT_DIR := $(SIM_DIR)/faults
+sim-fault-cases: $(SIM_CELLS)
+	@mkdir -p $(SIM_FAULT_DIR)
+	! $(MAKE) --no-print-directory -f tools/sim.mk sim-random SIM_DIR=$(SIM_FAULT_DIR) \
+		SIM_RANDOM_TESTS=no_such_test SIM_SEEDS=1 > $(SIM_FAULT_DIR)/random.make.log 2>&1
+	grep -q "FAIL .*unknown test no_such_test" $(SIM_FAULT_DIR)/random.make.log
+	! $(MAKE) --no-print-directory -f tools/sim.mk sim-xcheck SIM_DIR=$(SIM_FAULT_DIR) \
+		SIM_PLUSARGS=+plant_x > $(SIM_FAULT_DIR)/xcheck.make.log 2>&1
+	grep -q "FAIL .*unknown value on a control output" $(SIM_FAULT_DIR)/xcheck.make.log
+	$(POPPY) sim $(SIM_OPTIONS) $(SIM_SOURCES) +test=first_packets $(SIM_PERIOD) +trace > $(SIM_FAULT_DIR)/good.trace 2>&1
+	python3 model/cms_model.py $(SIM_FAULT_DIR)/good.trace > $(SIM_FAULT_DIR)/good.model
+	awk '$$1 == "trace" && $$2 == "res" && !done && $$5 > 0 { $$5 = $$5 + 1; done = 1 } { print }' \
+		$(SIM_FAULT_DIR)/good.trace > $(SIM_FAULT_DIR)/changed.trace
+	! python3 model/cms_model.py $(SIM_FAULT_DIR)/changed.trace > $(SIM_FAULT_DIR)/changed.model
+	grep -q "^MISMATCH .*estimate=" $(SIM_FAULT_DIR)/changed.model
+	@echo "sim-random, sim-xcheck and model-check failed on their bad inputs, as they must"
