@@ -45,6 +45,7 @@ all: place
 FORCE:
 
 include tools/tools.mk
+include tools/sim.mk
 
 $(FLOW_DIR)/synth $(FLOW_DIR)/place:
 	mkdir -p $@
@@ -102,3 +103,8 @@ ci-flow:
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
+
+# continuous integration: model tests, bench, mutants, coverage, simulator checks and the flow through placement
+.PHONY: ci
+ci:
+	python3 scripts/ci.py

@@ -240,11 +240,14 @@ the index (mod 512). A sweep produces no result. A register packet and a sweep
 can therefore share one cycle.
 
 After a core reset the sweeper issues a clear of cells 0, 1, ..., 511 in 512
-consecutive cycles, with `ing_ready` low. Counting the first `core_clk` edge
-after the release of `core_rst_n` as edge 1, the clear of cell i is issued on
-edge 5 + i, and `ing_ready` rises on edge 516, the edge that issues the clear
-of cell 511. The first packet can be accepted on edge 517, and the sweep index
-is then 0.
+consecutive slots, with `ing_ready` low. Counting the first `core_clk` edge
+after the release of `core_rst_n` as edge 1, the clear of cell i takes the
+slot of edge 4 + i, and `ing_ready` rises on edge 516. The slot of edge 516
+carries no packet, because `ing_ready` was low before it, so the sweeper uses
+it for cell 0. The first packet can be accepted on edge 517, and the sweep
+index is then 1. With `scan_mode` high the reset synchronizers are bypassed;
+counting the last edge before the release as edge 0, the clear of cell i then
+takes the slot of edge i and `ing_ready` rises on edge 512.
 
 Register map
 ------------
@@ -352,7 +355,9 @@ more register stages. Both clocks must run while a reset is asserted.
      - Effect
    * - `core_rst_n` alone
      - 4 `core_clk` cycles
-     - Within 3 `core_clk` edges of the assertion, the pipeline is emptied,
+     - On the third `core_clk` edge after the assertion (the fourth when the
+       assertion comes too close to the first edge for the synchronizer to
+       settle), the pipeline is emptied,
        `ing_ready` and `egr_valid` fall, and every register returns to its
        reset value, epoch number and tick count included. Results already
        launched stay whole. The clear pass follows the release. Ticks that
@@ -368,10 +373,11 @@ more register stages. Both clocks must run while a reset is asserted.
    * - Both
      - 4 cycles of each clock
      - As each reset alone. Ticks from the first two `ref_clk` edges after
-       the assertion that reach the core after its own reset has ended are
-       counted.
+       the assertion are counted when they reach the tick counter on or after
+       the fifth `core_clk` edge after the release of `core_rst_n`, the edge
+       on which the counter leaves its reset.
 
-A packet accepted in the at most three cycles between the assertion of
+A packet accepted in the at most four cycles between the assertion of
 `core_rst_n` and the reset reaching the pipeline is discarded and gives no
 result. No packet is accepted while `ing_ready` is low, and none is dropped
 while it is high.

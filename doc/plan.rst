@@ -57,8 +57,8 @@ epochs spans 13.1 us.
 
 After a core reset the sweeper runs a clear pass that writes a zero cell with
 tag 0 into every cell in 512 consecutive cycles, with `ing_ready` low. Normal
-sweeping starts at cell 0 when the clear pass ends, about 517 cycles after the
-release.
+sweeping starts at cell 0 in the slot in which `ing_ready` rises, 516 cycles
+after the release.
 
 Pipeline
 --------

@@ -336,7 +336,7 @@ class Block:
                 if since != ready_edge:
                     self.fail(f"ing_ready rose on edge {since} after the core reset release")
                 self.state = "run"
-                self.sweeps_from = edge + 1
+                self.sweeps_from = edge
                 self.sweep_index = 0
             elif since == ready_edge:
                 self.fail(f"ing_ready still low on edge {ready_edge} after the core reset release")

@@ -475,7 +475,7 @@ module astern_cms_tb;
       if (edge_index - release_base != first_clear_edge + CELLS - 1)
         fail($sformatf("ing_ready rose on edge %0d after the core reset release", edge_index - release_base));
       state = RUNNING;
-      sweeps_from = edge_index + 1;
+      sweeps_from = edge_index;
       sweep_index = 0;
       ticks.core_running();
       for (int c = 0; c < CELLS; c++)

@@ -244,7 +244,7 @@ def test_core_counts_ticks_from_edge_five_after_its_release():
 
 
 def test_reset_lines_of_a_trace_are_not_ref_edges():
-    lines = startup_trace([1, 2, 20 << 16])
+    lines = startup_trace([1, 2, 21 << 16])
     header, timed, _, _ = m.parse_trace(lines)
     assert [e for _, _, e in timed if e[0] == "edge"] == []
     assert len([e for _, _, e in timed if e[0] == "reset"]) == 4
@@ -278,27 +278,27 @@ def startup_trace(results):
 
 
 def test_trace_check_passes_on_a_good_trace():
-    # slots first to first + 19 hold no update, so the read's own slot sweeps cell 20
-    block = m.check_trace(startup_trace([1, 2, 20 << 16]))
+    # the ready slot sweeps cell 0 and slots first to first + 19 hold no update, so the read's own slot sweeps cell 21
+    block = m.check_trace(startup_trace([1, 2, 21 << 16]))
     assert block.errors == []
     assert block.results_checked == 4
-    assert block.sweeps == 39
+    assert block.sweeps == 40
 
 
 def test_trace_check_fails_on_a_changed_result():
-    block = m.check_trace(startup_trace([1, 3, 20 << 16]))
+    block = m.check_trace(startup_trace([1, 3, 21 << 16]))
     assert len(block.errors) == 1
     assert "estimate=3" in block.errors[0]
 
 
 def test_trace_check_fails_on_a_missing_result():
-    lines = [line for line in startup_trace([1, 2, 20 << 16]) if " 0003 " not in line or " pkt " in line]
+    lines = [line for line in startup_trace([1, 2, 21 << 16]) if " 0003 " not in line or " pkt " in line]
     block = m.check_trace(lines)
     assert any("missing result" in e for e in block.errors)
 
 
 def test_trace_check_rejects_an_unfinished_trace():
-    lines = [line for line in startup_trace([1, 2, 20 << 16]) if "trace end" not in line]
+    lines = [line for line in startup_trace([1, 2, 21 << 16]) if "trace end" not in line]
     try:
         m.check_trace(lines)
     except m.TraceError:
