@@ -10,7 +10,11 @@ configuration in band and return their data through the same result path.
 All behaviour below is stated in `core_clk` cycles. A packet is *accepted*
 when `ing_valid` and `ing_ready` are both high at a rising edge of `core_clk`.
 That edge is the packet's sampling edge, and its result is launched on the
-ninth rising edge after it.
+ninth rising edge after it. There is no back-pressure: a packet presented
+while `ing_ready` is low is dropped and gives no result, so the parser must
+wait for `ing_ready`. The parser leaves at least one cycle in every 64 free
+of updates and queries for the sweeper, and that cycle may still carry a
+register packet.
 
 Ports
 -----
