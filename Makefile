@@ -46,6 +46,7 @@ FORCE:
 
 include tools/tools.mk
 include tools/sim.mk
+include tools/scan.mk
 
 $(FLOW_DIR)/synth $(FLOW_DIR)/place:
 	mkdir -p $@
