@@ -1,5 +1,7 @@
 GATESYN ?= gatesyn
 LAYPNR ?= /usr/local/bin/laypnr
+# the layout tool under a neutral name, for the checks in the Makefile
+LAYOUT_SHELL = $(LAYPNR)
 OPENROAD ?= openroad
 EQCHECK ?= eqcheck
 
@@ -89,15 +91,50 @@ check-supply-fault: $(PLACED_DEF)
 EQUIV_DIR := $(FLOW_DIR)/eqcheck
 check-equivalence: eqcheck
 
-eqcheck: $(PLACED_DEF)
+EQUIV_NETLIST ?= $(FLOW_DIR)/final/astern_cms.v
+eqcheck: $(FINAL_ODB)
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
 	$(GATESYN) ref --top astern_cms $(addprefix --lib ,$(LAYOUT_LIBS)) --remove-port scan_out \
 		--findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/astern_cms.ref.v $(RTL_FILES) \
 		> $(EQUIV_DIR)/ref.log 2>&1 || (tail -20 $(EQUIV_DIR)/ref.log; exit 1)
 	perl -0pe 's/,\s*scan_out\);/);/; s/\n output \[7:0\] scan_out;/\n wire [7:0] scan_out;/' \
-		$(PLACED_NETLIST) > $(EQUIV_DIR)/in/astern_cms.placed.v
+		$(EQUIV_NETLIST) > $(EQUIV_DIR)/in/astern_cms.placed.v
 	cp -r $(FLOW_DIR)/synth/stages $(EQUIV_DIR)/in/stages
 	sed -e "s|LIBERTY_FILES|[$(shell echo $(LAYOUT_LIBS) | sed 's/ /, /g')]|" tools/eqcheck.yaml > $(EQUIV_DIR)/job.yaml
 	cd $$(realpath $(EQUIV_DIR)) && $(EQCHECK) --config job.yaml > run.log 2>&1; \
 		status=$$?; tail -15 run.log; echo "eqcheck exit $$status"; exit $$status
+
+# scan chains, clock tree and routing, each restarted when its own inputs changed
+define stage_views
+	PLACED_ODB=$(1) VIEW_DIR=$(dir $(1)) $(LAYPNR) -exit flow/write_views.tcl > $(dir $(1))views.log 2>&1 \
+		|| (tail -30 $(dir $(1))views.log; exit 1)
+endef
+
+$(SCAN_ODB): $(PLACED_ODB) FORCE | $(FLOW_DIR)/scan
+	@$(STAGE_INPUTS) $(ORFS_RESULTS)/3_4_place_resized.sha256 --remove $(ORFS_RESULTS)/3_4_place_resized.odb \
+		$(SCAN_INPUTS)
+	$(ORFS) $(ORFS_RESULTS)/3_4_place_resized.odb
+	cmp -s $(ORFS_RESULTS)/3_4_place_resized.odb $@ || (cp $(ORFS_RESULTS)/3_4_place_resized.odb $@ && $(call stage_views,$@))
+
+$(CTS_ODB): $(SCAN_ODB) FORCE | $(FLOW_DIR)/cts
+	@$(STAGE_INPUTS) $(ORFS_RESULTS)/4_1_cts.sha256 --remove $(ORFS_RESULTS)/4_1_cts.odb $(CTS_INPUTS)
+	$(ORFS) $(ORFS_RESULTS)/4_cts.odb
+	cmp -s $(ORFS_RESULTS)/4_cts.odb $@ || (cp $(ORFS_RESULTS)/4_cts.odb $@ && $(call stage_views,$@))
+
+$(GRT_ODB): $(CTS_ODB) FORCE | $(FLOW_DIR)/grt
+	$(ORFS) $(ORFS_RESULTS)/5_1_grt.odb
+	cmp -s $(ORFS_RESULTS)/5_1_grt.odb $@ || (cp $(ORFS_RESULTS)/5_1_grt.odb $@ && $(call stage_views,$@))
+
+$(ROUTE_ODB): $(GRT_ODB) FORCE | $(FLOW_DIR)/route
+	@$(STAGE_INPUTS) $(ORFS_RESULTS)/5_2_route.sha256 --remove $(ORFS_RESULTS)/5_2_route.odb $(ROUTE_INPUTS)
+	$(ORFS) $(ORFS_RESULTS)/5_2_route.odb
+	cmp -s $(ORFS_RESULTS)/5_2_route.odb $@ || (cp $(ORFS_RESULTS)/5_2_route.odb $@ && $(call stage_views,$@))
+
+$(FINAL_ODB): $(ROUTE_ODB) FORCE | $(FLOW_DIR)/final
+	@$(STAGE_INPUTS) $(ORFS_RESULTS)/6_report.sha256 --remove $(ORFS_WORK)/logs/asap7/astern_cms/base/6_report.log \
+		$(FINAL_INPUTS)
+	$(ORFS) $(ORFS_RESULTS)/6_final.gds
+	cmp -s $(ORFS_RESULTS)/6_final.odb $@ || (cp $(ORFS_RESULTS)/6_final.odb $@ && $(call stage_views,$@))
+	cp $(ORFS_RESULTS)/6_final.gds $(FLOW_DIR)/final/astern_cms.gds
+	cp $(ORFS_RESULTS)/6_final.v $(FLOW_DIR)/final/astern_cms.v
