@@ -12,12 +12,21 @@ PLACED_ODB := $(FLOW_DIR)/place/astern_cms.odb
 PLACED_DEF := $(FLOW_DIR)/place/astern_cms.def
 PLACED_NETLIST := $(FLOW_DIR)/place/astern_cms.v
 PLACED_IMAGE := $(FLOW_DIR)/astern_cms_placed.png
+SCAN_ODB := $(FLOW_DIR)/scan/astern_cms.odb
+CTS_ODB := $(FLOW_DIR)/cts/astern_cms.odb
+GRT_ODB := $(FLOW_DIR)/grt/astern_cms.odb
+ROUTE_ODB := $(FLOW_DIR)/route/astern_cms.odb
+FINAL_ODB := $(FLOW_DIR)/final/astern_cms.odb
+ROUTED_IMAGE := $(FLOW_DIR)/astern_cms_routed.png
 
 LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SLOW_LIBS := $(foreach vt,LVT RVT SLVT,$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
 	$(foreach group,AO_$(vt)_SS_nldm_211120 INVBUF_$(vt)_SS_nldm_220122 OA_$(vt)_SS_nldm_211120 SIMPLE_$(vt)_SS_nldm_211120,\
 	$(LIB_DIR)/asap7sc7p5t_$(group).lib.gz))
 LAYOUT_LIBS := $(SLOW_LIBS) $(LIB_DIR)/fakeregfile_128x64.lib
+corner_libs = $(foreach vt,LVT RVT SLVT,$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+	$(foreach group,AO_$(vt)_$(1)_nldm_211120 INVBUF_$(vt)_$(1)_nldm_220122 OA_$(vt)_$(1)_nldm_211120 SIMPLE_$(vt)_$(1)_nldm_211120,\
+	$(LIB_DIR)/asap7sc7p5t_$(group).lib.gz)) $(LIB_DIR)/fakeregfile_128x64.lib
 CELL_LEFS := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
 
@@ -31,6 +40,10 @@ FLOORPLAN_INPUTS := flow/config.mk flow/dont_use.tcl flow/pins.tcl flow/scan_swa
 MACRO_INPUTS := flow/macro_place.tcl flow/regions.tcl
 PDN_INPUTS := flow/pdn.tcl
 PLACE_INPUTS := flow/spares.tcl
+SCAN_INPUTS := flow/scan_chains.tcl
+CTS_INPUTS := flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl $(FUNC_SDC)
+ROUTE_INPUTS := flow/route.mk
+FINAL_INPUTS := flow/route.mk flow/final_pre.tcl
 LAYOUT_INPUTS := $(FLOORPLAN_INPUTS) $(MACRO_INPUTS) $(PDN_INPUTS) $(PLACE_INPUTS) $(FUNC_SDC) $(SDC_PROCEDURES)
 
 # a stage runs again when the content of one of its inputs changed, whatever the file dates
@@ -48,7 +61,7 @@ include tools/tools.mk
 include tools/sim.mk
 include tools/scan.mk
 
-$(FLOW_DIR)/synth $(FLOW_DIR)/place:
+$(FLOW_DIR)/synth $(FLOW_DIR)/place $(FLOW_DIR)/scan $(FLOW_DIR)/cts $(FLOW_DIR)/grt $(FLOW_DIR)/route $(FLOW_DIR)/final:
 	mkdir -p $@
 
 synth: synth-report
@@ -69,14 +82,18 @@ check-floorplan: $(PLACED_DEF)
 check-place: check-place-run
 
 # each check must fail on its bad input in tests/cases
-check-fault-cases: $(PLACED_DEF) check-supply-fault
+check-fault-cases: $(PLACED_DEF) $(SCAN_ODB) check-supply-fault
 	! $(MAKE) --no-print-directory check-floorplan FLOORPLAN_SETTINGS=tests/cases/config_top_layer_m8.mk \
 		> $(FLOW_DIR)/place/fault_floorplan.log 2>&1
 	grep -q "FAIL: MAX_ROUTING_LAYER is M8" $(FLOW_DIR)/place/fault_floorplan.log
 	! $(MAKE) --no-print-directory check-place-mode MODE=fault SDC=tests/cases/unmatched_name.func.sdc \
 		> $(FLOW_DIR)/place/fault_place.log 2>&1
 	grep -q "FAIL: SDC: .*u_epoch.no_such_register" $(FLOW_DIR)/place/fault_place.log
-	@echo "the floorplan, constraint and supply checks failed on their bad inputs, as they must"
+	! $(MAKE) --no-print-directory check-clock CLOCK_ODB=$(SCAN_ODB) CLOCK_PARASITICS=placement \
+		CLOCK_DIR=$(FLOW_DIR)/place/fault_clock \
+		> $(FLOW_DIR)/place/fault_clock.log 2>&1
+	grep -q "FAIL: ss: .* ahead of the mean flop, under 40" $(FLOW_DIR)/place/fault_clock.log
+	@echo "the floorplan, constraint, supply and clock checks failed on their bad inputs, as they must"
 
 # the synchronizer's second stage feeding logic must fail, and the same netlist without that connection pass
 RESET_FAULT := tests/cases/reset_sync_drives_logic.v
@@ -97,15 +114,79 @@ ci-flow:
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory check-place
+	$(MAKE) --no-print-directory scan
+	$(MAKE) --no-print-directory check-scan
 	$(MAKE) --no-print-directory check-fault-cases
 	$(MAKE) --no-print-directory check-resets
+	$(MAKE) --no-print-directory gds
 	$(MAKE) --no-print-directory check-equivalence
 	$(MAKE) --no-print-directory early
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
 
+# layout stages after placement
+.PHONY: scan cts grt route gds check-scan
+scan: $(SCAN_ODB)
+cts: $(CTS_ODB)
+grt: $(GRT_ODB)
+route: $(ROUTE_ODB)
+gds: $(FINAL_ODB) $(ROUTED_IMAGE)
+
+# clock tree against the plan on the routed and extracted layout: macro clock pins 40 to 60 ps ahead of the
+# mean flop at SS and 25 at FF, flop skew bounded, and clock-pin slew within 60 ps at the typical corner
+CLOCK_ODB ?= $(FINAL_ODB)
+CLOCK_PARASITICS ?= $(ORFS_RESULTS)/6_final.spef
+CLOCK_MAX_SKEW ?= 60
+CLOCK_DIR ?= $(FLOW_DIR)/clock
+CLOCK_RUN = ODB=$(CLOCK_ODB) SDC=$(FUNC_SDC) PARASITICS=$(CLOCK_PARASITICS) MAX_SKEW=
+.PHONY: check-clock
+check-clock: $(CLOCK_ODB)
+	mkdir -p $(CLOCK_DIR)
+	$(CLOCK_RUN)$(CLOCK_MAX_SKEW) CORNER=ss LIB_FILES="$(call corner_libs,SS)" ADVANCE_MIN=40 ADVANCE_MAX=60 MAX_SLEW= \
+		$(LAYOUT_SHELL) -threads 8 -exit scripts/check_clock.tcl > $(CLOCK_DIR)/ss.log 2>&1 || true
+	$(CLOCK_RUN)$(CLOCK_MAX_SKEW) CORNER=ff LIB_FILES="$(call corner_libs,FF)" ADVANCE_MIN=25 ADVANCE_MAX= MAX_SLEW= \
+		$(LAYOUT_SHELL) -threads 8 -exit scripts/check_clock.tcl > $(CLOCK_DIR)/ff.log 2>&1 || true
+	$(CLOCK_RUN) CORNER=tt LIB_FILES="$(call corner_libs,TT)" ADVANCE_MIN= ADVANCE_MAX= MAX_SLEW=60 \
+		$(LAYOUT_SHELL) -threads 8 -exit scripts/check_clock.tcl > $(CLOCK_DIR)/tt.log 2>&1 || true
+	grep -h -E "^(CLOCK|FAIL|CHECK)" $(CLOCK_DIR)/ss.log $(CLOCK_DIR)/ff.log $(CLOCK_DIR)/tt.log | head -60
+	grep -q "^CHECK PASS ss" $(CLOCK_DIR)/ss.log
+	grep -q "^CHECK PASS ff" $(CLOCK_DIR)/ff.log
+	grep -q "^CHECK PASS tt" $(CLOCK_DIR)/tt.log
+
 # continuous integration: model tests, bench, mutants, coverage, simulator checks and the flow through placement
 .PHONY: ci
 ci:
 	python3 scripts/ci.py
+
+# timing and size of a layout stage at SS and FF
+STAGE ?= cts
+STAGE_PARASITICS ?= placement
+STAGE_DIR := $(FLOW_DIR)/$(STAGE)
+STAGE_RUN = STAGE_ODB=$(STAGE_DIR)/astern_cms.odb FUNC_SDC=$(FUNC_SDC) PARASITICS=$(STAGE_PARASITICS) \
+	CLOCK_TREE_BUILT=$(if $(filter scan,$(STAGE)),0,1)
+.PHONY: stage-report
+stage-report: $(STAGE_DIR)/astern_cms.odb
+	$(STAGE_RUN) CORNER=ss LIB_FILES="$(call corner_libs,SS)" REPORT=$(STAGE_DIR)/timing_ss.rpt \
+		$(LAYOUT_SHELL) -threads 8 -exit flow/report_stage.tcl > $(STAGE_DIR)/report_ss.log 2>&1 \
+		|| (tail -20 $(STAGE_DIR)/report_ss.log; exit 1)
+	$(STAGE_RUN) CORNER=ff LIB_FILES="$(call corner_libs,FF)" REPORT=$(STAGE_DIR)/timing_ff.rpt \
+		$(LAYOUT_SHELL) -threads 8 -exit flow/report_stage.tcl > $(STAGE_DIR)/report_ff.log 2>&1 \
+		|| (tail -20 $(STAGE_DIR)/report_ff.log; exit 1)
+	cat $(STAGE_DIR)/timing_ss.rpt $(STAGE_DIR)/timing_ff.rpt
+
+$(ROUTED_IMAGE): $(FINAL_ODB) $(FLOW_DIR)/place/image_inputs.sha256
+	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(FLOW_DIR)/final/astern_cms.def IMAGE=$@ SHOW_ROUTES=1 \
+		$(OPENROAD) -no_init -threads 8 -exit flow/image.tcl > $(FLOW_DIR)/final/image.log 2>&1 \
+		|| (tail -30 $(FLOW_DIR)/final/image.log; exit 1)
+
+# chains 0 to 6 on core_clk and 7 on ref_clk, spares and the tick synchronizer's first stage left out
+SCAN_CHECK := python3 scripts/check_scan.py $(foreach chain,0 1 2 3 4 5 6,--chain $(chain):core_clk) --chain 7:ref_clk \
+	--leave-out spare_ --leave-out "u_epoch.u_tick_sync.stage_q[0]" --not-after "u_epoch.u_tick_sync.stage_q[0]"
+check-scan: $(SCAN_ODB)
+	$(SCAN_CHECK) $(FLOW_DIR)/scan/astern_cms.v
+	! python3 scripts/check_scan.py tests/cases/scan_mixed_clocks.v --chain 0:core_clk --chain 1:core_clk \
+		--not-after "u_epoch.u_tick_sync.stage_q[0]" > $(FLOW_DIR)/scan/fault_scan.log 2>&1
+	grep -q "FAIL: chain 0: enters u_epoch.u_tick_sync.stage_q\[0\]" $(FLOW_DIR)/scan/fault_scan.log
+	grep -q "FAIL: chain 1: u_tick.toggle_q.* is clocked from ref_clk" $(FLOW_DIR)/scan/fault_scan.log
+	@echo "the scan check failed on tests/cases/scan_mixed_clocks.v, as it must"

@@ -52,6 +52,8 @@ set_output_delay {*}$ref_outside -min 0 [get_ports {scan_out[7]}]
 if {[info exists ::env(FLOW_SCAN_EN_FREE)]} {
   set_input_delay {*}$core_outside -max 400 [get_ports scan_en]
   set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+  # scan_en is held low in functional operation and changes only in test, so its setup is checked in shift mode alone.
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 # tick crossing
@@ -63,8 +65,14 @@ set_false_path -hold -from [get_cells u_tick.toggle_q*] -to [get_cells u_epoch.u
 # reset inputs
 # Both resets are asserted asynchronously and released through a synchronizer, so their delay is bounded to one core period.
 set_max_delay 888 -ignore_clock_latency -from [get_ports {core_rst_n ref_rst_n}]
-# Hold has no meaning on an asynchronous reset input.
-set_false_path -hold -from [get_ports {core_rst_n ref_rst_n}]
+if {![info exists ::env(FLOW_SCAN_EN_FREE)]} {
+  # Hold has no meaning on an asynchronous reset input.
+  set_false_path -hold -from [get_ports {core_rst_n ref_rst_n}]
+} else {
+  # The layout flow repairs removal from the reset pins as in shift mode, where scan_mode passes them to the logic.
+  set_input_delay {*}$core_outside -min 0 [get_ports core_rst_n]
+  set_input_delay {*}$ref_outside -min 0 [get_ports ref_rst_n]
+}
 
 # variation
 set_timing_derate -early 0.95 -cell_delay

@@ -55,6 +55,22 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/spares.tcl
 
+# scan chains
+export PRE_RESIZE_TCL = $(PROJECT_ROOT)/flow/scan_chains.tcl
+
+# corners for repair
+export CORNERS = WC BC
+export WC_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export HOLD_SLACK_MARGIN = 10
+export SLEW_MARGIN = 10
+
+# clock tree
+include $(PROJECT_ROOT)/flow/cts.mk
+
+# routing
+include $(PROJECT_ROOT)/flow/route.mk
+
 # run
 export NUM_CORES = 8
 export SKIP_REPORT_METRICS = 1

@@ -5,10 +5,11 @@ foreach vt {L R SL} {
 read_lef $::env(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
 read_def $::env(PLACED_DEF)
 
-# cells, macros, regions and pins, with the grid above M6 faint
-save_image -resolution 0.2 \
-  -display_option {Layers/M1 false} -display_option {Layers/M2 false} -display_option {Layers/M3 false} \
-  -display_option {Layers/M4 false} -display_option {Layers/M5 false} -display_option {Layers/M6 false} \
-  -display_option {Layers/M7 false} -display_option {Layers/M8 false} -display_option {Layers/M9 false} \
-  -display_option {Misc/Regions true} \
-  $::env(IMAGE)
+# cells, macros, regions and pins, with the signal layers of a routed layout
+set routed [expr {[info exists ::env(SHOW_ROUTES)] && $::env(SHOW_ROUTES)}]
+set options {}
+foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
+  set shown [expr {$routed && $layer in {M2 M3 M4 M5 M6 M7}}]
+  lappend options -display_option [list Layers/$layer [expr {$shown ? "true" : "false"}]]
+}
+save_image -resolution 0.2 {*}$options -display_option {Misc/Regions true} $::env(IMAGE)

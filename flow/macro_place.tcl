@@ -36,16 +36,66 @@ if {$row_width > $core_right - $core_left} {
   utl::error FLW 11 "tiles need $row_width um, the core is [expr {$core_right - $core_left}] um wide"
 }
 
+# A pin edge that both an M3 and an M5 track cross gets vias on the pins themselves, which the router could not
+# clear of the macro's M4 supply stripes (over 1,700 spacing faults on such tiles). Such a column is moved by one
+# site, which keeps the channel within a site of its width.
+set ::pin_depth 0.024
+set tech [[ord::get_db] getTech]
+foreach layer {M3 M5} {
+  set grid [$block findTrackGrid [$tech findLayer $layer]]
+  set ::tracks($layer) [lmap track [$grid getGridX] { expr {double($track) / $dbu} }]
+}
+
+proc crossed {edge_left edge_right} {
+  global tracks
+  foreach layer {M3 M5} {
+    set hit 0
+    foreach track $tracks($layer) {
+      if {$track >= $edge_left - 1e-6 && $track <= $edge_right + 1e-6} {
+        set hit 1
+        break
+      }
+    }
+    if {!$hit} { return 0 }
+  }
+  return 1
+}
+
+proc blocked {left width orientation} {
+  global pin_depth
+  if {$orientation eq "MY"} {
+    return [crossed [expr {$left + $width - $pin_depth}] [expr {$left + $width}]]
+  }
+  crossed $left [expr {$left + $pin_depth}]
+}
+
 # banks 0 and 1 in the west column, 2 and 3 in the east, bank 0 and 2 at the bottom
 set x [on_grid [expr {($core_left + $core_right - $row_width) / 2}] $core_left $site_width]
 foreach row $rows {
+  set east_left [on_grid [expr {$x + $macro_width + $channel}] $core_left $site_width]
+  set west_shift 0
+  set east_shift 0
+  foreach pair {{0 0} {-1 0} {0 1} {0 -1} {1 0} {-1 -1} {1 1} {-1 1} {1 -1}} {
+    lassign $pair west east
+    set west_left [expr {$x + $west * $site_width}]
+    set east_at [expr {$east_left + $east * $site_width}]
+    if {abs($east_at - $west_left - $macro_width - $channel) > $site_width - 1e-6} { continue }
+    if {![blocked $west_left $macro_width MY] && ![blocked $east_at $macro_width R0]} {
+      lassign $pair west_shift east_shift
+      break
+    }
+  }
+  if {[blocked [expr {$x + $west_shift * $site_width}] $macro_width MY] ||
+      [blocked [expr {$east_left + $east_shift * $site_width}] $macro_width R0]} {
+    utl::warn FLW 12 "row $row keeps a pin edge that M3 and M5 tracks both cross"
+  }
   foreach bank {0 1 2 3} {
     set inst [dict get $tiles $row $bank]
     if {$bank < 2} {
-      set left $x
+      set left [expr {$x + $west_shift * $site_width}]
       set orientation MY
     } else {
-      set left [on_grid [expr {$x + $macro_width + $channel}] $core_left $site_width]
+      set left [expr {$east_left + $east_shift * $site_width}]
       set orientation R0
     }
     set bottom [expr {$core_bottom + ($bank % 2) * ($macro_height + $stack_gap)}]

@@ -50,7 +50,8 @@ foreach row [lsort -integer $rows] {
 }
 
 # the gaps between tiles carry straps and no rows, and strips of a few um at the ends of the tile row would
-# only collect stray cells, so placement is kept out of both
+# only collect stray cells, so placement is kept out of both. The end strips hold the rows' end caps, which the
+# legality check fails under a hard blockage, so the blockages there are soft.
 set tile_edges [list [$core xMin]]
 foreach row [lsort -integer $rows] {
   lappend tile_edges [tcl::mathfunc::min {*}[lmap box $boxes($row,west) { lindex $box 0 }]] \
@@ -60,8 +61,10 @@ lappend tile_edges [$core xMax]
 set last [expr {[llength $tile_edges] - 2}]
 set index 0
 foreach {left right} $tile_edges {
-  if {$right > $left && (($index > 0 && $index < $last) || $right - $left < 5 * $dbu)} {
+  if {$right > $left && $index > 0 && $index < $last} {
     odb::dbBlockage_create $block $left $bottom $right $top
+  } elseif {$right > $left && $right - $left < 5 * $dbu} {
+    [odb::dbBlockage_create $block $left $bottom $right $top] setSoft
   }
   incr index 2
 }

@@ -43,6 +43,30 @@ foreach region [$block getRegions] {
 dict set places decoder [concat [centre $block "u_ingress.*"] {{}}]
 dict set places sweeper [concat [centre $block "u_sweep.*"] {{}}]
 
+# the first free spot at or after left in a row, past the taps and other fixed cells already on it
+proc clear_of_taps {block row left width} {
+  global fixed_spans
+  if {![info exists fixed_spans]} {
+    set fixed_spans {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock] || !([$inst isFixed] || [$inst getPlacementStatus] eq "FIRM")} { continue }
+      set box [$inst getBBox]
+      dict lappend fixed_spans [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+  }
+  set bottom [[$row getBBox] yMin]
+  if {![dict exists $fixed_spans $bottom]} {
+    return $left
+  }
+  foreach span [lsort -integer -index 0 [dict get $fixed_spans $bottom]] {
+    lassign $span span_left span_right
+    if {$span_left < $left + $width && $left < $span_right} {
+      set left $span_right
+    }
+  }
+  return $left
+}
+
 # the spares of one place go side by side on legal sites, a few um per row, rows upward from the spot
 proc place_in_rows {block cells x y} {
   set rows {}
@@ -70,6 +94,7 @@ proc place_in_rows {block cells x y} {
       set start [expr {$origin + max(0, ($x - $span / 2 - $origin) / $site) * $site}]
       set left $start
     }
+    set left [clear_of_taps $block $row $left $width]
     $inst setOrient [$row getOrient]
     $inst setLocation $left [[$row getBBox] yMin]
     $inst setPlacementStatus FIRM

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Holds the placed DEF and the flow settings to the floorplan and scan targets."""
 import argparse
+import os
 import re
 import sys
 
@@ -22,7 +23,8 @@ def read_settings(path, settings=None):
         for line in handle:
             include = re.match(r"\s*include\s+(\S+)", line)
             if include:
-                read_settings(include.group(1), settings)
+                root = os.path.dirname(os.path.dirname(os.path.abspath(path)))
+                read_settings(include.group(1).replace("$(PROJECT_ROOT)", root), settings)
             match = re.match(r"\s*export\s+(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
             if match:
                 settings[match.group(1)] = match.group(2)
