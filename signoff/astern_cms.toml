@@ -39,3 +39,8 @@ reason = "scan chains are stitched after placement; functional mode holds the te
 what = "unread_input"
 names = ["ing_mirror"]
 reason = "the mirror flag is carried to the block for a later revision and is not read by this one"
+
+# feed points on the M9 straps, 50 um apart for each rail, with VSS half a pitch away from VDD
+[power]
+sources.VDD = [["M9", 19.58, 20.0], ["M9", 69.58, 20.0], ["M9", 119.58, 20.0], ["M9", 169.58, 20.0], ["M9", 19.58, 70.0], ["M9", 69.58, 70.0], ["M9", 119.58, 70.0], ["M9", 169.58, 70.0], ["M9", 19.58, 120.0], ["M9", 69.58, 120.0], ["M9", 119.58, 120.0], ["M9", 169.58, 120.0]]
+sources.VSS = [["M9", 32.08, 45.0], ["M9", 82.08, 45.0], ["M9", 132.08, 45.0], ["M9", 182.08, 45.0], ["M9", 32.08, 95.0], ["M9", 82.08, 95.0], ["M9", 132.08, 95.0], ["M9", 182.08, 95.0]]
