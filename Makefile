@@ -154,10 +154,26 @@ check-clock: $(CLOCK_ODB)
 	grep -q "^CHECK PASS ff" $(CLOCK_DIR)/ff.log
 	grep -q "^CHECK PASS tt" $(CLOCK_DIR)/tt.log
 
-# continuous integration: model tests, bench, mutants, coverage, simulator checks and the flow through placement
-.PHONY: ci
+# continuous integration: model tests, bench, mutants, coverage, simulator checks and the flow to GDS
+.PHONY: ci signoff
 ci:
-	python3 scripts/ci.py
+	python3 scripts/ci.py ci
+
+# the layout from committed files, the sign-off command and the project's own checks
+signoff:
+	python3 scripts/ci.py signoff
+
+# SLVT share of the final netlist, the specification's limit being 25%
+SLVT_LIMIT := 25
+.PHONY: check-slvt check-slvt-fault
+check-slvt: $(FINAL_ODB)
+	python3 scripts/cell_report.py $(FLOW_DIR)/final/astern_cms.v $(LAYOUT_LIBS) --max-slvt-pct $(SLVT_LIMIT)
+
+check-slvt-fault: $(FINAL_ODB)
+	! python3 scripts/cell_report.py $(FLOW_DIR)/final/astern_cms.v $(LAYOUT_LIBS) --max-slvt-pct 0 \
+		> $(FLOW_DIR)/final/slvt_fault.log 2>&1
+	grep -q "FAIL: SLVT share" $(FLOW_DIR)/final/slvt_fault.log
+	@echo "the SLVT check failed on a limit of 0%, as it must"
 
 # timing and size of a layout stage at SS and FF
 STAGE ?= cts

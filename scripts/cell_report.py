@@ -47,6 +47,7 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("liberty", nargs="+")
     parser.add_argument("--json", help="figures as JSON")
+    parser.add_argument("--max-slvt-pct", type=float, help="fail when the SLVT share of cells is above this")
     args = parser.parse_args()
 
     areas = read_areas(args.liberty)
@@ -91,6 +92,12 @@ def main():
     if args.json:
         with open(args.json, "w") as handle:
             json.dump(figures, handle, indent=2)
+    if args.max_slvt_pct is not None:
+        if figures["placed_cells"] == 0:
+            sys.exit("FAIL: no standard cells in the netlist")
+        if figures["slvt_pct"] > args.max_slvt_pct:
+            sys.exit(f"FAIL: SLVT share {figures['slvt_pct']}% is over {args.max_slvt_pct}%")
+        print(f"SLVT CHECK PASS: {figures['slvt_pct']}% within {args.max_slvt_pct}%")
 
 
 if __name__ == "__main__":

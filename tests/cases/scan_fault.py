@@ -32,8 +32,9 @@ def main():
             flops[pin_net(statement, "QN")] = index
         elif re.match(r"\s*(BUF|HB)", statement):
             buffers[pin_net(statement, "Y")] = pin_net(statement, "A")
-    net = next(re.search(r"=\s*(\S+)\s*$", s).group(1) for s in statements
-               if re.match(rf"\s*assign\s+scan_out\[{CHAIN}\]\s*=", s))
+    # the port is either assigned from the chain's last net or driven by a port buffer
+    net = next((re.search(r"=\s*(\S+)\s*$", s).group(1) for s in statements
+                if re.match(rf"\s*assign\s+scan_out\[{CHAIN}\]\s*=", s)), f"scan_out[{CHAIN}]")
 
     # flops of the chain from scan_out back, through buffers
     chain = []
