@@ -28,8 +28,11 @@ and the test or run that covers it. Names of testbench runs are the
        25 ps early at FF. The read path gains the time. The mask pins are
        tied, so 1,600 inputs are timed at five rows and 1,920 at six.
      - Hold slack at FF and SS on every macro input after the clock tree, and
-       the count of hold buffers, in the first routed run's record. Not run
-       yet: the tree is built in the next step of the flow.
+       the count of hold buffers, in the routed run's record (run R006: hold
+       met at every corner, 3,603 hold buffers in the design), and the
+       project's clock check of the advance at SS and FF (`make
+       check-clock`), which still fails: 15 of 48 macro clock pins lie
+       outside 40 to 60 ps at SS and 18 under 25 ps at FF.
    * - DR-2
      - A threshold write reaches the packets ahead of it.
      - serious

@@ -99,4 +99,41 @@ or macros.
      - 6,068.5
      - r004_min_compare_and_aim
 
-DRC is counted only after detailed routing, which no run has reached yet.
+   * - R005
+     - before ee1e63a
+     - GDS, full sign-off
+     - +67.0
+     - 0
+     - -24.3 (removal, shift)
+     - not recorded
+     - 1,690
+     - 39,024
+     - 6,727.3
+     - r005_first_routed_signoff
+   * - R006
+     - ee1e63a
+     - GDS, full sign-off
+     - +39.6
+     - 0
+     - +7.3 (FF)
+     - 0
+     - 0
+     - 38,684
+     - 6,564.1
+     - r006_routed_signoff
+   * - R007
+     - ee1e63a, scan_mode free in the flow
+     - GDS, full sign-off
+     - not recorded
+     - 0
+     - not recorded
+     - not recorded
+     - 19
+     - not recorded
+     - not recorded
+     - r007_scan_mode_slew
+
+From R005 on, timing is sign-off's on the extracted layout and DRC is the
+count of markers of sign-off's routing check; cells and area are sign-off's
+placed cells. R006 was run again at the commit that holds this table, with the
+same figures, and its full sign-off wrote runs/signoff.csv.
