@@ -1,5 +1,6 @@
 module cms_bank (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        read_enable,
   input  logic [6:0]  read_address,
   output logic [63:0] read_data,
@@ -8,12 +9,30 @@ module cms_bank (
   input  logic [63:0] write_data
 );
 
+  logic read_clk;
+  logic write_clk;
+
+  // each port is clocked only in a cycle that uses it, since the macro draws its power on clock edges
+  cms_clock_gate u_read_gate (
+    .clk(clk),
+    .enable(read_enable),
+    .scan_en(scan_en),
+    .gated_clk(read_clk)
+  );
+
+  cms_clock_gate u_write_gate (
+    .clk(clk),
+    .enable(write_enable),
+    .scan_en(scan_en),
+    .gated_clk(write_clk)
+  );
+
   fakeregfile_128x64 u_macro (
-    .rclk(clk),
+    .rclk(read_clk),
     .ren_in(read_enable),
     .raddr_in(read_address),
     .rdata_out(read_data),
-    .wclk(clk),
+    .wclk(write_clk),
     .wen_in(write_enable),
     .waddr_in(write_address),
     .wdata_in(write_data),

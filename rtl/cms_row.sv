@@ -57,6 +57,7 @@ module cms_row
 
     cms_bank u_bank (
       .clk(clk),
+      .scan_en(scan_en),
       .read_enable(read_enable[b]),
       .read_address(index[WORD_ADDRESS_BITS-1:0]),
       .read_data(read_data[b]),
