@@ -40,7 +40,8 @@ what = "unread_input"
 names = ["ing_mirror"]
 reason = "the mirror flag is carried to the block for a later revision and is not read by this one"
 
-# feed points on the M9 straps, 50 um apart for each rail, with VSS half a pitch away from VDD
+# feed points where an M9 strap crosses an M8 strap of the same rail, 48 um apart for each rail, with VSS
+# 27 um, about half a pitch, from VDD along the rows of points
 [power]
-sources.VDD = [["M9", 19.58, 20.0], ["M9", 69.58, 20.0], ["M9", 119.58, 20.0], ["M9", 169.58, 20.0], ["M9", 19.58, 70.0], ["M9", 69.58, 70.0], ["M9", 119.58, 70.0], ["M9", 169.58, 70.0], ["M9", 19.58, 120.0], ["M9", 69.58, 120.0], ["M9", 119.58, 120.0], ["M9", 169.58, 120.0]]
-sources.VSS = [["M9", 32.08, 45.0], ["M9", 82.08, 45.0], ["M9", 132.08, 45.0], ["M9", 182.08, 45.0], ["M9", 32.08, 95.0], ["M9", 82.08, 95.0], ["M9", 132.08, 95.0], ["M9", 182.08, 95.0]]
+sources.VDD = [["M9", 18.08, 19.16], ["M9", 66.08, 19.16], ["M9", 114.08, 19.16], ["M9", 162.08, 19.16], ["M9", 18.08, 67.16], ["M9", 66.08, 67.16], ["M9", 114.08, 67.16], ["M9", 162.08, 67.16], ["M9", 18.08, 115.16], ["M9", 66.08, 115.16], ["M9", 114.08, 115.16], ["M9", 162.08, 115.16]]
+sources.VSS = [["M9", 45.08, 22.16], ["M9", 93.08, 22.16], ["M9", 141.08, 22.16], ["M9", 189.08, 22.16], ["M9", 45.08, 70.16], ["M9", 93.08, 70.16], ["M9", 141.08, 70.16], ["M9", 189.08, 70.16], ["M9", 45.08, 118.16], ["M9", 93.08, 118.16], ["M9", 141.08, 118.16], ["M9", 189.08, 118.16]]
