@@ -4,8 +4,267 @@ read_sdc $::env(FLOW_FUNC_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# fences set again, with the clock buffers that the tree put into the channels
+set block [ord::get_db_block]
+foreach fence $::row_fences {
+  lassign $fence name left bottom right top members
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region $left $bottom $right $top
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $members {
+    $group addInst $inst
+  }
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} { continue }
+    lassign [$inst getLocation] x y
+    if {$x >= $left && $x < $right && $y >= $bottom && $y < $top} {
+      $group addInst $inst
+      incr joined
+    }
+  }
+  utl::info FLW 51 "$name: $joined clock buffers joined the fence"
+}
+
+# bank clock gates on the register tree
+# The eight bank gates of a row hang on a buffer of their own in the row's channel, which is fed from the upper
+# tree so that the row's macro clock pins lead the mean flop by about 50 ps at SS and at least 25 ps at FF.
+# The macros' 50 ps hold time is then met by skew. The channel's own clock nets come too late. The lead is
+# aimed at 53 ps with placement estimates, since extraction has added 2 to 5 ps to it (run R008).
+proc rise_arrival {pin scene} {
+  with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+  if {![regexp {\(core_clk \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
+    return {}
+  }
+  expr {($early + $late) / 2}
+}
+
+proc plain_name {object} {
+  string map {\\ {}} [$object getName]
+}
+
+proc macro_clock_pin {gate} {
+  set name [plain_name $gate]
+  if {[string match *u_read_gate.u_icg $name]} {
+    return [get_pins "[string map {u_read_gate.u_icg u_macro} $name]/rclk"]
+  }
+  return [get_pins "[string map {u_write_gate.u_icg u_macro} $name]/wclk"]
+}
+
+set flop_pins {}
+foreach pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {
+  set ref [get_property [get_cells -of_objects $pin] ref_name]
+  if {![string match ICG* $ref] && $ref ne "fakeregfile_128x64"} {
+    lappend flop_pins $pin
+  }
+}
+foreach scene {WC BC} {
+  set times [lmap pin $flop_pins { rise_arrival $pin $scene }]
+  set times [lsearch -all -inline -not $times {}]
+  set mean_flop($scene) [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+utl::info FLW 52 [format "mean flop arrival %.1f ps at SS, %.1f ps at FF" $mean_flop(WC) $mean_flop(BC)]
+
+# the inputs of the tree's buffers tell the arrival along each clock net; the net of the clock port is left
+# alone, since its load slows the whole tree
+set taps {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} { continue }
+  set net [[$inst findITerm A] getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} { continue }
+  set pin [get_pins [plain_name $inst]/A]
+  set slow [rise_arrival $pin WC]
+  set fast [rise_arrival $pin BC]
+  if {$slow eq {} || $fast eq {}} { continue }
+  lassign [$inst getLocation] x y
+  lappend taps [list $net $slow $fast $x $y]
+}
+
+# mean arrival of a row's macro clock pins at SS and FF, and each pin's
+proc measure {gates} {
+  set slow_times [lmap gate $gates { rise_arrival [macro_clock_pin $gate] WC }]
+  set fast_times [lmap gate $gates { rise_arrival [macro_clock_pin $gate] BC }]
+  list [expr {[tcl::mathop::+ {*}$slow_times] / [llength $slow_times]}] \
+    [expr {[tcl::mathop::+ {*}$fast_times] / [llength $fast_times]}] $slow_times $fast_times
+}
+
+# ranks compared element by element
+proc compare_rank {first second} {
+  foreach a $first b $second {
+    if {$a > $b} { return 1 }
+    if {$a < $b} { return -1 }
+  }
+  return 0
+}
+
+# repeaters from a tap to a row buffer, evenly along the way, and their removal
+proc build_chain {row buffer tap x y} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+  lassign $tap net slow fast tap_x tap_y
+  set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / 1000.0}]
+  set count [expr {max(1, int(ceil($distance / 50.0)))}]
+  set ::chain($row) {}
+  set source $net
+  for {set index 1} {$index <= $count} {incr index} {
+    set share [expr {double($index - 1) / $count}]
+    set repeater [odb::dbInst_create $block $master clkbuf_macro_row${row}_repeater$index]
+    $repeater setLocation [expr {int($tap_x + $share * ($x - $tap_x))}] [expr {int($tap_y + $share * ($y - $tap_y))}]
+    $repeater setPlacementStatus PLACED
+    [$repeater findITerm A] connect $source
+    set source [odb::dbNet_create $block clknet_macro_row${row}_repeater$index]
+    $source setSigType CLOCK
+    [$repeater findITerm Y] connect $source
+    lappend ::chain($row) $repeater
+  }
+  [$buffer findITerm A] connect $source
+}
+
+proc remove_chain {row} {
+  if {![info exists ::chain($row)]} { return }
+  foreach repeater $::chain($row) {
+    set net [[$repeater findITerm Y] getNet]
+    odb::dbInst_destroy $repeater
+    odb::dbNet_destroy $net
+  }
+  set ::chain($row) {}
+}
+
+set buffer_sizes {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set site [[lindex [$block getRows] 0] getSite]
+set rows {}
+foreach fence $::row_fences {
+  lassign $fence name left bottom right top
+  regexp {row_(\d+)} $name -> row
+  lappend rows $row
+  set row_group($row) [lindex [[$block findRegion $name] getGroups] 0]
+  set gates($row) {}
+  foreach gate $::bank_gates {
+    if {[string match "g_row\\\[$row\\\]*" [plain_name $gate]]} {
+      lappend gates($row) $gate
+    }
+  }
+
+  # buffer at the middle of the row's gates
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx10_ASAP7_75t_L] clkbuf_macro_row$row]
+  set x [expr {([tcl::mathop::+ {*}[lmap gate $gates($row) { lindex [$gate getLocation] 0 }]] / 8)}]
+  set y [expr {([tcl::mathop::+ {*}[lmap gate $gates($row) { lindex [$gate getLocation] 1 }]] / 8)}]
+  set location($row) [list [expr {$x / [$site getWidth] * [$site getWidth]}] [expr {$y / [$site getHeight] * [$site getHeight]}]]
+  $buffer setLocation {*}$location($row)
+  $buffer setPlacementStatus PLACED
+  $row_group($row) addInst $buffer
+  set net [odb::dbNet_create $block clknet_macro_row$row]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  foreach gate $gates($row) {
+    [$gate findITerm CLK] connect $net
+  }
+  set size($row) 2
+  set delays($row) 0
+
+  # taps tried by measurement, the way from each made of repeaters at most 50 um apart, the first at the tap
+  # itself. The way to the macros is then made of cells, as it is to the flops, so that it leads at FF by
+  # about the same share as at SS, and rows that share a net hardly load it. Of the nets that arrive early
+  # enough, each tried at its nearest point, the one kept leads by 55 ps or more at SS, since the trim below
+  # can only delay, keeps at least 52% of its lead at FF, and leads by the least.
+  lassign $location($row) x y
+  set nearest {}
+  foreach candidate $taps {
+    lassign $candidate net slow fast tap_x tap_y
+    if {$slow > $mean_flop(WC) - 52.0 - 60.0} { continue }
+    set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / 1000.0}]
+    if {![dict exists $nearest $net] || $distance < [lindex [dict get $nearest $net] 0]} {
+      dict set nearest $net [list $distance $candidate]
+    }
+  }
+  set best {}
+  set best_rank {}
+  foreach entry [lsort -real -index 0 [dict values $nearest]] {
+    set candidate [lindex $entry 1]
+    remove_chain $row
+    build_chain $row $buffer $candidate $x $y
+    estimate_parasitics -placement
+    lassign [measure $gates($row)] slow_mean fast_mean
+    set slow_advance [expr {$mean_flop(WC) - $slow_mean}]
+    set fast_advance [expr {$mean_flop(BC) - $fast_mean}]
+    # early enough to trim, then keeping 52% of the lead at FF, then least early
+    set early [expr {$slow_advance >= 55.0}]
+    set share [expr {$slow_advance > 0.0 && $fast_advance >= 0.52 * $slow_advance}]
+    set rank [list $early [expr {$early && $share}] [expr {$early ? -$slow_advance : $slow_advance}]]
+    if {$best_rank eq {} || [compare_rank $rank $best_rank] > 0} {
+      set best_rank $rank
+      set best $candidate
+    }
+  }
+  if {$best eq {}} {
+    utl::error FLW 53 "no clock net near the bank gates of $name"
+  }
+  set tap($row) $best
+  remove_chain $row
+  build_chain $row $buffer $tap($row) $x $y
+}
+
+# trim, all rows together since they share taps: the row buffer is sized down for a later clock and up for an
+# earlier one, and a delay buffer goes in when the smallest size is still too early
+for {set round 1} {$round <= 30} {incr round} {
+  estimate_parasitics -placement
+  set times [lmap pin $flop_pins { rise_arrival $pin WC }]
+  set times [lsearch -all -inline -not $times {}]
+  set mean_flop(WC) [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set changed 0
+  foreach row $rows {
+    lassign [measure $gates($row)] slow_mean
+    set error [expr {$mean_flop(WC) - $slow_mean - 53.0}]
+    set buffer [$block findInst clkbuf_macro_row$row]
+    if {$error > 3.0} {
+      if {$size($row) > 0} {
+        incr size($row) -1
+      } else {
+        set delay_buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins clkbuf_macro_row$row/A] \
+          -location [lmap value $location($row) { expr {$value / 1000.0} }] \
+          -buffer_name clkbuf_macro_row${row}_delay -net_name clknet_macro_row${row}_delay]
+        $row_group($row) addInst [$block findInst [get_full_name $delay_buffer]]
+        incr delays($row)
+        set size($row) [expr {[llength $buffer_sizes] - 1}]
+      }
+    } elseif {$error < -3.0 && $delays($row) == 0 && $size($row) < [llength $buffer_sizes] - 1} {
+      incr size($row)
+    } else {
+      continue
+    }
+    $buffer swapMaster [[ord::get_db] findMaster [lindex $buffer_sizes $size($row)]]
+    incr changed
+  }
+  if {$changed == 0} { break }
+}
+
+foreach scene {WC BC} {
+  set times [lmap pin $flop_pins { rise_arrival $pin $scene }]
+  set times [lsearch -all -inline -not $times {}]
+  set mean_flop($scene) [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+foreach row $rows {
+  lassign [measure $gates($row)] slow_mean fast_mean slow_times fast_times
+  utl::info FLW 54 [format "row %d: macro clock pins %.1f to %.1f ps ahead at SS, %.1f to %.1f ps at FF, %s from %s, %d repeaters and %d delay buffers" $row \
+    [expr {$mean_flop(WC) - [tcl::mathfunc::max {*}$slow_times]}] [expr {$mean_flop(WC) - [tcl::mathfunc::min {*}$slow_times]}] \
+    [expr {$mean_flop(BC) - [tcl::mathfunc::max {*}$fast_times]}] [expr {$mean_flop(BC) - [tcl::mathfunc::min {*}$fast_times]}] \
+    [lindex $buffer_sizes $size($row)] [[lindex $tap($row) 0] getName] [llength $::chain($row)] $delays($row)]
+}
+global_connect
+
 # setup and hold at both corners
 repair_timing_helper
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
+
+# lead of the macro clock pins after the repair
+foreach scene {WC BC} {
+  set times [lmap pin $flop_pins { rise_arrival $pin $scene }]
+  set times [lsearch -all -inline -not $times {}]
+  set mean_flop($scene) [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set leads [lmap gate $::bank_gates { expr {$mean_flop($scene) - [rise_arrival [macro_clock_pin $gate] $scene]} }]
+  utl::info FLW 55 [format "after repair at %s: mean flop arrival %.1f ps, macro clock pins %.1f to %.1f ps ahead" \
+    [dict get {WC SS BC FF} $scene] $mean_flop($scene) [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
+}
