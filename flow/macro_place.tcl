@@ -61,12 +61,30 @@ proc crossed {edge_left edge_right} {
   return 1
 }
 
-proc blocked {left width orientation} {
-  global pin_depth
-  if {$orientation eq "MY"} {
-    return [crossed [expr {$left + $width - $pin_depth}] [expr {$left + $width}]]
+# An M3 track on the pins with an M5 track in the 24 nm between the pins and the supply stripes also gets an
+# M5 via there, whose M4 landing touches the stripe (row 4 bank 2, runs R007 and R008).
+set ::stripe_gap 0.048
+proc near_stripe {pin_left pin_right gap_left gap_right} {
+  global tracks
+  set on_pin 0
+  foreach track $tracks(M3) {
+    if {$track >= $pin_left - 1e-6 && $track <= $pin_right + 1e-6} { set on_pin 1 }
   }
-  crossed $left [expr {$left + $pin_depth}]
+  foreach track $tracks(M5) {
+    if {$on_pin && $track > $gap_left + 1e-6 && $track < $gap_right - 1e-6} { return 1 }
+  }
+  return 0
+}
+
+proc blocked {left width orientation} {
+  global pin_depth stripe_gap
+  if {$orientation eq "MY"} {
+    set right [expr {$left + $width}]
+    return [expr {[crossed [expr {$right - $pin_depth}] $right] ||
+      [near_stripe [expr {$right - $pin_depth}] $right [expr {$right - $stripe_gap}] [expr {$right - $pin_depth}]]}]
+  }
+  expr {[crossed $left [expr {$left + $pin_depth}]] ||
+    [near_stripe $left [expr {$left + $pin_depth}] [expr {$left + $pin_depth}] [expr {$left + $stripe_gap}]]}
 }
 
 # banks 0 and 1 in the west column, 2 and 3 in the east, bank 0 and 2 at the bottom
