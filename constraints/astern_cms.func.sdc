@@ -11,12 +11,16 @@ set_clock_uncertainty -setup 25 [get_clocks ref_clk]
 set_clock_uncertainty -hold 8 [get_clocks ref_clk]
 
 # functional mode
-# scan_mode bypasses the reset synchronizers and is held low in functional operation.
-set_case_analysis 0 [get_ports scan_mode]
 # The layout flow sets FLOW_SCAN_EN_FREE so that scan_en stays free and shift paths get hold repair.
 if {![info exists ::env(FLOW_SCAN_EN_FREE)]} {
+  # scan_mode bypasses the reset synchronizers and is held low in functional operation.
+  set_case_analysis 0 [get_ports scan_mode]
   # scan_en is held low in functional operation, so the scan flops capture D.
   set_case_analysis 0 [get_ports scan_en]
+} else {
+  # scan_mode is set before a test and never changes during one, so no path from it is timed. It stays free
+  # here because the flow does not repair the slew of a net held constant.
+  set_false_path -from [get_ports scan_mode]
 }
 
 # drivers and loads
