@@ -26,13 +26,16 @@ and the test or run that covers it. Names of testbench runs are the
        about 70 ps on each of 1,600 timed inputs (1,920 at six rows).
      - The macro clock pins are clocked about 50 ps early at SS and at least
        25 ps early at FF. The read path gains the time. The mask pins are
-       tied, so 1,600 inputs are timed at five rows and 1,920 at six.
-     - Hold slack at FF and SS on every macro input after the clock tree, and
-       the count of hold buffers, in the routed run's record (run R006: hold
-       met at every corner, 3,603 hold buffers in the design), and the
-       project's clock check of the advance at SS and FF (`make
-       check-clock`), which still fails: 15 of 48 macro clock pins lie
-       outside 40 to 60 ps at SS and 18 under 25 ps at FF.
+       tied, so 1,600 inputs are timed at five rows and 1,920 at six. The
+       clock gates of the macro ports hang on branches of their own, trimmed
+       by measured arrival (specification, Clock tree).
+     - The project's clock check on the extracted layout (`make
+       check-clock`, seen failing on the scan netlist before the tree): in
+       run R008 the 48 macro clock pins lead the mean flop by 49.5 to 59.8 ps
+       at SS and 28.7 to 33.5 ps at FF. Hold slack at FF and SS on every macro
+       input in sign-off, and the count of hold buffers in the run's record
+       (R008: hold met at every corner, 228 of the 4,223 hold buffers drive
+       macro inputs, the rest scan shift paths).
    * - DR-2
      - A threshold write reaches the packets ahead of it.
      - serious

@@ -215,25 +215,40 @@ kit's Verilog for this macro has other ports, so the project has its own
 behavioural model, in which a read of the word written on the same edge
 returns unknown data.
 
+The macro's Liberty view charges 1.345 pJ on each edge of each clock pin, or
+6.2 mW a macro at 1.125 GHz with free-running clocks, which is 149 mW for the
+24 macros. `cms_bank` therefore clocks each port through its own
+`cms_clock_gate`, enabled by the port's read or write enable, so that a row's
+four banks see one read edge and at most one write edge in a cycle. A port
+that is not used keeps its output, which no stage reads. On the bench's
+sustained workload the block draws 95.6 mW, of which 73.6 mW are the macros
+with the 1.5 mW that sign-off adds to each, where free-running macro clocks
+drew 209.7 mW (runs R006 and R008).
+
 Floorplan
 ---------
 
 The core is a rectangle of about 1.5:1 with the long side north. Its area is
 the synthesized cell area, scan flops included, plus the macro area, divided
-by 0.46. At six rows the synthesis gives 5,806.6 um2 of cells with scan flops
-and the 24 macros take 24 x 280.9 = 6,741.5 um2 in the LEF, so the core is
-27,278 um2, or 202.28 x 134.85 um at 1.5:1. On the site grid it is
+by 0.46. At six rows the first synthesis gave 5,806.6 um2 of cells with scan
+flops and the 24 macros take 24 x 280.9 = 6,741.5 um2 in the LEF, so the core
+is 27,278 um2, or 202.28 x 134.85 um at 1.5:1. On the site grid it is
 202.23 x 135.0 um (3,745 sites by 500 rows), at 45.96% and 1.498:1. The die
 adds a margin of about 1 um west and east and 2 um south and north for the
-pins.
+pins, and is 204.39 x 139.32 um. The frozen RTL synthesizes to 5,821.2 um2
+with scan flops, which puts the same core at 46.02%.
 
 The macros form one tile per row along the south edge, in row order from west
 to east. A tile has two columns of two macros. The west column is mirrored so
 that all four pin edges face a channel in the middle, where that row's
 `cms_row` is placed, and a path from the read register reaches at most two
-macros deep. A tile is 2 x 33.6 = 67.2 um tall. Neighbouring tiles meet back
-to back with a gap of 2 um for straps and taps, and a halo of 1 um lies at
-each end of the row.
+macros deep. A column whose pin edge an M3 track crosses is moved by one site
+when an M5 track also crosses the pins, or passes in the 24 nm between the
+pins and the macro's M4 supply stripes: the router then puts an M5 via there,
+whose M4 landing touches a stripe (runs R007 and R008). Each channel thus
+stays within a site of its width. A tile is 2 x 33.6 = 67.2 um tall.
+Neighbouring tiles meet back to back with a gap of 2 um for straps and taps,
+and a halo of 1 um lies at each end of the row.
 
 The tile row sets a floor on the core width. Six tiles with channels of width
 c need 6 x (8.36 + c + 8.36) + 5 x 2 + 2 x 1 um, which must fit in 202.23 um,
@@ -286,38 +301,86 @@ to north: `scan_in[0..3]`, `scan_out[0..3]`, `scan_mode`, `core_rst_n`,
 Power grid
 ----------
 
-The grid uses M1 and M2 rails, M5 and M6 straps, and M8 and M9 straps that
-carry power only. Signals are routed on M1 to M7. The macros are joined by M5
-straps over their M4 power stripes. The block is fed on M9 at a regular array
-of points per rail at about a 50 um pitch, VDD and VSS offset by half a pitch,
-and each macro is taken at 1.5 mW. The static drop must stay within 2.5% of
-the supply on each rail.
+The grid uses M1 and M2 rails, M5 and M6 straps, sparse M7 straps, and M8 and
+M9 straps that carry power only. Signals are routed on M1 to M7. The macros
+are joined by M5 straps over their M4 power stripes. The block is fed on M9 at
+an array of points per rail that stands for the bumps above it, and the static
+drop must stay within 2.5% of the supply on each rail, with each macro taken
+at 1.5 mW on top of the power of its Liberty view.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 25 35
+
+   * - Layer
+     - Width
+     - Pitch per rail
+     - Share of the layer
+   * - M5
+     - 0.12 um
+     - 5.4 um, 2.16 um over macros
+     - 4%
+   * - M6
+     - 0.288 um
+     - 5.4 um
+     - 11%
+   * - M7
+     - 0.544 um
+     - 10 um
+     - 11%
+   * - M8, M9
+     - 1.92 um
+     - 6 um
+     - 64%
+
+M9 is thin (0.4 ohm a square in sign-off), and feed points about 50 um apart
+leave up to 25 um of it between a load and a feed point. The M8 and M9 straps
+are therefore close to the layers' width and spacing limits of 2 and 1 um.
+With straps of 1.6 um at a 25 um pitch on M7 to M9, run R006 dropped 9.4%.
+
+The drop analysis takes current in only at a node of the grid, so each feed
+point lies where an M9 strap crosses an M8 strap of its own net. VDD is fed at
+x = 18.08 + 48i um and y = 19.16 + 48j um, VSS at x = 45.08 + 48i um and
+y = 22.16 + 48j um, for i = 0 to 3 and j = 0 to 2. Each rail has 12 points
+48 um apart, and the VSS array is offset from the VDD array by 27 um, about
+half a pitch, along the rows of points. Both rails then have two rows of
+points over the macro tiles, which draw most of the power.
 
 Clock tree
 ----------
 
-The core clock enters on the west edge and runs in a trunk to the centre of
-the north band, from which the register tree and the macro clock pins are
-built. Flops and clock buffers are LVT.
+The core clock enters on the west edge at mid-height, and the tree builder
+builds the register tree from it with LVT buffers. The row channels are fenced
+for each row's engine, which would keep the tree's buffers out of them and
+leave the engine's registers on long wires from the north band. The fences
+are therefore lifted while the tree is built, and the buffers that fall into a
+channel join its fence afterwards.
 
-The macro clock pins are clocked about 50 ps early at SS and at least 25 ps
-early at FF, so that the 50 ps hold time of their 1,920 timed inputs (80 on
-each of 24 macros) is met by skew rather than by delay cells. The read path
-gains that time, and the address and write paths into the macros have the
-margin to give it: with ideal clocks after placement they have 423 ps of setup
-slack at SS, and the read path 481 ps.
+The macro clock pins are clocked about 50 ps ahead of the mean flop arrival
+at SS and at least 25 ps ahead at FF, so that the 50 ps hold time of their
+1,920 timed inputs (80 on each of 24 macros) is met by skew rather than by
+delay cells. The read path gains that time, and the address and write paths
+into the macros have the margin to give it: with ideal clocks after placement
+they have 423 ps of setup slack at SS, and the read path 481 ps.
 
-The tree builder puts macros on a tree of their own. The clock step therefore
-gives each macro clock pin (`rclk` and `wclk`, found by query) a clock latency
-of -50 ps before the tree is built, so that the builder realizes the advance
-as skew, with a bound on the remaining skew. If the builder keeps the macros
-on their own tree regardless, each macro clock pin is moved after the tree to
-the register-tree net whose arrival at SS lies closest to the mean flop
-arrival less 50 ps, and the emptied macro-tree buffers are removed. The
-project's clock script then measures each macro pin's advance over the mean
-flop arrival at SS and FF and fails outside 40 to 60 ps at SS or below 25 ps
-at FF. Buffer delays at FF are about 0.55 of those at SS, so the advance at SS
-may need to be about 55 ps.
+Each macro clock pin is driven by its port's clock gate, which is sized up to
+ICGx8DC for the 25 fF pin and placed beside it. The 48 gates are kept out of
+the tree builder's reach, since it balances gated branches with the flops,
+and are hung on branches of their own after the tree is built. A row's eight
+gates share a buffer at their centre in the channel, fed by repeaters at most
+50 um apart from a net of the upper tree. Such a branch is made of cells, as
+the way to the flops is, so its lead at FF keeps about the same share of its
+lead at SS. The clock step tries each early net at its nearest point and
+keeps the one that leads by 55 ps or more at SS with the least lead, and at
+least 52% of it at FF. It then sizes the row buffer and adds delay buffers
+until the row leads by 50 to 56 ps with placement estimates, which extraction
+raises by 2 to 5 ps. The branches never load the clock port's net, whose load
+slows the whole tree.
+
+The project's clock script measures on the extracted layout the advance of
+each macro clock pin over the mean flop arrival at SS and FF, and fails
+outside 40 to 60 ps at SS or below 25 ps at FF. It also bounds the skew
+between flops to 60 ps and the slew at every clock pin to 60 ps at TT.
 
 Budgets
 -------
@@ -356,6 +419,17 @@ Budgets
 
 Port budgets are taken against the mean clock arrival at the registers, so
 the insertion delay does not count against them.
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit that gates the macro clocks, the last change
+that the first full pass called for. The outline that 46% and about 1.5:1
+gave is held with it: a die of 204.39 x 139.32 um and a core of
+202.23 x 135.0 um, at 1.498:1. Coverage of the bench's runs is part of CI
+from then on. A later change of the RTL needs a reason from a report, a
+review or a failing test, and the two ECOs are scripts on the routed base
+database with their RTL changes as patches.
 
 ECO readiness
 -------------

@@ -132,8 +132,19 @@ or macros.
      - not recorded
      - not recorded
      - r007_scan_mode_slew
+   * - R008
+     - 8e60bbc
+     - GDS, full sign-off
+     - +47.3
+     - 0
+     - +7.0 (FF)
+     - 15
+     - 0
+     - 39,427
+     - 6,648.0
+     - r008_power_clock_closure
 
 From R005 on, timing is sign-off's on the extracted layout and DRC is the
 count of markers of sign-off's routing check; cells and area are sign-off's
-placed cells. R006 was run again at the commit that holds this table, with the
-same figures, and its full sign-off wrote runs/signoff.csv.
+placed cells. R006 was run again at commit 2b0eb16 with the
+same figures. Run R008's full sign-off wrote runs/signoff.csv.
