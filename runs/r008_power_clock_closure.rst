@@ -147,6 +147,14 @@ The sign-off ran as two calls, every group but the decks and the decks alone:
    PASS  drc          on 59 of 294 windows
    PASS  lvs          7 of 7 items passed
 
+`make signoff` then rebuilt the layout from a clean checkout of commit
+fec5bfa, with the same figures, and ran the whole sign-off in one call:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS astern_cms: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 The project's own checks passed on the same layout: scan shift through all
 eight chains, the four-state reset run, the floorplan (46.02% at the
 floorplan), SLVT 1.62%, and the clock check at SS, FF and TT.
