@@ -133,7 +133,11 @@ shift paths between neighbouring flops. The lead at SS reaches 59.8 ps on row
 5, 0.2 ps inside the limit: extraction adds 2 to 5 ps to the estimate that
 the clock step aims with, and a 1 ps lower aim moved row 5 by one buffer size
 (8 ps) to 46.6 ps at SS and 24.4 ps at FF, which fails at FF, so the aim was
-kept.
+kept. Two more sizes of row buffer (BUFx12 and BUFx24) with a trim window of
+2 or 1.5 ps in place of 3 gave 58.8 and 59.8 ps at SS, since row 5's estimate
+already lay inside those windows; they were not kept. The extraction offset
+differs by row, with the length of the repeater wires, and is not yet
+modelled by the clock step.
 
 The sign-off ran as two calls, every group but the decks and the decks alone:
 
