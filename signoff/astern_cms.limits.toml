@@ -56,3 +56,8 @@ min = 1000
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 10
+
+# outline frozen with the RTL: die 204.39 x 139.32 um, a 46% start on the frozen netlist at 1.5:1
+[[goal]]
+figure = "die_area_um2"
+max = 28476
