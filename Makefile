@@ -41,7 +41,7 @@ MACRO_INPUTS := flow/macro_place.tcl flow/regions.tcl
 PDN_INPUTS := flow/pdn.tcl
 PLACE_INPUTS := flow/spares.tcl
 SCAN_INPUTS := flow/scan_chains.tcl
-CTS_INPUTS := flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl $(FUNC_SDC)
+CTS_INPUTS := flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/scan_order.tcl $(FUNC_SDC)
 ROUTE_INPUTS := flow/route.mk
 FINAL_INPUTS := flow/route.mk flow/final_pre.tcl
 LAYOUT_INPUTS := $(FLOORPLAN_INPUTS) $(MACRO_INPUTS) $(PDN_INPUTS) $(PLACE_INPUTS) $(FUNC_SDC) $(SDC_PROCEDURES)
@@ -126,7 +126,7 @@ clean-flow:
 	rm -rf $(FLOW_DIR)
 
 # layout stages after placement
-.PHONY: scan cts grt route gds check-scan
+.PHONY: scan cts grt route gds check-scan check-scan-final
 scan: $(SCAN_ODB)
 cts: $(CTS_ODB)
 grt: $(GRT_ODB)
@@ -198,7 +198,8 @@ $(ROUTED_IMAGE): $(FINAL_ODB) $(FLOW_DIR)/place/image_inputs.sha256
 
 # chains 0 to 6 on core_clk and 7 on ref_clk, spares and the tick synchronizer's first stage left out
 SCAN_CHECK := python3 scripts/check_scan.py $(foreach chain,0 1 2 3 4 5 6,--chain $(chain):core_clk) --chain 7:ref_clk \
-	--leave-out spare_ --leave-out "u_epoch.u_tick_sync.stage_q[0]" --not-after "u_epoch.u_tick_sync.stage_q[0]"
+	--leave-out spare_ --leave-out "u_epoch.u_tick_sync.stage_q[0]" --not-after "u_epoch.u_tick_sync.stage_q[0]" \
+	--max-spread 1
 check-scan: $(SCAN_ODB)
 	$(SCAN_CHECK) $(FLOW_DIR)/scan/astern_cms.v
 	! python3 scripts/check_scan.py tests/cases/scan_mixed_clocks.v --chain 0:core_clk --chain 1:core_clk \
@@ -206,3 +207,11 @@ check-scan: $(SCAN_ODB)
 	grep -q "FAIL: chain 0: enters u_epoch.u_tick_sync.stage_q\[0\]" $(FLOW_DIR)/scan/fault_scan.log
 	grep -q "FAIL: chain 1: u_tick.toggle_q.* is clocked from ref_clk" $(FLOW_DIR)/scan/fault_scan.log
 	@echo "the scan check failed on tests/cases/scan_mixed_clocks.v, as it must"
+
+# the chains of the routed netlist, stitched again by clock leaf after the tree, with their balance, which
+# must fail when no spread is allowed
+check-scan-final: $(FINAL_ODB)
+	$(SCAN_CHECK) $(FLOW_DIR)/final/astern_cms.v
+	! $(SCAN_CHECK) --max-spread 0 $(FLOW_DIR)/final/astern_cms.v > $(FLOW_DIR)/final/fault_scan.log 2>&1
+	grep -q "FAIL: chains on core_clk hold .* more than 0 apart" $(FLOW_DIR)/final/fault_scan.log
+	@echo "the chain check failed with no spread allowed, as it must"

@@ -253,6 +253,8 @@ foreach row $rows {
 }
 global_connect
 
+source $::env(PROJECT_ROOT)/flow/scan_order.tcl
+
 # setup and hold at both corners
 repair_timing_helper
 detailed_placement

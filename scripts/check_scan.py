@@ -37,6 +37,8 @@ def main():
     parser.add_argument("--leave-out", action="append", default=[], metavar="PREFIX",
                         help="scan flops whose names start so must be on no chain")
     parser.add_argument("--max-fanout", type=int, default=64, help="largest fanout of a scan_en tree net")
+    parser.add_argument("--max-spread", type=int, default=None,
+                        help="most flops by which two chains on one clock may differ")
     parser.add_argument("--not-after", action="append", default=[], metavar="PREFIX",
                         help="flops that no chain may enter")
     args = parser.parse_args()
@@ -75,6 +77,7 @@ def main():
 
     failures = []
     on_chain = {}
+    lengths = {}
     for item in args.chain:
         index, clock = item.split(":")
         out_net = f"scan_out[{index}]"
@@ -96,6 +99,13 @@ def main():
             if any(flop.startswith(prefix) for prefix in args.not_after):
                 failures.append(f"chain {index}: enters {flop}, the first stage of a synchronizer")
         print(f"chain {index} on {clock}: {len(chain)} flops")
+        lengths.setdefault(clock, []).append(len(chain))
+
+    if args.max_spread is not None:
+        for clock, counts in lengths.items():
+            if max(counts) - min(counts) > args.max_spread:
+                failures.append(f"chains on {clock} hold {min(counts)} to {max(counts)} flops, "
+                                f"more than {args.max_spread} apart")
 
     # every scan flop is on a chain or left out on purpose, and its enable comes from scan_en
     left_out = 0

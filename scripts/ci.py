@@ -15,6 +15,7 @@ STEPS = {
         ("sim-xcheck", "make --no-print-directory sim-xcheck"),
         ("sim-faults", "make --no-print-directory sim-fault-cases"),
         ("flow", "make --no-print-directory ci-flow"),
+        ("scan-chains", "make --no-print-directory check-scan-final"),
         ("scan-shift", "make --no-print-directory check-scan-shift check-scan-shift-fault"
                        " SCAN_NETLIST=build/flow/final/astern_cms.v SCAN_DIR=build/scan/final"),
         ("slvt", "make --no-print-directory check-slvt check-slvt-fault"),
@@ -22,6 +23,7 @@ STEPS = {
     "signoff": [
         ("layout", "make --no-print-directory gds"),
         ("signoff", "signoff run signoff/astern_cms.toml -j 4 --out build/signoff/astern_cms"),
+        ("scan-chains", "make --no-print-directory check-scan-final"),
         ("scan-shift", "make --no-print-directory check-scan-shift"
                        " SCAN_NETLIST=build/flow/final/astern_cms.v SCAN_DIR=build/scan/final"),
         ("sim-xcheck", "make --no-print-directory sim-xcheck"),
