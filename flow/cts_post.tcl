@@ -30,8 +30,12 @@ foreach fence $::row_fences {
 # bank clock gates on the register tree
 # The eight bank gates of a row hang on a buffer of their own in the row's channel, which is fed from the upper
 # tree so that the row's macro clock pins lead the mean flop by about 50 ps at SS and at least 25 ps at FF.
-# The macros' 50 ps hold time is then met by skew. The channel's own clock nets come too late. The lead is
-# aimed at 53 ps with placement estimates, since extraction has added 2 to 5 ps to it (run R008).
+# The macros' 50 ps hold time is then met by skew. The channel's own clock nets come too late.
+# The lead is aimed at 52.5 ps at SS after extraction, with every pin at most 57 ps ahead at SS and at least
+# 28 ps at FF, 3 ps inside the bounds of the clock check. Between this estimate and extraction, past the
+# timing repair, a row's lead has grown by about 0.75 ps at SS and 0.35 ps at FF for each repeater on its way,
+# because the router takes the long repeater wires to layers of lower resistance than the estimate's, so the
+# aim and both bounds are moved by that much here (runs R008 and R009).
 proc rise_arrival {pin scene} {
   with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
   if {![regexp {\(core_clk \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
@@ -131,6 +135,11 @@ proc remove_chain {row} {
   set ::chain($row) {}
 }
 
+set target_lead 52.5
+set slow_limit 57.0
+set fast_limit 28.0
+set repeater_offset 0.75
+set fast_repeater_offset 0.35
 set buffer_sizes {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set site [[lindex [$block getRows] 0] getSite]
 set rows {}
@@ -166,8 +175,8 @@ foreach fence $::row_fences {
   # taps tried by measurement, the way from each made of repeaters at most 50 um apart, the first at the tap
   # itself. The way to the macros is then made of cells, as it is to the flops, so that it leads at FF by
   # about the same share as at SS, and rows that share a net hardly load it. Of the nets that arrive early
-  # enough, each tried at its nearest point, the one kept leads by 55 ps or more at SS, since the trim below
-  # can only delay, keeps at least 52% of its lead at FF, and leads by the least.
+  # enough, each tried at its nearest point, the one kept leads by 2 ps or more beyond its aim at SS, since the
+  # trim below can only delay, keeps at least 52% of its lead at FF, and leads by the least.
   lassign $location($row) x y
   set nearest {}
   foreach candidate $taps {
@@ -189,7 +198,8 @@ foreach fence $::row_fences {
     set slow_advance [expr {$mean_flop(WC) - $slow_mean}]
     set fast_advance [expr {$mean_flop(BC) - $fast_mean}]
     # early enough to trim, then keeping 52% of the lead at FF, then least early
-    set early [expr {$slow_advance >= 55.0}]
+    set candidate_aim [expr {$target_lead - $repeater_offset * [llength $::chain($row)]}]
+    set early [expr {$slow_advance >= $candidate_aim + 2.0}]
     set share [expr {$slow_advance > 0.0 && $fast_advance >= 0.52 * $slow_advance}]
     set rank [list $early [expr {$early && $share}] [expr {$early ? -$slow_advance : $slow_advance}]]
     if {$best_rank eq {} || [compare_rank $rank $best_rank] > 0} {
@@ -203,41 +213,63 @@ foreach fence $::row_fences {
   set tap($row) $best
   remove_chain $row
   build_chain $row $buffer $tap($row) $x $y
+  set aim($row) [expr {$target_lead - $repeater_offset * [llength $::chain($row)]}]
+  set slow_bound($row) [expr {$slow_limit - $repeater_offset * [llength $::chain($row)]}]
+  set fast_floor($row) [expr {$fast_limit - $fast_repeater_offset * [llength $::chain($row)]}]
 }
 
-# trim, all rows together since they share taps: the row buffer is sized down for a later clock and up for an
-# earlier one, and a delay buffer goes in when the smallest size is still too early
-for {set round 1} {$round <= 30} {incr round} {
+# trim: of the pairs of row buffer and last repeater sizes, each row takes the one nearest its aim at SS
+# whose earliest pin stays within the SS bound and whose latest pin keeps the FF floor, and a delay buffer
+# goes in when the best pair is still beyond the SS bound. A step of the row buffer alone moves the lead by 8 to 9 ps
+# at SS. Pairs of equal lead at SS differ at FF, where wire delay weighs more. Two rounds, since rows share
+# taps.
+set repeater_sizes {BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+proc pair_score {row} {
+  upvar 1 gates gates mean_flop mean_flop aim aim slow_bound slow_bound fast_floor fast_floor
   estimate_parasitics -placement
-  set times [lmap pin $flop_pins { rise_arrival $pin WC }]
-  set times [lsearch -all -inline -not $times {}]
-  set mean_flop(WC) [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-  set changed 0
-  foreach row $rows {
-    lassign [measure $gates($row)] slow_mean
-    set error [expr {$mean_flop(WC) - $slow_mean - 53.0}]
-    set buffer [$block findInst clkbuf_macro_row$row]
-    if {$error > 3.0} {
-      if {$size($row) > 0} {
-        incr size($row) -1
-      } else {
-        set delay_buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins clkbuf_macro_row$row/A] \
-          -location [lmap value $location($row) { expr {$value / 1000.0} }] \
-          -buffer_name clkbuf_macro_row${row}_delay -net_name clknet_macro_row${row}_delay]
-        $row_group($row) addInst [$block findInst [get_full_name $delay_buffer]]
-        incr delays($row)
-        set size($row) [expr {[llength $buffer_sizes] - 1}]
-      }
-    } elseif {$error < -3.0 && $delays($row) == 0 && $size($row) < [llength $buffer_sizes] - 1} {
-      incr size($row)
-    } else {
-      continue
-    }
-    $buffer swapMaster [[ord::get_db] findMaster [lindex $buffer_sizes $size($row)]]
-    incr changed
-  }
-  if {$changed == 0} { break }
+  lassign [measure $gates($row)] slow_mean fast_mean slow_times fast_times
+  set error [expr {$mean_flop(WC) - $slow_mean - $aim($row)}]
+  set slow_excess [expr {$mean_flop(WC) - [tcl::mathfunc::min {*}$slow_times] - $slow_bound($row)}]
+  set fast_shortfall [expr {$fast_floor($row) - $mean_flop(BC) + [tcl::mathfunc::max {*}$fast_times]}]
+  # bounds first, then the aim
+  list [expr {max(0.0, $slow_excess, $fast_shortfall)}] [expr {abs($error)}] $slow_excess
 }
+for {set round 1} {$round <= 2} {incr round} {
+  estimate_parasitics -placement
+  foreach scene {WC BC} {
+    set times [lmap pin $flop_pins { rise_arrival $pin $scene }]
+    set times [lsearch -all -inline -not $times {}]
+    set mean_flop($scene) [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  }
+  foreach row $rows {
+    set buffer [$block findInst clkbuf_macro_row$row]
+    set last [lindex $::chain($row) end]
+    while {1} {
+      set best {}
+      foreach buffer_size $buffer_sizes {
+        $buffer swapMaster [[ord::get_db] findMaster $buffer_size]
+        foreach repeater_size $repeater_sizes {
+          $last swapMaster [[ord::get_db] findMaster $repeater_size]
+          set score [pair_score $row]
+          if {$best eq {} || [compare_rank [lrange $score 0 1] [lrange [lindex $best 0] 0 1]] < 0} {
+            set best [list $score $buffer_size $repeater_size]
+          }
+        }
+      }
+      lassign $best score buffer_size repeater_size
+      $buffer swapMaster [[ord::get_db] findMaster $buffer_size]
+      $last swapMaster [[ord::get_db] findMaster $repeater_size]
+      if {[lindex $score 2] <= 0.0 || $delays($row) >= 3} { break }
+      set delay_buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins clkbuf_macro_row$row/A] \
+        -location [lmap value $location($row) { expr {$value / 1000.0} }] \
+        -buffer_name clkbuf_macro_row${row}_delay$delays($row) -net_name clknet_macro_row${row}_delay$delays($row)]
+      $row_group($row) addInst [$block findInst [get_full_name $delay_buffer]]
+      incr delays($row)
+    }
+    set size($row) [lsearch $buffer_sizes $buffer_size]
+  }
+}
+estimate_parasitics -placement
 
 foreach scene {WC BC} {
   set times [lmap pin $flop_pins { rise_arrival $pin $scene }]
@@ -246,10 +278,11 @@ foreach scene {WC BC} {
 }
 foreach row $rows {
   lassign [measure $gates($row)] slow_mean fast_mean slow_times fast_times
-  utl::info FLW 54 [format "row %d: macro clock pins %.1f to %.1f ps ahead at SS, %.1f to %.1f ps at FF, %s from %s, %d repeaters and %d delay buffers" $row \
-    [expr {$mean_flop(WC) - [tcl::mathfunc::max {*}$slow_times]}] [expr {$mean_flop(WC) - [tcl::mathfunc::min {*}$slow_times]}] \
+  utl::info FLW 54 [format "row %d: macro clock pins %.1f to %.1f ps ahead at SS (aim %.1f), %.1f to %.1f ps at FF, %s and %s from %s, %d repeaters and %d delay buffers" $row \
+    [expr {$mean_flop(WC) - [tcl::mathfunc::max {*}$slow_times]}] [expr {$mean_flop(WC) - [tcl::mathfunc::min {*}$slow_times]}] $aim($row) \
     [expr {$mean_flop(BC) - [tcl::mathfunc::max {*}$fast_times]}] [expr {$mean_flop(BC) - [tcl::mathfunc::min {*}$fast_times]}] \
-    [lindex $buffer_sizes $size($row)] [[lindex $tap($row) 0] getName] [llength $::chain($row)] $delays($row)]
+    [lindex $buffer_sizes $size($row)] [[[lindex $::chain($row) end] getMaster] getName] [[lindex $tap($row) 0] getName] \
+    [llength $::chain($row)] $delays($row)]
 }
 global_connect
 
