@@ -35,7 +35,7 @@ foreach fence $::row_fences {
 # 28 ps at FF, 3 ps inside the bounds of the clock check. Between this estimate and extraction, past the
 # timing repair, a row's lead has grown by about 0.75 ps at SS and 0.35 ps at FF for each repeater on its way,
 # because the router takes the long repeater wires to layers of lower resistance than the estimate's, so the
-# aim and both bounds are moved by that much here (runs R008 and R009).
+# aim and both bounds are moved by that much here (runs R008 to R010a).
 proc rise_arrival {pin scene} {
   with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
   if {![regexp {\(core_clk \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {

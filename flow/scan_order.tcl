@@ -97,14 +97,28 @@ proc leaf_order {block flops strips} {
     lappend strip_leaves($strip) $centre
     incr done [lindex $centre 3]
   }
+  # inside a leaf, always the nearest flop not yet taken
   set order {}
+  lassign [[lindex $flops 0] getLocation] x y
+  set x 0
   for {set index 0} {$index <= $strip} {incr index} {
     set direction [expr {$index % 2 == 0 ? "-increasing" : "-decreasing"}]
     foreach centre [lsort -real $direction -index 1 $strip_leaves($index)] {
       set members [lmap inst [dict get $leaves [lindex $centre 0]] { list {*}[$inst getLocation] $inst }]
-      set members [lsort -integer -index 1 $members]
-      foreach member [lsort -integer $direction -index 0 $members] {
-        lappend order [lindex $member 2]
+      while {[llength $members]} {
+        set nearest 0
+        set distance {}
+        for {set member 0} {$member < [llength $members]} {incr member} {
+          lassign [lindex $members $member] member_x member_y
+          set length [expr {abs($member_x - $x) + abs($member_y - $y)}]
+          if {$distance eq {} || $length < $distance} {
+            set distance $length
+            set nearest $member
+          }
+        }
+        lassign [lindex $members $nearest] x y inst
+        lappend order $inst
+        set members [lreplace $members $nearest $nearest]
       }
     }
   }
