@@ -52,7 +52,8 @@ Ports
      - in
      - 1
      - core
-     - Mirror flag. Not read by this revision.
+     - Mirror flag. Not read by this revision. ECO (a) reads it (see
+       Revisions).
    * - `ing_ready`
      - out
      - 1
@@ -141,7 +142,8 @@ Packet formats
    * - 0
      - update
      - flow key, all 96 bits
-     - estimate after this packet's own increment, heavy flag
+     - estimate after this packet's own increment, heavy flag (a mirrored
+       update in ECO (a) has no increment, see Revisions)
    * - 1
      - query
      - flow key, all 96 bits
@@ -278,7 +280,8 @@ Writes to read-only registers are ignored. Reserved bits read as zero.
      - STATUS
      - RO
      - 0x00000000
-     - 24:16 sweep index of the read's own slot, bit 0 reserved
+     - 24:16 sweep index of the read's own slot, bit 0 reserved (bit 0 is
+       SWEEP_OVERRUN in ECO (b), see Revisions)
    * - 0x02
      - EPOCH
      - RO
@@ -393,3 +396,349 @@ With `scan_mode` high, both reset synchronizers are bypassed, so the reset
 pins reach the registers directly. With `scan_en` high, the clock gates are
 open and the eight scan chains shift, seven on `core_clk` and one on
 `ref_clk`.
+
+Revisions
+---------
+
+Two functional revisions follow the netlist freeze, each built from the base
+on its own: ECO (a) returns an estimate without an increment for a mirrored
+update, and ECO (b) adds a sticky sweep-overrun bit to STATUS. No revision
+holds both changes. Everything that the sections above state holds for each
+revision except where this section says otherwise. With `ing_mirror` held
+low, ECO (a) behaves at its ports as the base does, and ECO (b) differs from
+the base only in STATUS bit 0.
+
+The ID word is the same in the base and in both revisions (0x434D5306 at six
+rows). The ID register has no revision field, since bits 31:8 hold a fixed
+code and bits 7:0 the row count, so the register map does not show which
+revision a block is.
+
+Mirror without increment (ECO a)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In ECO (a) `ing_mirror` is sampled with the rest of the packet on its
+sampling edge, and it is ignored in a cycle without an accepted packet. An
+update with `ing_mirror` high (a mirrored update) is carried out as a query
+of its key. It returns the estimate and `egr_heavy` that a query of the same
+key accepted on the same edge would return, compared with the threshold in
+force for it, and it writes no cell.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Packet with `ing_mirror` high
+     - Effect in ECO (a)
+   * - update
+     - Estimate and heavy flag of a query of the key, `egr_rdata` = 0. No
+       row is incremented and no cell is written.
+   * - query
+     - As with the flag low.
+   * - register write
+     - As with the flag low. The register is written and the write data is
+       returned.
+   * - register read
+     - As with the flag low.
+
+A mirrored update is still an update packet for the sweeper. It takes the
+sketch slot of its cycle, so no sweep is issued in that slot, and the cycle
+in every 64 that the parser leaves to the sweeper must be free of mirrored
+updates too. Latency, throughput and the order of results are those of the
+base.
+
+The ordering rule of Sketch function holds with a mirrored update in the
+place of a query. A mirrored update sees the result of every update, sweep
+and clear accepted ahead of it, at every distance, and no later operation
+sees it. An operation one to four cycles behind a mirrored update of the same
+cell therefore takes the cell from the newest update, sweep or clear ahead of
+itself, and passes over the mirrored update as it passes over a query. A
+sweep of the cell follows the same rule on either side of the mirrored
+update.
+
+Inside each row a mirrored update must behave as a query from decode on, in
+three places: the loop does not increment, the result register is not written
+to the bank, and the index compare in S5 of the operations behind it does
+not count it as a writing operation (Astern-CMS design specification,
+Forwarding). Suppressing the increment alone is not enough. The cell would
+then be written back with the packet's epoch as its tag, which refreshes the
+tag and changes the counts that a later access finds in a cell last written
+16 or more epochs earlier.
+
+In the example below each of a key's cells holds tag E and a window count
+of 5, the epoch stays E, THRESHOLD is 7 and no other packet reaches these
+cells. Each result leaves on the ninth edge after its packet's sampling edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 34 12 10 18
+
+   * - Accepted
+     - Packet
+     - Cell taken from
+     - Estimate
+     - Heavy
+     - Written
+   * - edge t
+     - update
+     - bank read
+     - 6
+     - 0
+     - 6, on edge t + 7
+   * - edge t + 1
+     - mirrored update
+     - update of edge t (distance 1)
+     - 6
+     - 0
+     - nothing
+   * - edge t + 2
+     - update
+     - update of edge t (distance 2), the mirrored update at distance 1
+       passed over
+     - 7
+     - 1
+     - 7, on edge t + 9
+   * - edge t + 3
+     - mirrored update
+     - update of edge t + 2 (distance 1)
+     - 7
+     - 1
+     - nothing
+   * - edge t + 6
+     - query
+     - bank read after the write of the update of edge t + 2 (distance 4),
+       the mirrored update at distance 3 passed over
+     - 7
+     - 1
+     - nothing
+
+The base, which does not read the flag, returns 6, 7, 8, 9 and 9 for the
+same packets.
+
+Verification of ECO (a) covers the following cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Case
+     - Expected outcome
+   * - A mirrored update at distances 1 to 4 ahead of and behind an update
+       of the same cell, with the shared cell in each row alone (keys that
+       meet in that row only) and in every row (the same key)
+     - Every result as the model gives it with the mirrored update taken as
+       a query. A later query of the cell shows no increment from it.
+   * - The same against a query, and against a sweep of the same cell
+     - As above.
+   * - Update, mirrored update and update of one cell at distance 1 each,
+       and a mirrored update between two updates at distances 1 and 2, 2
+       and 1, 1 and 3, 3 and 1
+     - The second update takes the cell from the first, as in the example.
+   * - A mirrored update of a cell last written 14 epochs earlier, then a
+       query of it three epochs later (short EPOCH_LEN, cell away from the
+       sweep index)
+     - The query ages the cell from its old tag, which shows that the
+       mirrored update wrote nothing.
+   * - Mirrored updates of a saturated segment and of a flow at the
+       threshold, with a THRESHOLD write one cycle ahead and one behind
+     - Estimate and flag of a query.
+   * - `ing_mirror` high on queries and on writes and reads of every
+       register
+     - Results and register contents as with the flag low.
+   * - `ing_mirror` high with `ing_valid` low, and on a packet offered
+       while `ing_ready` is low
+     - No effect.
+   * - The sustained workload with a quarter of its updates mirrored
+     - `FIGURE pkts_per_kcycle` of 1000, a latency of 9 on every result,
+       and no sweep in a slot that holds a mirrored update.
+   * - Every base run with `ing_mirror` low, and again with it high on
+       every query and register packet
+     - Passes unchanged.
+
+Sweep-overrun status (ECO b)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In ECO (b) STATUS bit 0 is SWEEP_OVERRUN. It is set when a sweep pass spans
+more than 12 epochs, which means that the sweeper has missed the rewrite
+interval of Epochs and ticks, and it stays set until it is cleared.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 14 12 42
+
+   * - Bits
+     - Field
+     - Access
+     - Reset value
+     - Meaning
+   * - 31:25
+     - reserved
+     - RO
+     - 0
+     -
+   * - 24:16
+     - sweep index
+     - RO
+     - 0
+     - As in the base
+   * - 15:1
+     - reserved
+     - RO
+     - 0
+     -
+   * - 0
+     - SWEEP_OVERRUN
+     - RO, write one to clear
+     - 0
+     - A sweep pass has spanned more than 12 epochs
+
+A sweep pass starts in a slot that issues a sweep of cell 0 and ends in the
+next slot that issues a sweep of cell 0, which starts the following pass. A
+pass therefore holds the sweeps of cells 0 to 511 and the slots up to the
+next sweep of cell 0, and consecutive passes leave no gap between them.
+Clears are not sweeps, so the clear pass after a core reset is not measured,
+and the first pass after a core reset starts with the sweep of cell 0 in the
+slot of edge 516 (see Sweeper and clear pass).
+
+A pass that starts in the slot of edge s and ends in the slot of edge s'
+spans n epochs, n being the number of epoch advances on the edges after s up
+to and including s'. The sweep in the slot of edge s' already uses the epoch
+of an advance on edge s' (see Epochs and ticks), so n is the number of epochs
+between two rewrites of cell 0 by the sweeper, counted without the wrap of
+the epoch number at 16. An advance on edge s' + 1 belongs to the following
+pass. SWEEP_OVERRUN is set on the edge of the 13th advance of a pass, which
+may come before the pass ends. Further advances in the same pass do not set
+it again.
+
+Advances are counted from the epoch number, not from ticks. A write of
+EPOCH_LEN during a pass changes only when later advances come, and an advance
+that the write brings forward is counted like any other. The pass is not
+restarted. A time-reference reset stops the ticks, so no advance is counted
+while it lasts, and the pass, its count and the bit carry on through it. A
+core reset clears the count and the bit on the edge on which it empties the
+pipeline. No epoch can advance between that edge and the first pass, because
+EPOCH_LEN and the tick count are at their reset values, and 512 ticks take
+about 3,700 core cycles, far more than the 516 from the release to the first
+pass.
+
+With EPOCH_LEN at 380 or more and one cycle in every 64 left to the sweeper,
+a pass lasts at most 512 x 64 = 32,768 cycles (29.13 us) and spans at most 12
+epochs, so the bit is never set. At the reset value of 512 a pass spans at
+most 9 epochs.
+
+In the example below a pass starts in the slot of edge s in epoch 5, and the
+epochs advance on edges a1 < a2 < ... before the next sweep of cell 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 16 20
+
+   * - Edge
+     - Event
+     - Advances in the pass
+     - SWEEP_OVERRUN after the edge
+   * - s
+     - sweep of cell 0 in epoch 5, the pass starts
+     - 0
+     - 0
+   * - a1
+     - epoch 5 to 6
+     - 1
+     - 0
+   * - a12
+     - epoch 0 to 1 (16 to 17)
+     - 12
+     - 0
+   * - a13
+     - epoch 1 to 2
+     - 13
+     - 1
+   * - s' after a13
+     - next sweep of cell 0, the next pass starts
+     - 0
+     - 1
+
+A read of STATUS accepted on edge a13 - 1 returns bit 0 as 0, and one
+accepted on edge a13 returns it as 1. If the slot of edge a13 itself issues
+the next sweep of cell 0, that sweep uses epoch 2, the pass has spanned 13
+epochs and the bit is set on edge a13 as well. If the next sweep of cell 0
+comes in a slot from edge a12 to edge a13 - 1, the pass has spanned 12
+epochs, the bit stays 0, and the advance on edge a13 is the first of the
+following pass.
+
+A write to STATUS with bit 0 of its data at 1 clears SWEEP_OVERRUN on the
+edge that executes the write, one edge after its sampling edge. A write with
+bit 0 at 0 leaves the bit as it is, the other data bits are ignored, and the
+write returns its data in `egr_rdata` as every write does. A read never
+clears the bit, and a time-reference reset leaves it. Write one to clear lets
+software clear the event that it has seen without a read-modify-write of
+STATUS, a write of zero is harmless, and the event is not lost to a read made
+for another purpose, as it would be with a clear on read. A core reset also
+clears the bit, but it clears the sketch with it.
+
+When the edge that executes a clearing write is also the edge of the 13th
+advance of a pass, the bit is 1 after that edge. The set wins because the
+writer cannot have seen this event: every read that it made before the write
+returned the bit as it stood before the set. After a clear the bit stays 0
+until a pass again reaches its 13th advance, so a clear made in a pass that
+has already reached it holds until a later pass does.
+
+A read of STATUS accepted on edge t returns bit 0 as it stands after edge t,
+which is where it also takes the sweep index. It shows a set on edge t or
+earlier and a clearing write accepted on edge t - 1 or earlier, and its
+result leaves on edge t + 9.
+
+The bit measures the rewrite interval of cell 0 only. The interval of any
+other cell straddles two passes and is not measured itself. With EPOCH_LEN
+below 380, or with fewer sweep slots than the parser's rule gives, it can
+exceed 12 epochs while neither pass does, when the sweep slots thin out late
+in one pass and early in the next. The bit then stays 0.
+
+Verification of ECO (b) covers the following cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Case
+     - Expected outcome
+   * - Full traffic (63 updates or queries and a register read in every 64
+       cycles) with EPOCH_LEN 32
+     - Set on the edge of the 13th advance of the first pass to reach 13.
+       Reads accepted before that edge return 0 and reads from it on
+       return 1.
+   * - Passes that span exactly 12 epochs, and exactly 13 with the 13th
+       advance on the edge of the slot that sweeps cell 0 and on the edge
+       after it
+     - 12 epochs: stays 0. 13th advance on that edge: set on it. 13th
+       advance one edge later: stays 0, and the advance counts in the next
+       pass.
+   * - Full traffic with EPOCH_LEN 512, and with 380, for at least three
+       passes each
+     - Never set.
+   * - A set, then EPOCH_LEN 512 for two more passes with reads of STATUS
+     - Stays 1.
+   * - STATUS writes of 0x00000001 and 0xFFFFFFFF, each followed at distance
+       1 by a read
+     - Bit 0 reads 0, the sweep index field is unaffected and the write
+       returns its data.
+   * - STATUS writes with bit 0 at 0, writes of every other address, reads
+     - Bit unchanged.
+   * - A clearing write executed on the set edge, and one executed one edge
+       later
+     - Stays 1, and is cleared.
+   * - A clearing write in a pass that has already reached 13 advances
+     - 0 until a later pass reaches its 13th advance.
+   * - An EPOCH_LEN write in a pass that lowers it below the current tick
+       count
+     - The advance on the next tick is counted and the pass goes on.
+   * - Core reset with the bit set, and in a pass with 12 advances
+     - 0 from the edge on which `ing_ready` falls and at the first read after
+       the clear pass. The first pass counts from the slot of edge 516.
+   * - Time-reference reset alone after 7 advances of a pass, then 6 more
+       advances after its release
+     - The bit and the count are kept through the reset, and the bit is set
+       on the 13th advance.
+   * - Both resets together with the bit set
+     - As a core reset.
+   * - Every base run with STATUS bit 0 masked in every compare
+     - Passes unchanged.
