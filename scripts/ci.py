@@ -22,7 +22,7 @@ STEPS = {
     ],
     "signoff": [
         ("layout", "make --no-print-directory gds"),
-        ("signoff", "signoff run signoff/astern_cms.toml -j 4 --out build/signoff/astern_cms"),
+        ("signoff", "signoff run signoff/astern_cms.toml -j 4 --record --out build/signoff/astern_cms"),
         ("scan-chains", "make --no-print-directory check-scan-final"),
         ("scan-shift", "make --no-print-directory check-scan-shift"
                        " SCAN_NETLIST=build/flow/final/astern_cms.v SCAN_DIR=build/scan/final"),
