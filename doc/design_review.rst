@@ -31,11 +31,12 @@ and the test or run that covers it. Names of testbench runs are the
        by measured arrival (specification, Clock tree).
      - The project's clock check on the extracted layout (`make
        check-clock`, seen failing on the scan netlist before the tree): in
-       run R008 the 48 macro clock pins lead the mean flop by 49.5 to 59.8 ps
-       at SS and 28.7 to 33.5 ps at FF. Hold slack at FF and SS on every macro
-       input in sign-off, and the count of hold buffers in the run's record
-       (R008: hold met at every corner, 228 of the 4,223 hold buffers drive
-       macro inputs, the rest scan shift paths).
+       run R011 the 48 macro clock pins lead the mean flop by 47.9 to 57.4 ps
+       at SS and 27.1 to 32.3 ps at FF, aimed from the extracted figure (run
+       R010). Hold slack at FF and SS on every macro input in sign-off, and
+       the count of hold buffers in the run's record (R011: hold met at every
+       corner, 256 of the 1,321 hold buffers drive macro inputs, 307 scan
+       shift paths, by scripts/hold_buffers.py).
    * - DR-2
      - A threshold write reaches the packets ahead of it.
      - serious
@@ -116,3 +117,176 @@ and the test or run that covers it. Names of testbench runs are the
        check-resets`, seen failing on a netlist whose synchronizer drives logic
        directly), and testbench run `core_reset` (results whole or absent
        around each assertion).
+
+Revisions
+---------
+
+The two functional revisions in the Astern-CMS interface, Revisions (ECO a,
+mirror without increment, and ECO b, sweep-overrun status) and their RTL
+patches were reviewed in the same way, against the requirements (Astern-CMS
+requirements, item 7) and the specification. Each patch was applied to a copy
+of the frozen RTL. The cases were worked edge by edge through the loop, the
+forwarding path, the resets and the sweeper, and were run on the simulator
+with directed testbenches and with copies of the top-level testbench whose
+scoreboard takes a mirrored update as a query (ECO a) or masks STATUS bit 0
+(ECO b). No fault was found in the RTL of either patch. The faults lie in what
+goes with the patches and in the specification. Neither revision has been
+laid out or proved equivalent yet, so the slack figures below come from
+synthesis before placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 20 9 25 20 20
+
+   * - Id
+     - Finding
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-9
+     - ECO (a) carries no testbench or model change, and the base testbench
+       rejects the revision.
+     - serious
+     - The base testbench marks one update in 50 of run `workload`, and the
+       filler updates of run `epochs` at random, as mirrored, and expects them
+       to increment. On the ECO (a) RTL `workload` fails with 14,612 errors,
+       the first a mirrored update accepted on edge 670 that returns an
+       estimate of 0 where 1 is expected, and `epochs` with 1,081. The trace
+       line of a packet has no mirror field, so the reference model reports
+       the same mismatch and cannot be mended alone.
+     - A testbench and model patch in the revision. The scoreboard and the
+       model take a mirrored update as a query, the trace carries the flag,
+       and the cases of the ECO (a) table become runs. With only the
+       scoreboard so changed, every run passes on the ECO (a) RTL, also with
+       a quarter of the workload's updates or half of all directed packets
+       mirrored, and `workload` and `epochs` fail on the base RTL.
+     - The ECO (a) cases "every base run with `ing_mirror` low, and again with
+       it high on every query and register packet" and "the sustained
+       workload with a quarter of its updates mirrored".
+   * - DR-10
+     - ECO (b) carries no testbench or model change, and the base testbench
+       rejects the revision.
+     - serious
+     - Runs `epochs`, `ref_reset` and `random` set EPOCH_LEN as low as 1, so
+       a pass spans tens of epochs and STATUS reads rightly return bit 0 set.
+       On the ECO (b) RTL `epochs` fails with 34 errors (a read on edge 923
+       returns 0x00BB0001 where 0x00BB0000 is expected), `ref_reset` with
+       199, and `random` with seeds 1 and 2 with 70 and 92. The reference
+       model reports the same mismatch.
+     - A testbench and model patch in the revision that models SWEEP_OVERRUN
+       and adds the cases of the ECO (b) table. With bit 0 masked in the two
+       STATUS compares, every base run passes on the ECO (b) RTL.
+     - The ECO (b) case "every base run with STATUS bit 0 masked in every
+       compare" and the other cases of that table.
+   * - DR-11
+     - No revision holds both changes, although ECO (b) belongs to the next
+       stepping and ECO (a) only waits for approval.
+     - rejected
+     - Once ECO (a) is approved, the stepping that carries ECO (b) must keep
+       it, but each revision is built from the base alone. The patch of
+       ECO (b) does not apply on top of that of ECO (a): its hunks for the
+       sweeper instance in `astern_cms` and for the port list of `cms_sweep`
+       fail. Merged by hand, the two pass every base run with both scoreboard
+       changes and the directed ECO (b) checks with random mirror flags.
+     - None now. The requirements give each ECO as a revision of its own on
+       the base database, and a stepping with both would be a further
+       revision with its own merged patch, layout and sign-off. Where a
+       mirrored update meets a pass, it keeps the sketch slot, so it never
+       starts one.
+     - Not covered: no combined revision is built.
+   * - DR-12
+     - The specification leaves out the limits that the requirements set on
+       an ECO, and the chain check does not hold a new flop to them.
+     - minor
+     - Item 7 of the requirements allows at most 300 cells added, resized or
+       moved, keeps macros, pins, grid and clock buffers fixed, and has new
+       flops join existing clock leaves and scan chains. Neither the design
+       specification (ECO readiness) nor the interface (Revisions) says so.
+       The chain check leaves out every flop named `spare_` and looks only at
+       scan cells. A spare flop used for SWEEP_OVERRUN under its own name and
+       stitched into chain 0 fails it ("is on chain 0, but is to be left
+       out"), the same flop left off the chains passes, and so does a new
+       flop of a non-scan cell.
+     - The ECO readiness section states the limits of item 7. Each ECO's
+       chain check leaves out only the spares that stay unused, and fails on
+       a flop without scan.
+     - The chain check and the scan shift simulation on each ECO's routed
+       netlist, seen failing with one new flop left off the chains, and the
+       count of changed cells in each ECO's run record.
+   * - DR-13
+     - The north band holds fewer spare flops than ECO (b) adds there.
+     - rejected
+     - ECO (b) adds four flops in `cms_sweep` (the count of advances) and one
+       in `cms_regs` (SWEEP_OVERRUN). The base places two spare flops at the
+       sweeper and two at the decoder, the rest in the tile channels south of
+       the hash band, and 22 logic spares in the north band against about 30
+       gates.
+     - None. Item 7 allows new cells within its limit of 300, so the fifth
+       flop and the remaining gates are added as new cells on a clock leaf of
+       the north band.
+     - The ECO (b) run record: cells added and moved, and setup slack at SS
+       on the new endpoints.
+   * - DR-14
+     - SWEEP_OVERRUN can stay 0 while a cell goes unswept long enough to
+       alias.
+     - minor
+     - EPOCH_LEN 16, sweep slots in every cycle for cells 0 to 255 and in
+       every fourth cycle for cells 256 to 511 in one pass, and the reverse in
+       the next. The passes span 12 and 11 advances, so the bit stays 0, but
+       cell 256 goes 17 epochs between sweeps. A query 18 epochs after three
+       updates of that cell returns 3, where the window holds none of them.
+       The interface says only that such an interval can exceed 12 epochs.
+     - None in the RTL, because the requirements define the bit by the pass.
+       The interface states that outside the parser's rule, or below
+       EPOCH_LEN 380, a cell can go up to 24 epochs without a sweep while
+       the bit reads 0, past the aliasing limit of 15.
+     - A directed ECO (b) case with this slot pattern: the bit read as 0 and
+       the aliased estimate.
+   * - DR-15
+     - A mirrored update could still write its cell, forward its result or
+       take the sweeper's slot from it.
+     - rejected
+     - Denying only the loop's increment would write the cell back with a
+       fresh tag and make the mirrored update a forwarding source. The patch
+       turns it into a query operation in S1, so it writes nothing and the
+       S5 compare behind it passes it over. In the interface's example, in
+       row 0, the update of edge t + 2 takes the cell from the first history
+       entry (match bits 010) and the mirrored update of edge t + 3 from the
+       result register (101). Updates at distances 1 to 4 on either side, a
+       cell last written 14 epochs earlier, register packets and idle cycles
+       with the flag high, and a core reset with it high hold. A mirrored
+       update keeps its slot (the sweep index held for 100 such cycles),
+       which the parser's rule already requires.
+     - None.
+     - The ECO (a) cases at distances 1 to 4, the aging case and the
+       workload with a quarter of its updates mirrored.
+   * - DR-16
+     - The pass boundary, a clear on the set edge or a reset could misplace
+       SWEEP_OVERRUN.
+     - rejected
+     - A pass of 12 advances leaves the bit at 0. A 13th advance on the edge
+       of the slot that sweeps cell 0 sets it, and one on the edge after that
+       slot counts as the first of the next pass. A clearing write executed
+       on the set edge leaves the bit at 1, and one executed an edge later
+       clears it. Reads accepted on the edge before the set, on it, and one
+       edge after a clearing write return 0, 1 and 0. The count holds at 15,
+       so a cleared pass of 30 advances does not set the bit again. An
+       EPOCH_LEN write mid-pass, a reference reset after 7 advances, core
+       resets with the bit set and at 12 advances, and the clear pass behave
+       as specified. Under random traffic, register packets and resets, 253
+       passes matched a model of the interface on every edge.
+     - None.
+     - The ECO (b) cases of 12 and 13 advances, the clearing writes on and
+       after the set edge, and the reset cases.
+   * - DR-17
+     - The new logic could lengthen the loop or load a critical net.
+     - rejected
+     - Nothing is added to S6. ECO (a) adds one gate before the S1 operation
+       registers (691.7 ps of slack) and one flop behind `ing_mirror`
+       (412.8 ps). ECO (b) branches off the epoch manager's advance compare.
+       Its endpoints keep 160.7 ps (count of advances) and 218.7 ps
+       (SWEEP_OVERRUN), more than the base's own epoch register on the same
+       compare (137.1 ps).
+     - None.
+     - Setup slack at SS on each ECO's routed database in its sign-off.
