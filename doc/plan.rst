@@ -191,17 +191,55 @@ In `func` mode `scan_en` and `scan_mode` are held at 0. In `shift` mode both
 are 1 and both clocks run at 10 ns. Registers that load on an enable are
 clock-gated in groups of eight or more through `cms_clock_gate`, whose test
 enable is `scan_en`. Scan uses eight chains, seven on `core_clk` and one on
-`ref_clk`, so that no chain mixes clocks.
+`ref_clk`, so that no chain mixes clocks. The chains are stitched by location
+after global placement, and again by clock leaf once the tree is built: each
+chain takes every flop of a leaf in a row, nearest flop first, and the leaves
+in strips from south to north, so that a shift connection crosses from one
+leaf to another only 459 times in 9,083 and needs no hold buffer otherwise
+(run R009). The seven `core_clk` chains hold 1,298 or 1,299 flops each, and
+the `ref_clk` chain 3.
 
 Size
 ----
 
 The row count is the parameter that moves the size most. It is 5 in the
 plan, and 4 to 6 are accepted with the same throughput. The first synthesis
-at five rows gave 23,887 cells, or 29,272 placed cells after global placement
+at five rows gave 25,388 cells (run R001), or 29,272 placed cells after global placement
 with scan flops, far below the planned 48,000. Six rows give 30,108 cells at
 synthesis (5,784 um2 with scan flops), the count nearest the plan, so
 `NUM_ROWS` is 6 and the block has 24 macros.
+
+The planned size is corrected to about 36,400 placed cells at six rows. The
+first estimate was made before the RTL and put about twice the logic into
+each row that its function needs. Each row synthesizes to about 4,720 cells
+(the difference between the five- and six-row syntheses) and the rest of the
+block to about 1,800, so 48,000 cells would take about ten rows. The function
+is neither padded nor cut to reach the first figure. The placed cells of the
+final layout at six rows (run R011) are made up as follows. Tap cells are
+not counted in the placed cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Cells
+     - Count
+   * - Synthesized logic and flops (9,096 flops)
+     - 29,592
+   * - Clock gates and clock buffers
+     - 1,024
+   * - Buffers of the timing and slew repair, port buffers
+     - 2,775
+   * - Hold buffers
+     - 1,321
+   * - Spare cells
+     - 160
+   * - Tie cells (the macros' mask pins)
+     - 1,540
+   * - Placed cells
+     - 36,412
+   * - Tap cells, apart
+     - 5,578
 
 Memories
 --------
@@ -371,11 +409,17 @@ gates share a buffer at their centre in the channel, fed by repeaters at most
 50 um apart from a net of the upper tree. Such a branch is made of cells, as
 the way to the flops is, so its lead at FF keeps about the same share of its
 lead at SS. The clock step tries each early net at its nearest point and
-keeps the one that leads by 55 ps or more at SS with the least lead, and at
-least 52% of it at FF. It then sizes the row buffer and adds delay buffers
-until the row leads by 50 to 56 ps with placement estimates, which extraction
-raises by 2 to 5 ps. The branches never load the clock port's net, whose load
-slows the whole tree.
+keeps the one that leads 2 ps or more beyond the row's aim at SS with the
+least lead, and at least 52% of it at FF. It then tries every pair of row
+buffer size (BUFx6f to BUFx16f) and last repeater size (BUFx8 to BUFx16f) and
+keeps the pair nearest the aim whose pins stay within both bounds, adding a
+delay buffer when the best pair still leads too far at SS. The aim is a lead
+of 52.5 ps at SS after extraction, and the bounds are 57 ps at SS and 28 ps at
+FF, 3 ps inside those of the clock check. Between the placement estimate of
+the clock step and extraction, past the timing repair, a row's lead grows by
+about 0.75 ps at SS and 0.35 ps at FF for each repeater (runs R008 to R010a,
+with a scatter of about 1.5 ps), so aim and bounds are moved by that much. The
+branches never load the clock port's net, whose load slows the whole tree.
 
 The project's clock script measures on the extracted layout the advance of
 each macro clock pin over the mean flop arrival at SS and FF, and fails
@@ -441,3 +485,10 @@ than 12 epochs, in the reserved bit 0 of STATUS. Both are scripts on the
 routed base database. The base layout holds spare cells (flops, NAND, NOR,
 XOR, inverters and multiplexers with their inputs tied) in every tile channel,
 near the decoder and near the sweeper and status register.
+
+Each ECO adds, resizes or moves at most 300 cells, counted together. The
+macros, the pins, the power grid and the clock buffers stay as they are in the
+base database. A new flop is a scan flop on an existing clock leaf of its own
+clock, and is spliced into an existing scan chain of that clock, so the chains
+may then differ in length by a few flops. Each ECO starts from the base
+database of run R011 (commit 7199aed), and neither depends on the other.

@@ -143,8 +143,66 @@ or macros.
      - 39,427
      - 6,648.0
      - r008_power_clock_closure
+   * - R009a
+     - fdc8075 with a first clock trim
+     - GDS
+     - not timed
+     - not timed
+     - not timed
+     - not recorded
+     - 0
+     - 36,478
+     - not recorded
+     - r009_scan_chain_order
+   * - R010a
+     - fdc8075 with the pair trim
+     - GDS, clock check
+     - not timed
+     - not timed
+     - not timed
+     - not recorded
+     - 0
+     - not recorded
+     - not recorded
+     - r010_macro_clock_lead
+   * - R010b
+     - fdc8075 with bounds and delay on the aim
+     - GDS, clock check
+     - not timed
+     - not timed
+     - not timed
+     - not recorded
+     - 0
+     - not recorded
+     - not recorded
+     - r010_macro_clock_lead
+   * - R010c
+     - 4bb180e
+     - GDS, sign-off without DRC and LVS
+     - +70.2
+     - 0
+     - +9.8 (FF)
+     - 6
+     - 0
+     - 36,512
+     - 6,408.6
+     - r010_macro_clock_lead
+   * - R011
+     - 7199aed
+     - GDS, full sign-off
+     - +52.8
+     - 0
+     - +9.8 (FF)
+     - 10
+     - 0
+     - 36,412
+     - 6,398.5
+     - r009_scan_chain_order
 
 From R005 on, timing is sign-off's on the extracted layout and DRC is the
 count of markers of sign-off's routing check; cells and area are sign-off's
 placed cells. R006 was run again at commit 2b0eb16 with the
-same figures. Run R008's full sign-off wrote runs/signoff.csv.
+same figures. Run R008's full sign-off wrote runs/signoff.csv. From R009a on,
+cells are counted on the routed netlist with macros aside, and overflow is the
+count of global-route edges over their adjusted capacity after the last
+repair.
