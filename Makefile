@@ -60,6 +60,7 @@ FORCE:
 include tools/tools.mk
 include tools/sim.mk
 include tools/scan.mk
+include tools/views.mk
 
 $(FLOW_DIR)/synth $(FLOW_DIR)/place $(FLOW_DIR)/scan $(FLOW_DIR)/cts $(FLOW_DIR)/grt $(FLOW_DIR)/route $(FLOW_DIR)/final:
 	mkdir -p $@

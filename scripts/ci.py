@@ -30,6 +30,7 @@ STEPS = {
         ("floorplan", "make --no-print-directory check-floorplan"),
         ("slvt", "make --no-print-directory check-slvt"),
         ("clock", "make --no-print-directory check-clock"),
+        ("views", "make --no-print-directory views"),
     ],
 }
 
