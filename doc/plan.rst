@@ -328,7 +328,7 @@ spine's bit order from west to east:
        alternating one for one with the egress fields `egr_heavy`,
        `egr_estimate[0..16]`, `egr_rdata[0..31]`
    * - 4
-     - `ing_key[48..95]`, after the egress fields end
+     - `ing_key[47..95]`, after the egress fields end
 
 The order is fixed in the pin script and held from the first placement on.
 Clocks, resets and scan pins are on the west edge on M4, 2 um apart from south

@@ -1,0 +1,670 @@
+Astern-CMS integration notes
+============================
+
+Astern-CMS is a sliding-window count-min sketch for one ingress pipeline of a
+switch ASIC. It takes one packet in every cycle of the 1.125 GHz core clock
+from the ingress parser and returns its estimate 9 cycles later. The switch
+holds 16 instances of the block, one per ingress pipeline. The block is one
+flat level in ASAP7, `astern_cms`, with 24 SRAM macros along its south edge
+and all of its signal pins on the north and west edges. What is seen at the
+ports and registers is specified in the interface document (Astern-CMS
+interface), and the figures below are those of the routed base layout of
+run R011 unless another run is named.
+
+Two functional revisions, ECO (a) and ECO (b), are built from the base
+layout on their own (Astern-CMS interface, Revisions). Their macros, pins,
+power grid and clock buffers are those of the base, so the outline, the pin
+table, the grid and the feed points below hold for every revision. The ID
+register is the same in all three, so the revision of an instance is known
+only from the views that it was built from.
+
+Outline
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Item
+     - Size (um)
+     - Position (um, from the die's lower-left corner)
+   * - Die
+     - 204.39 x 139.32
+     - (0, 0) to (204.39, 139.32)
+   * - Core
+     - 202.23 x 135.0
+     - (1.08, 2.16) to (203.31, 137.16)
+
+The core holds 500 rows of 3,745 sites (0.054 x 0.27 um). The die adds
+about 1 um west and east and 2.16 um south and north for the pins.
+
+Pins
+----
+
+The ingress and egress buses are on the north edge on M5, and the clocks,
+resets and scan pins on the west edge on M4. A north pin is 0.024 um wide and
+0.084 um deep, at the die edge (y = 139.236 to 139.32 um), and a west pin is
+0.084 um deep and 0.024 um tall (x = 0 to 0.084 um). Spans below are pin
+centres in um: x for the north edge, y for the west edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 8 8 46
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Layer
+     - Span (um)
+   * - `ing_valid`
+     - in
+     - 1
+     - north
+     - M5
+     - 27.180
+   * - `egr_valid`
+     - out
+     - 1
+     - north
+     - M5
+     - 27.996
+   * - `ing_ready`
+     - out
+     - 1
+     - north
+     - M5
+     - 28.812
+   * - `ing_handle[15:0]`
+     - in
+     - 16
+     - north
+     - M5
+     - 29.676 to 54.252
+   * - `egr_handle[15:0]`
+     - out
+     - 16
+     - north
+     - M5
+     - 30.492 to 55.068
+   * - `ing_type[1:0]`
+     - in
+     - 2
+     - north
+     - M5
+     - 55.884 to 57.516
+   * - `egr_heavy`
+     - out
+     - 1
+     - north
+     - M5
+     - 56.700
+   * - `egr_estimate[16:0]`
+     - out
+     - 17
+     - north
+     - M5
+     - 58.332 to 84.588
+   * - `ing_mirror`
+     - in
+     - 1
+     - north
+     - M5
+     - 59.148
+   * - `ing_key[95:0]`
+     - in
+     - 96
+     - north
+     - M5
+     - 60.780 to 177.180 (bits 0 to 46 up to 136.188, bits 47 to 95 from
+       137.868)
+   * - `egr_rdata[31:0]`
+     - out
+     - 32
+     - north
+     - M5
+     - 86.220 to 137.052
+   * - `scan_in[3:0]`
+     - in
+     - 4
+     - west
+     - M4
+     - 48.684 to 54.684
+   * - `scan_out[3:0]`
+     - out
+     - 4
+     - west
+     - M4
+     - 56.652 to 62.652
+   * - `scan_mode`
+     - in
+     - 1
+     - west
+     - M4
+     - 64.668
+   * - `core_rst_n`
+     - in
+     - 1
+     - west
+     - M4
+     - 66.684
+   * - `core_clk`
+     - in
+     - 1
+     - west
+     - M4
+     - 68.652
+   * - `ref_clk`
+     - in
+     - 1
+     - west
+     - M4
+     - 70.668
+   * - `ref_rst_n`
+     - in
+     - 1
+     - west
+     - M4
+     - 72.684
+   * - `scan_en`
+     - in
+     - 1
+     - west
+     - M4
+     - 74.652
+   * - `scan_in[7:4]`
+     - in
+     - 4
+     - west
+     - M4
+     - 76.668 to 82.668
+   * - `scan_out[7:4]`
+     - out
+     - 4
+     - west
+     - M4
+     - 84.684 to 90.684
+   * - `VDD`, `VSS`
+     - inout
+     - 1
+     - area
+     - M9
+     - the block's M9 straps (see Power grid and routing over the block)
+
+The 184 north pins are spread over the middle 150 um of the edge, 0.816 or
+0.864 um apart on the track grid, in the spine's bit order from west to east
+(Astern-CMS design specification, Pins):
+
+1. `ing_valid`, `egr_valid`, `ing_ready`.
+2. `ing_handle[i]` and `egr_handle[i]` in turn for i = 0 to 15, so each
+   handle bit lies beside its egress twin.
+3. The ingress fields `ing_type[0]`, `ing_type[1]`, `ing_mirror`,
+   `ing_key[0]` to `ing_key[46]` alternating one for one with the egress
+   fields `egr_heavy`, `egr_estimate[0]` to `egr_estimate[16]`,
+   `egr_rdata[0]` to `egr_rdata[31]`.
+4. `ing_key[47]` to `ing_key[95]`, after the egress fields end.
+
+The 22 west pins are 2 um apart (1.968 to 2.016 um on the track grid), with
+the clocks at mid-height.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 14 56
+
+   * - Clock
+     - Period
+     - Shift period
+     - Loads
+   * - `core_clk`
+     - 888 ps (1.125 GHz)
+     - 10 ns
+     - Every register and macro but the tick toggle and its reset
+       synchronizer
+   * - `ref_clk`
+     - 6.4 ns (156.25 MHz)
+     - 10 ns
+     - The tick toggle and its reset synchronizer
+
+The two clocks are asynchronous, and the top must time them as such. The
+only crossing inside the block carries the epoch tick. A toggle register on
+`ref_clk` (`u_tick.toggle_q`) is sampled by a three-stage synchronizer on
+`core_clk` (`u_epoch.u_tick_sync`). The constraints bound that path with
+`set_max_delay 888 -ignore_clock_latency` and check no hold on it. Flat timing
+at the top must keep the same exception under the instance's path.
+
+The insertion delay of `core_clk` from the clock pin to the 9,107 flop clock
+pins was measured on the extracted layout by the project's clock check
+(`make check-clock`, run R011). Arrivals are taken midway between early and
+late under the functional constraints, whose BUFx2 driving cell sets the
+slew at the pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 14 14 14 30
+
+   * - Corner
+     - Mean (ps)
+     - Min (ps)
+     - Max (ps)
+     - Skew (ps)
+     - Macro clock pins ahead of the mean flop (ps)
+   * - SS
+     - 273.3
+     - 257.1
+     - 287.3
+     - 30.2
+     - 47.9 to 57.4
+   * - TT
+     - 203.7
+     - 191.4
+     - 212.6
+     - 21.2
+     - 35.1 to 39.7
+   * - FF
+     - 165.7
+     - 153.2
+     - 176.3
+     - 23.1
+     - 27.1 to 32.3
+
+The 48 macro clock pins lead the flops on purpose, so that the macros' 50 ps
+input hold time is met by skew (Astern-CMS design specification, Clock tree).
+The `ref_clk` registers are clocked 34.2 ps after the pin at SS, 24.2 ps at TT
+and 18.4 ps at FF (sign-off's mean clock arrival, run R011). The 197 port
+registers on `core_clk` lie within 9 ps of the mean arrival at every corner.
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously and released through a
+two-stage synchronizer in their own domain followed by two more register
+stages. Both clocks must run while a reset is asserted (Astern-CMS interface,
+Resets).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 28 54
+
+   * - Reset
+     - Minimum length
+     - Note
+   * - `core_rst_n`
+     - 4 `core_clk` cycles
+     - `ing_ready` rises on the 516th `core_clk` edge after the release,
+       after the clear pass, and the first packet can be accepted on the
+       517th.
+   * - `ref_rst_n`
+     - 4 `ref_clk` cycles
+     - Stops the epoch ticks. Packets flow without a break.
+   * - Both
+     - 4 cycles of each clock
+     - As each reset alone.
+
+In functional mode the path from each reset pin to its synchronizer is
+bounded to 888 ps with the clock latency ignored, and hold is not checked on
+it, so the top needs no timed relation between a reset and either clock. With
+`scan_mode` high the synchronizers are bypassed and the reset pins reach the
+registers directly, and their budgets in shift mode are given below.
+
+Port budgets
+------------
+
+Every ingress input that a revision reads is registered in the ingress
+register under the pins, and every egress output, `ing_ready` included, is
+driven from a register. The base and ECO (b) do not read `ing_mirror` and
+ECO (a) does, so the top connects it in every revision. The budgets are
+counted from the mean clock arrival at the block's registers, not from the
+clock pin, so the insertion delay does not count against them (Astern-CMS
+design specification, Budgets). Sign-off applied them with a BUFx2 driving
+cell on every input and 5 fF on every output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 10 16 19 19
+
+   * - Ports
+     - Mode
+     - Clock
+     - Input delay max / min (ps)
+     - Output delay max / min (ps)
+   * - `ing_valid`, `ing_key`, `ing_handle`, `ing_type`, `ing_mirror`
+     - func
+     - `core_clk`
+     - 400 / 0
+     -
+   * - `ing_ready`, `egr_valid`, `egr_handle`, `egr_estimate`,
+       `egr_heavy`, `egr_rdata`
+     - func
+     - `core_clk`
+     -
+     - 355 / 0
+   * - `scan_in[6:0]`, `scan_out[6:0]`
+     - func
+     - `core_clk`
+     - 400 / 0
+     - 355 / 0
+   * - `scan_in[7]`, `scan_out[7]`
+     - func
+     - `ref_clk`
+     - 400 / 0
+     - 355 / 0
+   * - `scan_in[6:0]`, `scan_out[6:0]`, every ingress and egress port,
+       `core_rst_n`
+     - shift
+     - `core_clk` at 10 ns
+     - 4000 / 0
+     - 4000 / 0
+   * - `scan_in[7]`, `scan_out[7]`, `ref_rst_n`
+     - shift
+     - `ref_clk` at 10 ns
+     - 4000 / 0
+     - 4000 / 0
+
+For the top this means that the parser's register must reach an ingress pin
+within 400 ps of its clock edge, and that the path from an egress pin to the
+sink's register, its setup included, may take at most 355 ps. Both figures
+assume that the top's registers are clocked at the block's mean arrival
+(273.3 ps after the `core_clk` pin at SS). A top whose clock reaches its own
+port registers earlier or later than that carries the difference in its own
+budget. The ingress budget assumes an adjacent parser. The minimum delays of
+0 mean that new data may reach an ingress pin at the mean arrival but not
+before it, and that the top must meet the hold of its own capturing register
+from an egress pin without help from the block.
+
+`scan_en` and `scan_mode` are held by case analysis in both signed-off modes
+(0 in functional mode, 1 in shift mode), so no path from them is timed. They
+are static during functional operation and during a shift, and the time that
+`scan_en` takes to settle between the last shift edge and the capture edge
+is not checked by the block's sign-off.
+
+Test and scan
+-------------
+
+The block is full scan with eight chains, seven on `core_clk` and one on
+`ref_clk`, so that no chain mixes clocks. Chain i runs from `scan_in[i]` to
+`scan_out[i]`. With `scan_en` high the clock gates are open and the chains
+shift, and with `scan_mode` high the reset synchronizers are bypassed. Both
+clocks shift at 10 ns. The spare cells, the four reset synchronizer flops and
+the first stage of the tick synchronizer are on no chain.
+
+The scan flop of the kit (SDFH) has only an inverted output, and inverters
+that the repair placed on the chains add to the count, so whether a chain
+inverts its data does not follow from its length. A bit shifted in appears
+at `scan_out[i]` after as many shift cycles as the chain has flops, inverted
+when the chain's parity is odd. The parity must be taken from the chain trace
+of the routed netlist, which the scan shift check prints when `make signoff`
+runs it on that netlist. The base chains are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 20 20 28
+
+   * - Chain
+     - Clock
+     - Flops
+     - Parity
+     - Inverters on the chain
+   * - 0
+     - `core_clk`
+     - 1,298
+     - even
+     - 1,300
+   * - 1
+     - `core_clk`
+     - 1,298
+     - even
+     - 1,302
+   * - 2
+     - `core_clk`
+     - 1,298
+     - even
+     - 1,302
+   * - 3
+     - `core_clk`
+     - 1,299
+     - odd
+     - 1,299
+   * - 4
+     - `core_clk`
+     - 1,298
+     - even
+     - 1,298
+   * - 5
+     - `core_clk`
+     - 1,298
+     - even
+     - 1,298
+   * - 6
+     - `core_clk`
+     - 1,299
+     - odd
+     - 1,305
+   * - 7
+     - `ref_clk`
+     - 3
+     - odd
+     - 3
+
+Lengths are those of run R011. The inverter count includes the inverted
+output of every flop. In each ECO revision every new flop joins an existing
+clock leaf and an existing chain of its own clock, so the chain that takes a
+new flop grows by one and its parity can change. The exact lengths of each
+revision are given in its run record, and its parity must be taken from the
+trace of its own routed netlist.
+
+Power and IR drop
+-----------------
+
+On the testbench's sustained workload (an update or query in 63 of every 64
+cycles and a register read in the 64th, `core_clk` at 888 ps, `ref_clk` at
+6.4 ns) the block draws 95.5 mW at TT, of which 73.6 mW are the 24 macros
+(run R011). The macros' clock ports are gated by their read and write
+enables, so the figure moves with the traffic.
+
+The static IR drop was analysed with the block fed at 12 points per rail on
+M9, each where an M9 strap crosses an M8 strap of its own net, and with each
+macro taken at 1.5 mW on top of the power of its Liberty view.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 35 35
+
+   * - Rail
+     - Drop
+     - Feed points x (um)
+     - Feed points y (um)
+   * - VDD
+     - 1.68% (11.8 mV)
+     - 18.08, 66.08, 114.08, 162.08
+     - 19.16, 67.16, 115.16
+   * - VSS
+     - 1.73% (12.1 mV)
+     - 45.08, 93.08, 141.08, 189.08
+     - 22.16, 70.16, 118.16
+
+Each rail's points are every combination of its x and y values, 48 um apart,
+and the VSS array is offset by 27 um from the VDD array along the rows of
+points. The worst drop lies over the macro tiles at the south-west corner
+(VSS) and the south-east corner (VDD). Drops add across the levels of the
+hierarchy, so these figures are the block's share of the chip's budget per
+rail, and the top's own drop up to the feed points must fit in what remains.
+The figures hold only if the top feeds the block at these M9 points or at
+more points of the same straps, for example from bumps above the block.
+
+The macro Liberty view is typical only, and its power is what the view gives
+plus the 1.5 mW per macro above. The power and IR figures are therefore
+estimates.
+
+Power grid and routing over the block
+-------------------------------------
+
+Signals are routed on M2 to M7, and clock nets on M4 to M7. M8 and M9 carry
+only the power grid, whose M9 straps are the block's `VDD` and `VSS` pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 14 22 40
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch per rail (um)
+     - Use
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - 0.54
+     - Rails along the cell rows, signals on M2
+   * - M3, M4
+     -
+     -
+     -
+     - Signals, west pins on M4
+   * - M5
+     - vertical
+     - 0.12
+     - 5.4, 2.16 over the macros
+     - Straps and signals, north pins
+   * - M6
+     - horizontal
+     - 0.288
+     - 5.4
+     - Straps and signals
+   * - M7
+     - vertical
+     - 0.544
+     - 10
+     - Straps and signals
+   * - M8
+     - horizontal
+     - 1.92
+     - 6
+     - Power only. VDD at y = 7.16 + 6k um (22 straps to 133.16), VSS at
+       y = 4.16 + 6k um (23 straps to 136.16)
+   * - M9
+     - vertical
+     - 1.92
+     - 6
+     - Power only, the block's supply pins. VDD at x = 6.08 + 6k um
+       (33 straps to 198.08), VSS at x = 3.08 + 6k um (34 straps to 201.08),
+       each from y = 2.151 to 137.169 um
+
+The top must route nothing inside the die. The LEF abstract blocks M1 to M9
+over the whole die, and the block's supply pins are its M9 straps, which the
+top's grid joins from above the block's own M8 and M9 grid.
+
+Timing views
+------------
+
+`make views` writes the hand-off views of the base into `build/views/base/`,
+and with `VIEWS_LAYOUT_DIR` and `VIEWS_DIR` set, those of a revision:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - File
+     - Contents
+   * - astern_cms.gds
+     - the routed layout, merged with the cells
+   * - astern_cms.lef
+     - the LEF abstract: 206 signal pins (north on M5, west on M4), supply
+       pins on the M9 straps, M1 to M9 blocked
+   * - astern_cms_ss.lib, astern_cms_tt.lib, astern_cms_ff.lib
+     - Liberty timing models at SS, TT and FF
+   * - astern_cms.v
+     - the routed netlist
+   * - astern_cms_ss.spef, astern_cms_tt.spef, astern_cms_ff.spef
+     - parasitics of the routed layout
+   * - astern_cms.sdc
+     - the standalone integration SDC (constraints/astern_cms.integration.sdc)
+
+Each corner's Liberty view is written in a session of its own, because a view
+written with several corners loaded can give the fast corner the slow
+corner's clock-to-output, which hides hold at the top. The clock-to-output of
+`egr_valid` reads 360.0 to 383.5 ps at SS, 265.8 to 282.2 ps at TT and 213.2
+to 225.6 ps at FF. The views are written from the integration SDC without its
+`set_driving_cell` lines, because a model writer that counts the driving cell
+into every arc makes hold from the block read better at the top than flat
+timing shows. A black-box read of the three views with the integration SDC
+came within 0.8 ps of flat timing of the block at every corner.
+
+The flow's extraction rules hold one RC model, so the three SPEF files are the
+same extraction. The clock-to-output arcs carry no on-chip variation derate,
+so the top must derate the instance's arcs by 5%, as the integration SDC does.
+
+No port arc passes through a macro. The SRAM macro has only a typical Liberty
+view, which the block's timing uses at every corner with a 10% derate, so the
+views' minimum period of `core_clk` and the earliest clock-tree path, which
+ends at the macros' clock pins, are estimates.
+
+The integration SDC is plain SDC. Port delays are given against the clock
+ports from the mean clock arrival of the routed base layout, at SS for setup
+and at FF for hold, because one SDC value cannot follow the corner. At SS the
+hold checks of the ports therefore read about 108 ps tighter on inputs than
+the block's own constraints, and an ingress hold check at SS can show a
+negative slack that the block does not have (-25.0 ps against +56.4 ps).
+
+Hold margin for flat timing
+---------------------------
+
+Sign-off of run R011 left the following worst slack over both modes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Check
+     - Slack (ps)
+     - Worst path
+   * - Setup at SS
+     - +52.8
+     - Inside a row's read-modify-write loop
+   * - Hold at SS
+     - +25.0
+     - A scan input of a hash register
+   * - Hold at FF
+     - +9.8
+     - A scan input of an egress register
+
+Hold inside a block is expected to read 4 to 6 ps worse in flat timing at a
+top than in the block alone, so the +9.8 ps at FF leaves 3.8 to 5.8 ps. The
+worst hold path is a shift connection into a scan input, which functional
+mode times too because it holds `scan_en` low. Hold between the block and
+the top should be judged by flat timing with the block's netlist and SPEF at
+FF, and not from the Liberty model alone.
+
+Rebuilding
+----------
+
+The base layout is run R011's, built from commit 7199aed, and the ECO
+revisions start from its routed database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 28 58
+
+   * - Revision
+     - Build
+     - Sign-off
+   * - Base
+     - `make gds`
+     - `make signoff`, which rebuilds the layout and runs the full sign-off
+       (signoff/astern_cms.toml) and the project's own checks
+   * - ECO (a)
+     - `make eco-a`
+     - signoff/astern_cms_eco_a.toml
+   * - ECO (b)
+     - `make eco-b`
+     - signoff/astern_cms_eco_b.toml
+
+`make gds` rebuilds the routed base layout from the committed files and runs
+a stage again only when one of its inputs has changed. Each ECO target
+starts from the base database, applies the patches in eco/a or eco/b to a
+copy of the frozen RTL and runs the revision's change as a script on that
+database. Each revision's sign-off configuration takes the same locked
+limits as the base and adds a table of what must stay frozen. `make views`
+then writes the views of the revision that was built.
