@@ -1,0 +1,143 @@
+# functional ECOs on the routed base database, one folder for each revision in eco/
+# Included by the Makefile after tools/tools.mk, which gives GATESYN, LAYPNR, EQCHECK, ORFS_RESULTS and the
+# libraries. Run as, for instance, make eco-a (layout, GDS and timing), eco-check-a (scan, equivalence).
+ECO_REVISIONS := $(notdir $(wildcard eco/*))
+ECO_BUILD ?= build/eco
+ECO_BASE_ODB ?= $(ORFS_RESULTS)/5_route.odb
+ECO_BASE_SPEF ?= $(ORFS_RESULTS)/6_final.spef
+ECO_BASE_NETLIST ?= $(FLOW_DIR)/final/astern_cms.v
+ECO_CELL_BUDGET := 300
+ECO_SPARE_REACH := 20
+ECO_ORFS_WORK := $(CURDIR)/$(ECO_BUILD)/orfs
+ECO_FAULT_DIR := $(ECO_BUILD)/faults
+
+ECO_TARGETS := $(foreach step,eco eco-src eco-gds eco-report eco-scan eco-eqcheck eco-check,$(addprefix $(step)-,$(ECO_REVISIONS)))
+.PHONY: $(ECO_TARGETS)
+.PRECIOUS: $(ECO_BUILD)/%/src.stamp $(ECO_BUILD)/%/synth/astern_cms.v $(ECO_BUILD)/%/patch.tcl \
+	$(ECO_BUILD)/%/layout/astern_cms.odb $(ECO_BUILD)/%/layout/astern_cms.gds
+
+# patched copy of the RTL, the testbench and the model
+ECO_SOURCES := rtl tb model tests design.json
+.SECONDEXPANSION:
+$(ECO_BUILD)/%/src.stamp: $$(wildcard eco/$$*/*.patch) $(RTL_FILES) $(wildcard tb/* model/* tests/*.py)
+	rm -rf $(ECO_BUILD)/$*/src
+	mkdir -p $(ECO_BUILD)/$*/src
+	cp -r $(ECO_SOURCES) $(ECO_BUILD)/$*/src/
+	for part in rtl model tb; do \
+		if [ -f eco/$*/$$part.patch ]; then patch -s -p1 -d $(ECO_BUILD)/$*/src < eco/$*/$$part.patch || exit 1; fi; \
+	done
+	touch $@
+
+$(addprefix eco-src-,$(ECO_REVISIONS)): eco-src-%: $(ECO_BUILD)/%/src.stamp ;
+
+# synthesis of the patched copy, with the base's script and options
+$(ECO_BUILD)/%/synth/astern_cms.v: $(ECO_BUILD)/%/src.stamp tools/synth.tcl $(FUNC_SDC)
+	rm -rf $(ECO_BUILD)/$*/synth
+	mkdir -p $(ECO_BUILD)/$*/synth
+	DONT_USE_CELLS="$(DONT_USE_CELLS)" $(GATESYN) tools/synth.tcl $(ECO_BUILD)/$*/synth $(FUNC_SDC) \
+		$(addprefix $(ECO_BUILD)/$*/src/,$(RTL_FILES)) > $(ECO_BUILD)/$*/synth/synth.log 2>&1 \
+		|| (tail -30 $(ECO_BUILD)/$*/synth/synth.log; exit 1)
+
+# patch as odb commands, from the routed netlist and the new one
+$(ECO_BUILD)/%/patch.tcl: $(ECO_BUILD)/%/synth/astern_cms.v $(FINAL_ODB) scripts/eco_patch.py
+	python3 scripts/eco_patch.py --base $(ECO_BASE_NETLIST) --new $(ECO_BUILD)/$*/synth/astern_cms.v \
+		--liberty $(LAYOUT_LIBS) --tcl $@ --report $(ECO_BUILD)/$*/patch.rpt --prefix eco_$*_ --leave-out spare_
+
+# layout: patch, placement, clock leaves, scan, repair, routing, fill, views
+# The layout tool's own repair options keep every base cell in place and leave alone the ends that meet hold.
+ECO_SETUP_REPAIR_OPTIONS := -skip_cell_moves
+ECO_HOLD_REPAIR_OPTIONS := -skip_cell_moves -hold_missed_only
+# one run of the layout stage: $(1) revision, $(2) output folder, $(3) cell budget
+ECO_LAYOUT = ECO_DIR=$(2) ECO_START_ODB=$(ECO_BASE_ODB) ECO_PATCH=$(ECO_BUILD)/$(1)/patch.tcl \
+	BASE_PARASITICS=$(ECO_BASE_SPEF) FUNC_SDC=$(FUNC_SDC) ECO_CELL_BUDGET=$(3) ECO_SPARE_REACH=$(ECO_SPARE_REACH) \
+	ECO_SETUP_MARGIN=20 HOLD_SLACK_MARGIN=10 MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
+	SLOW_LIB_FILES="$(call corner_libs,SS)" FAST_LIB_FILES="$(call corner_libs,FF)" DONT_USE_CELLS="$(DONT_USE_CELLS)" \
+	ECO_SETUP_REPAIR_OPTIONS="$(ECO_SETUP_REPAIR_OPTIONS)" ECO_HOLD_REPAIR_OPTIONS="$(ECO_HOLD_REPAIR_OPTIONS)" \
+	$(LAYPNR) -threads 8 -exit flow/eco.tcl > $(2)/eco.log 2>&1
+
+$(ECO_BUILD)/%/layout/astern_cms.odb: $(ECO_BUILD)/%/patch.tcl $(FINAL_ODB) flow/eco.tcl
+	rm -rf $(ECO_BUILD)/$*/layout
+	mkdir -p $(ECO_BUILD)/$*/layout
+	$(call ECO_LAYOUT,$*,$(ECO_BUILD)/$*/layout,$(ECO_CELL_BUDGET)) \
+		|| (grep -E "FLW|ERROR" $(ECO_BUILD)/$*/layout/eco.log | tail -30; exit 1)
+	grep -E "FLW-00(8|9)" $(ECO_BUILD)/$*/layout/eco.log
+
+# the stage must stop when a change takes more cells than its budget
+.PHONY: eco-budget-fault
+eco-budget-fault: $(ECO_BUILD)/a/patch.tcl
+	rm -rf $(ECO_FAULT_DIR)/budget
+	mkdir -p $(ECO_FAULT_DIR)/budget
+	! $(call ECO_LAYOUT,a,$(ECO_FAULT_DIR)/budget,3)
+	grep -q "FLW-0091.* over the budget of 3" $(ECO_FAULT_DIR)/budget/eco.log
+	@echo "the layout stage stopped over its cell budget, as it must"
+
+# GDS by the flow's own merge step, in a flow variant of its own
+ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	PROJECT_ROOT=$(CURDIR) WORK_HOME=$(ECO_ORFS_WORK) OPENROAD_EXE=$(LAYPNR) DONT_USE_CELLS="$(DONT_USE_CELLS)"
+$(ECO_BUILD)/%/layout/astern_cms.gds: $(ECO_BUILD)/%/layout/astern_cms.odb
+	mkdir -p $(ECO_ORFS_WORK)/results/asap7/astern_cms/eco_$* $(ECO_ORFS_WORK)/logs/asap7/astern_cms/eco_$*
+	cp $(ECO_BUILD)/$*/layout/astern_cms.def $(ECO_ORFS_WORK)/results/asap7/astern_cms/eco_$*/6_final.def
+	$(ECO_ORFS) FLOW_VARIANT=eco_$* do-gds > $(ECO_BUILD)/$*/layout/gds.log 2>&1 \
+		|| (tail -30 $(ECO_BUILD)/$*/layout/gds.log; exit 1)
+	cp $(ECO_ORFS_WORK)/results/asap7/astern_cms/eco_$*/6_final.gds $@
+
+$(addprefix eco-gds-,$(ECO_REVISIONS)): eco-gds-%: $(ECO_BUILD)/%/layout/astern_cms.gds ;
+
+# timing on the extracted layout, one corner a session
+ECO_REPORT_RUN = STAGE_ODB=$(ECO_BUILD)/$*/layout/astern_cms.odb FUNC_SDC=$(FUNC_SDC) \
+	PARASITICS=$(ECO_BUILD)/$*/layout/astern_cms.spef CLOCK_TREE_BUILT=1
+$(addprefix eco-report-,$(ECO_REVISIONS)): eco-report-%: $(ECO_BUILD)/%/layout/astern_cms.odb
+	$(ECO_REPORT_RUN) CORNER=ss LIB_FILES="$(call corner_libs,SS)" REPORT=$(ECO_BUILD)/$*/layout/timing_ss.rpt \
+		$(LAYPNR) -threads 8 -exit flow/report_stage.tcl > $(ECO_BUILD)/$*/layout/report_ss.log 2>&1 \
+		|| (tail -20 $(ECO_BUILD)/$*/layout/report_ss.log; exit 1)
+	$(ECO_REPORT_RUN) CORNER=ff LIB_FILES="$(call corner_libs,FF)" REPORT=$(ECO_BUILD)/$*/layout/timing_ff.rpt \
+		$(LAYPNR) -threads 8 -exit flow/report_stage.tcl > $(ECO_BUILD)/$*/layout/report_ff.log 2>&1 \
+		|| (tail -20 $(ECO_BUILD)/$*/layout/report_ff.log; exit 1)
+	cat $(ECO_BUILD)/$*/layout/timing_ss.rpt $(ECO_BUILD)/$*/layout/timing_ff.rpt
+
+$(addprefix eco-,$(ECO_REVISIONS)): eco-%: eco-gds-% eco-report-% ;
+
+# the chains of the changed netlist: a new flop goes into the chain of its clock leaf, so the base's spread of
+# one flop grows by the flops that a revision adds, five at most (revision b)
+ECO_SCAN_SPREAD := 6
+$(addprefix eco-scan-,$(ECO_REVISIONS)): eco-scan-%: $(ECO_BUILD)/%/layout/astern_cms.odb
+	$(SCAN_CHECK) --max-spread $(ECO_SCAN_SPREAD) $(ECO_BUILD)/$*/layout/astern_cms.v
+
+# equivalence of the changed netlist with the patched RTL, as for the base
+$(addprefix eco-eqcheck-,$(ECO_REVISIONS)): eco-eqcheck-%: $(ECO_BUILD)/%/layout/astern_cms.odb
+	rm -rf $(ECO_BUILD)/$*/eqcheck
+	mkdir -p $(ECO_BUILD)/$*/eqcheck/in
+	$(GATESYN) ref --top astern_cms $(addprefix --lib ,$(LAYOUT_LIBS)) --remove-port scan_out \
+		--findings $(ECO_BUILD)/$*/eqcheck/in/findings.txt -o $(ECO_BUILD)/$*/eqcheck/in/astern_cms.ref.v \
+		$(addprefix $(ECO_BUILD)/$*/src/,$(RTL_FILES)) > $(ECO_BUILD)/$*/eqcheck/ref.log 2>&1 \
+		|| (tail -20 $(ECO_BUILD)/$*/eqcheck/ref.log; exit 1)
+	perl -0pe 's/,\s*scan_out\);/);/; s/\n output \[7:0\] scan_out;/\n wire [7:0] scan_out;/' \
+		$(ECO_BUILD)/$*/layout/astern_cms.v > $(ECO_BUILD)/$*/eqcheck/in/astern_cms.placed.v
+	cp -r $(ECO_BUILD)/$*/synth/stages $(ECO_BUILD)/$*/eqcheck/in/stages
+	sed -e "s|LIBERTY_FILES|[$(shell echo $(LAYOUT_LIBS) | sed 's/ /, /g')]|" tools/eqcheck.yaml \
+		> $(ECO_BUILD)/$*/eqcheck/job.yaml
+	cd $$(realpath $(ECO_BUILD)/$*/eqcheck) && $(EQCHECK) --config job.yaml > run.log 2>&1; \
+		status=$$?; tail -15 run.log; echo "eqcheck exit $$status"; exit $$status
+
+$(addprefix eco-check-,$(ECO_REVISIONS)): eco-check-%: eco-scan-% eco-eqcheck-% ;
+
+# the patch computation must stop on a cell that no Liberty file has, a connection it cannot read and a function
+# it does not know
+ECO_PATCH_RUN = python3 scripts/eco_patch.py --base $(ECO_BASE_NETLIST) --tcl $(ECO_FAULT_DIR)/patch.tcl --leave-out spare_
+ECO_INVBUF_LVT = $(LIB_DIR)/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz
+.PHONY: eco-patch-faults
+eco-patch-faults: $(ECO_BUILD)/a/synth/astern_cms.v
+	mkdir -p $(ECO_FAULT_DIR)
+	sed -e '0,/^ *AO32x1_ASAP7_75t_R /s//  AO32x9_ASAP7_75t_R /' $< > $(ECO_FAULT_DIR)/unknown_cell.v
+	! $(ECO_PATCH_RUN) --new $(ECO_FAULT_DIR)/unknown_cell.v --liberty $(LAYOUT_LIBS) > $(ECO_FAULT_DIR)/unknown_cell.log
+	grep -q "^FAIL: .*cell AO32x9_ASAP7_75t_R of .* is in no Liberty file" $(ECO_FAULT_DIR)/unknown_cell.log
+	sed -e '0,/ \.D(/s// D(/' $< > $(ECO_FAULT_DIR)/positional.v
+	! $(ECO_PATCH_RUN) --new $(ECO_FAULT_DIR)/positional.v --liberty $(LAYOUT_LIBS) > $(ECO_FAULT_DIR)/positional.log
+	grep -q "^FAIL: .*only named connections are supported" $(ECO_FAULT_DIR)/positional.log
+	zcat $(ECO_INVBUF_LVT) | sed -e '0,/function : "A";/s//function : "A @ B";/' > $(ECO_FAULT_DIR)/bad_function.lib
+	! $(ECO_PATCH_RUN) --new $< --liberty $(filter-out $(ECO_INVBUF_LVT),$(LAYOUT_LIBS)) $(ECO_FAULT_DIR)/bad_function.lib \
+		> $(ECO_FAULT_DIR)/bad_function.log
+	grep -q "^FAIL: cell .*: unknown token '@' in function 'A @ B'" $(ECO_FAULT_DIR)/bad_function.log
+	! $(ECO_PATCH_RUN) --new $(ECO_BASE_NETLIST) --liberty $(LAYOUT_LIBS) > $(ECO_FAULT_DIR)/same.log
+	grep -q "^FAIL: the netlists do not differ" $(ECO_FAULT_DIR)/same.log
+	@echo "the patch computation failed on each bad input, as it must"
