@@ -61,6 +61,8 @@ include tools/tools.mk
 include tools/sim.mk
 include tools/scan.mk
 include tools/views.mk
+include tools/eco.mk
+include tools/eco_equiv.mk
 
 $(FLOW_DIR)/synth $(FLOW_DIR)/place $(FLOW_DIR)/scan $(FLOW_DIR)/cts $(FLOW_DIR)/grt $(FLOW_DIR)/route $(FLOW_DIR)/final:
 	mkdir -p $@
@@ -154,6 +156,20 @@ check-clock: $(CLOCK_ODB)
 	grep -q "^CHECK PASS ss" $(CLOCK_DIR)/ss.log
 	grep -q "^CHECK PASS ff" $(CLOCK_DIR)/ff.log
 	grep -q "^CHECK PASS tt" $(CLOCK_DIR)/tt.log
+
+# the project's own checks on a revision: scan shift through the chains at their new lengths, the four-state
+# run of the patched RTL and bench, floorplan, SLVT share and the clock tree
+.PHONY: $(addprefix eco-own-,$(ECO_REVISIONS))
+$(addprefix eco-own-,$(ECO_REVISIONS)): eco-own-%: $(ECO_BUILD)/%/layout/astern_cms.odb
+	$(MAKE) --no-print-directory check-scan-shift SCAN_NETLIST=$(ECO_BUILD)/$*/layout/astern_cms.v \
+		SCAN_DIR=$(ECO_BUILD)/$*/scan
+	$(MAKE) --no-print-directory sim-xcheck RTL_FILES="$(addprefix $(ECO_BUILD)/$*/src/,$(RTL_FILES))" \
+		SIM_BENCH="$(addprefix $(ECO_BUILD)/$*/src/,tb/cms_tb_pkg.sv tb/astern_cms_tb.sv)" SIM_DIR=$(ECO_BUILD)/$*/sim
+	python3 scripts/check_floorplan.py --def $(ECO_BUILD)/$*/layout/astern_cms.def --settings $(FLOORPLAN_SETTINGS) \
+		--lef $(CELL_LEFS)
+	python3 scripts/cell_report.py $(ECO_BUILD)/$*/layout/astern_cms.v $(LAYOUT_LIBS) --max-slvt-pct $(SLVT_LIMIT)
+	$(MAKE) --no-print-directory check-clock CLOCK_ODB=$(ECO_BUILD)/$*/layout/astern_cms.odb \
+		CLOCK_PARASITICS=$(ECO_BUILD)/$*/layout/astern_cms.spef CLOCK_DIR=$(ECO_BUILD)/$*/clock
 
 # continuous integration: model tests, bench, mutants, coverage, simulator checks and the flow to GDS
 .PHONY: ci signoff
