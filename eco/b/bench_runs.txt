@@ -1,0 +1,17 @@
++test=workload
++test=collisions
++test=epochs
++test=saturation
++test=sweep
++test=registers
++test=core_reset
++test=ref_reset
++test=both_resets
++test=random +seed=1
++test=random +seed=2
++test=overrun_traffic
++test=overrun_edges
++test=overrun_clear
++test=overrun_resets
++test=overrun_margin +epoch_len=380
++test=overrun_margin +epoch_len=512
