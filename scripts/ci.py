@@ -19,10 +19,18 @@ STEPS = {
         ("scan-shift", "make --no-print-directory check-scan-shift check-scan-shift-fault"
                        " SCAN_NETLIST=build/flow/final/astern_cms.v SCAN_DIR=build/scan/final"),
         ("slvt", "make --no-print-directory check-slvt check-slvt-fault"),
+        ("eco-bench", "make --no-print-directory eco-src-a eco-src-b"
+                      " && signoff run signoff/astern_cms_eco_a.toml -j 4 --only design,bench --out build/ci/eco_a"
+                      " && signoff run signoff/astern_cms_eco_b.toml -j 4 --only design,bench --out build/ci/eco_b"),
+        ("eco-layout", "make --no-print-directory eco-a eco-b eco-check-a eco-check-b eco-patch-faults"),
     ],
     "signoff": [
         ("layout", "make --no-print-directory gds"),
-        ("signoff", "signoff run signoff/astern_cms.toml -j 4 --record --out build/signoff/astern_cms"),
+        ("eco-layout", "make --no-print-directory eco-a eco-b eco-check-a eco-check-b"),
+        # the three sign-off runs side by side, four jobs each
+        ("signoff", ["signoff run signoff/astern_cms.toml -j 4 --record --out build/signoff/astern_cms",
+                     "signoff run signoff/astern_cms_eco_a.toml -j 4 --record --out build/signoff/astern_cms_eco_a",
+                     "signoff run signoff/astern_cms_eco_b.toml -j 4 --record --out build/signoff/astern_cms_eco_b"]),
         ("scan-chains", "make --no-print-directory check-scan-final"),
         ("scan-shift", "make --no-print-directory check-scan-shift"
                        " SCAN_NETLIST=build/flow/final/astern_cms.v SCAN_DIR=build/scan/final"),
@@ -31,6 +39,10 @@ STEPS = {
         ("slvt", "make --no-print-directory check-slvt"),
         ("clock", "make --no-print-directory check-clock"),
         ("views", "make --no-print-directory views"),
+        ("eco-own-checks", "make --no-print-directory eco-own-a eco-own-b"),
+        ("eco-equiv", "make --no-print-directory eco-equiv-a eco-equiv-b"),
+        ("eco-views", "make --no-print-directory views VIEWS_LAYOUT_DIR=build/eco/a/layout VIEWS_DIR=build/views/eco_a"
+                      " && make --no-print-directory views VIEWS_LAYOUT_DIR=build/eco/b/layout VIEWS_DIR=build/views/eco_b"),
     ],
 }
 
@@ -46,9 +58,22 @@ def main():
     for name, command in STEPS[suite]:
         if selected and name not in selected:
             continue
-        print(f"=== {name}: {command}", flush=True)
         start = time.time()
-        status = subprocess.call(command, shell=True)
+        if isinstance(command, list):
+            for part in command:
+                print(f"=== {name}: {part}", flush=True)
+            # each part writes its own log, printed in full when all have ended
+            logs = [f"build/ci_{name}_{index}.log" for index in range(len(command))]
+            subprocess.call("mkdir -p build", shell=True)
+            jobs = [subprocess.Popen(part, shell=True, stdout=open(log, "w"), stderr=subprocess.STDOUT)
+                    for part, log in zip(command, logs)]
+            codes = [job.wait() for job in jobs]
+            for log in logs:
+                print(open(log).read(), flush=True)
+            status = max(codes)
+        else:
+            print(f"=== {name}: {command}", flush=True)
+            status = subprocess.call(command, shell=True)
         minutes = (time.time() - start) / 60
         verdict = "PASS" if status == 0 else f"FAIL (exit {status})"
         print(f"=== {name}: {verdict} in {minutes:.1f} min", flush=True)
