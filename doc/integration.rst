@@ -451,9 +451,11 @@ runs it on that netlist. The base chains are:
 Lengths are those of run R011. The inverter count includes the inverted
 output of every flop. In each ECO revision every new flop joins an existing
 clock leaf and an existing chain of its own clock, so the chain that takes a
-new flop grows by one and its parity can change. The exact lengths of each
-revision are given in its run record, and its parity must be taken from the
-trace of its own routed netlist.
+new flop grows by one and its parity can change. In both revisions the new
+flops join chain 6, which holds 1,300 flops in ECO (a) (run R012) and 1,304
+in ECO (b) (run R013). The other chains keep their base lengths. The parity
+of each chain must be taken from the trace of the revision's own routed
+netlist.
 
 Power and IR drop
 -----------------
@@ -666,5 +668,7 @@ a stage again only when one of its inputs has changed. Each ECO target
 starts from the base database, applies the patches in eco/a or eco/b to a
 copy of the frozen RTL and runs the revision's change as a script on that
 database. Each revision's sign-off configuration takes the same locked
-limits as the base and adds a table of what must stay frozen. `make views`
-then writes the views of the revision that was built.
+limits as the base and adds a table of what must stay frozen. The views of
+a revision are written with `make views VIEWS_LAYOUT_DIR=build/eco/a/layout
+VIEWS_DIR=build/views/eco_a` (and `b`), and `make signoff` writes those of
+the base and of both revisions.
