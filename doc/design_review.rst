@@ -155,8 +155,9 @@ synthesis before placement.
        estimate of 0 where 1 is expected, and `epochs` with 1,081. The trace
        line of a packet has no mirror field, so the reference model reports
        the same mismatch and cannot be mended alone.
-     - A testbench and model patch in the revision. The scoreboard and the
-       model take a mirrored update as a query, the trace carries the flag,
+     - A testbench and model patch in the revision (eco/a/tb.patch,
+       eco/a/model.patch). The scoreboard and the model take a mirrored
+       update as a query, the trace carries the flag,
        and the cases of the ECO (a) table become runs. With only the
        scoreboard so changed, every run passes on the ECO (a) RTL, also with
        a quarter of the workload's updates or half of all directed packets
@@ -174,7 +175,8 @@ synthesis before placement.
        returns 0x00BB0001 where 0x00BB0000 is expected), `ref_reset` with
        199, and `random` with seeds 1 and 2 with 70 and 92. The reference
        model reports the same mismatch.
-     - A testbench and model patch in the revision that models SWEEP_OVERRUN
+     - A testbench and model patch in the revision (eco/b/tb.patch,
+       eco/b/model.patch) that models SWEEP_OVERRUN
        and adds the cases of the ECO (b) table. With bit 0 masked in the two
        STATUS compares, every base run passes on the ECO (b) RTL.
      - The ECO (b) case "every base run with STATUS bit 0 masked in every
@@ -208,12 +210,15 @@ synthesis before placement.
        stitched into chain 0 fails it ("is on chain 0, but is to be left
        out"), the same flop left off the chains passes, and so does a new
        flop of a non-scan cell.
-     - The ECO readiness section states the limits of item 7. Each ECO's
-       chain check leaves out only the spares that stay unused, and fails on
-       a flop without scan.
+     - The ECO readiness section states the limits of item 7. The ECO stage
+       makes every new flop a scan flop, renames a used spare after its
+       register, and splices it into the chain of its clock leaf. The chain
+       check itself still passes a flop of a non-scan cell, which is not
+       fixed.
      - The chain check and the scan shift simulation on each ECO's routed
-       netlist, seen failing with one new flop left off the chains, and the
-       count of changed cells in each ECO's run record.
+       netlist (`make eco-scan-a`, `eco-own-a`, and b), the frozen check's
+       list of added flops in each revision's sign-off, and the count of
+       changed cells in runs R012 and R013.
    * - DR-13
      - The north band holds fewer spare flops than ECO (b) adds there.
      - rejected

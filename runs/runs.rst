@@ -198,6 +198,28 @@ or macros.
      - 36,412
      - 6,398.5
      - r009_scan_chain_order
+   * - R012
+     - 984346d, ECO (a) on R011
+     - ECO to GDS, full sign-off
+     - +52.8
+     - 0
+     - +9.6 (FF)
+     - not run
+     - 0
+     - 36,416
+     - 6,399.1
+     - r012_eco_a_mirror
+   * - R013
+     - 984346d, ECO (b) on R011
+     - ECO to GDS, full sign-off
+     - +52.8
+     - 0
+     - +9.8 (FF)
+     - not run
+     - 0
+     - 36,442
+     - 6,402.5
+     - r013_eco_b_overrun
 
 From R005 on, timing is sign-off's on the extracted layout and DRC is the
 count of markers of sign-off's routing check; cells and area are sign-off's
@@ -205,4 +227,5 @@ placed cells. R006 was run again at commit 2b0eb16 with the
 same figures. Run R008's full sign-off wrote runs/signoff.csv. From R009a on,
 cells are counted on the routed netlist with macros aside, and overflow is the
 count of global-route edges over their adjusted capacity after the last
-repair.
+repair. The ECO runs route only the changed nets, with no global route of the
+whole block.
