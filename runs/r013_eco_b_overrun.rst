@@ -89,6 +89,29 @@ Equivalence of the ECO netlist with the patched RTL (`make eco-eqcheck-b`):
 
    [eqcheck] Verdict: EQUIVALENT (exit 0): ... assuming inputs held at constants: scan_en=0; ...
 
+The patched RTL against the base RTL with the change held off (`make
+eco-equiv-b`). The checker takes only a netlist as its candidate, so the
+base netlist of synthesis stands for the base RTL: it is proved against the
+base RTL (link) and against the patched RTL with the change held off
+(equiv), and the same proof with the change in must fail (fault).
+
+.. code-block:: text
+
+   link, base netlist against the base RTL:
+     Verdict: EQUIVALENT (exit 0) ... assuming inputs held at constants: scan_en=0
+   equiv, base netlist against the patched RTL whose STATUS read takes 0 for the overrun bit:
+     Verdict: EQUIVALENT (exit 0) ... assuming inputs held at constants: scan_en=0
+   fault, the same against the patched RTL as it is:
+     Found difference for PO: egr_rdata[0] (index 0)
+     Verdict: NOT-EQUIVALENT (exit 1)
+
+`make signoff` on a clean checkout of commit 984346d rebuilt the base and
+this revision and ended with `SIGNOFF PASS astern_cms_eco_b: 29 passed`
+(the record check not applicable before the first recorded run, which this
+run wrote), and the revision's own checks passed: scan shift through every
+chain at its new length, the four-state run of the patched RTL and bench,
+floorplan, SLVT share (2.02%) and the clock tree.
+
 What failed on the way
 ----------------------
 

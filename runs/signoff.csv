@@ -14,3 +14,35 @@ astern_cms,setup_slack_ns,0.052766
 astern_cms,synth_cells,30452
 astern_cms,timed_endpoints,40874
 astern_cms,wire_length_um,487392
+astern_cms_eco_a,bench_latency_cycles,9
+astern_cms_eco_a,bench_pkts_per_kcycle,1000
+astern_cms_eco_a,cell_area_um2,6399.13
+astern_cms_eco_a,core_area_um2,27301
+astern_cms_eco_a,die_area_um2,28475.6
+astern_cms_eco_a,eco_cells,5
+astern_cms_eco_a,excepted_endpoints,20
+astern_cms_eco_a,exceptions,10
+astern_cms_eco_a,hold_slack_ns,0.009569
+astern_cms_eco_a,max_delays_ns,0.888
+astern_cms_eco_a,period_ns,0.888
+astern_cms_eco_a,power_mw,95.1506
+astern_cms_eco_a,setup_slack_ns,0.052766
+astern_cms_eco_a,synth_cells,30333
+astern_cms_eco_a,timed_endpoints,40878
+astern_cms_eco_a,wire_length_um,487663
+astern_cms_eco_b,bench_latency_cycles,9
+astern_cms_eco_b,bench_pkts_per_kcycle,1000
+astern_cms_eco_b,cell_area_um2,6402.49
+astern_cms_eco_b,core_area_um2,27301
+astern_cms_eco_b,die_area_um2,28475.6
+astern_cms_eco_b,eco_cells,36
+astern_cms_eco_b,excepted_endpoints,20
+astern_cms_eco_b,exceptions,10
+astern_cms_eco_b,hold_slack_ns,0.00978
+astern_cms_eco_b,max_delays_ns,0.888
+astern_cms_eco_b,period_ns,0.888
+astern_cms_eco_b,power_mw,95.5036
+astern_cms_eco_b,setup_slack_ns,0.052766
+astern_cms_eco_b,synth_cells,30350
+astern_cms_eco_b,timed_endpoints,40894
+astern_cms_eco_b,wire_length_um,488212
