@@ -220,6 +220,17 @@ or macros.
      - 36,442
      - 6,402.5
      - r013_eco_b_overrun
+   * - R014
+     - 984346d, base and both revisions
+     - release runs of the three configurations
+     - +52.8
+     - 0
+     - +9.6 (FF, ECO a)
+     - not run
+     - 0
+     - 36,412 to 36,442
+     - 6,398.5 to 6,402.5
+     - r014_release
 
 From R005 on, timing is sign-off's on the extracted layout and DRC is the
 count of markers of sign-off's routing check; cells and area are sign-off's
