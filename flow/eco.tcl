@@ -22,6 +22,8 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
+source [file join [file dirname [file normalize [info script]]] scan_trace.tcl]
+
 proc plain_name {object} {
   string map {\\ {}} [$object getName]
 }
@@ -366,44 +368,6 @@ foreach inst [$block getInsts] {
 set leaf_root [dict create]
 dict for {net members} $leaves {
   dict set leaf_root $net [clock_root $net]
-}
-
-# scan chains traced from each scan input, through buffers and inverters that the repair put in
-proc next_flop {net} {
-  set front [list $net]
-  set seen {}
-  while {[llength $front]} {
-    set net [lindex $front 0]
-    set front [lrange $front 1 end]
-    if {$net in $seen} { continue }
-    lappend seen $net
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
-        return $inst
-      }
-      if {[regexp {^(BUF|HB|INV)} $master] && [$iterm isInputSignal]} {
-        lappend front [[$inst findITerm Y] getNet]
-      }
-    }
-  }
-  return {}
-}
-
-proc trace_chains {} {
-  set block [ord::get_db_block]
-  set chains {}
-  for {set index 0} {[$block findBTerm "scan_in\[$index\]"] ne "NULL"} {incr index} {
-    set net [[$block findBTerm "scan_in\[$index\]"] getNet]
-    set flops {}
-    while {[set next [next_flop $net]] ne {} && [llength $flops] < 100000} {
-      lappend flops $next
-      set net [[$next findITerm QN] getNet]
-    }
-    lappend chains $flops
-  }
-  return $chains
 }
 
 set chain_of [dict create]

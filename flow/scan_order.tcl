@@ -8,25 +8,7 @@
 set block [ord::get_db_block]
 set core_chains 7
 
-# flops of each chain, traced from its scan_in buffer through any buffers or inverters that the repair put in
-proc next_flop {net} {
-  set front [list $net]
-  while {[llength $front]} {
-    set net [lindex $front 0]
-    set front [lrange $front 1 end]
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
-        return $inst
-      }
-      if {[regexp {^(BUF|HB|INV)} $master] && [$iterm isInputSignal]} {
-        lappend front [[$inst findITerm Y] getNet]
-      }
-    }
-  }
-  return {}
-}
+source [file join [file dirname [file normalize [info script]]] scan_trace.tcl]
 
 proc chain_flops {block index} {
   set net [$block findNet "scan_in_buffered_$index"]
