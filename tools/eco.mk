@@ -55,7 +55,7 @@ ECO_LAYOUT = ECO_DIR=$(2) ECO_START_ODB=$(ECO_BASE_ODB) ECO_PATCH=$(ECO_BUILD)/$
 	ECO_SETUP_REPAIR_OPTIONS="$(ECO_SETUP_REPAIR_OPTIONS)" ECO_HOLD_REPAIR_OPTIONS="$(ECO_HOLD_REPAIR_OPTIONS)" \
 	$(LAYPNR) -threads 8 -exit flow/eco.tcl > $(2)/eco.log 2>&1
 
-$(ECO_BUILD)/%/layout/astern_cms.odb: $(ECO_BUILD)/%/patch.tcl $(FINAL_ODB) flow/eco.tcl
+$(ECO_BUILD)/%/layout/astern_cms.odb: $(ECO_BUILD)/%/patch.tcl $(FINAL_ODB) flow/eco.tcl flow/scan_trace.tcl
 	rm -rf $(ECO_BUILD)/$*/layout
 	mkdir -p $(ECO_BUILD)/$*/layout
 	$(call ECO_LAYOUT,$*,$(ECO_BUILD)/$*/layout,$(ECO_CELL_BUDGET)) \
