@@ -213,17 +213,39 @@ $(ROUTED_IMAGE): $(FINAL_ODB) $(FLOW_DIR)/place/image_inputs.sha256
 		$(OPENROAD) -no_init -threads 8 -exit flow/image.tcl > $(FLOW_DIR)/final/image.log 2>&1 \
 		|| (tail -30 $(FLOW_DIR)/final/image.log; exit 1)
 
-# chains 0 to 6 on core_clk and 7 on ref_clk, spares and the tick synchronizer's first stage left out
-SCAN_CHECK := python3 scripts/check_scan.py $(foreach chain,0 1 2 3 4 5 6,--chain $(chain):core_clk) --chain 7:ref_clk \
-	--leave-out spare_ --leave-out "u_epoch.u_tick_sync.stage_q[0]" --not-after "u_epoch.u_tick_sync.stage_q[0]" \
-	--max-spread 1
-check-scan: $(SCAN_ODB)
+# chains 0 to 6 on core_clk and 7 on ref_clk, none entering the tick synchronizer's first stage
+# The check always reads flow/scan_exceptions.txt, the flops that may be without scan or off the chains.
+SCAN_CHECK := python3 scripts/check_scan.py $(addprefix --liberty ,$(LAYOUT_LIBS)) \
+	$(foreach chain,0 1 2 3 4 5 6,--chain $(chain):core_clk) --chain 7:ref_clk \
+	--not-after "u_epoch.u_tick_sync.stage_q[0]" --max-spread 1
+check-scan: $(SCAN_ODB) check-scan-cases
 	$(SCAN_CHECK) $(FLOW_DIR)/scan/astern_cms.v
-	! python3 scripts/check_scan.py tests/cases/scan_mixed_clocks.v --chain 0:core_clk --chain 1:core_clk \
-		--not-after "u_epoch.u_tick_sync.stage_q[0]" > $(FLOW_DIR)/scan/fault_scan.log 2>&1
+
+# each bad netlist in tests/cases must fail with its own finding alone, and the flop without scan must pass once
+# an exception with its reason lists it
+SCAN_CASE_CHECK := python3 scripts/check_scan.py $(addprefix --liberty ,$(LAYOUT_LIBS)) --chain 0:core_clk
+SCAN_CASE_DIR := $(FLOW_DIR)/scan/cases
+.PHONY: check-scan-cases
+check-scan-cases:
+	mkdir -p $(SCAN_CASE_DIR)
+	! $(SCAN_CASE_CHECK) tests/cases/scan_mixed_clocks.v --chain 1:core_clk --not-after "u_epoch.u_tick_sync.stage_q[0]" \
+		> $(FLOW_DIR)/scan/fault_scan.log 2>&1
 	grep -q "FAIL: chain 0: enters u_epoch.u_tick_sync.stage_q\[0\]" $(FLOW_DIR)/scan/fault_scan.log
 	grep -q "FAIL: chain 1: u_tick.toggle_q.* is clocked from ref_clk" $(FLOW_DIR)/scan/fault_scan.log
-	@echo "the scan check failed on tests/cases/scan_mixed_clocks.v, as it must"
+	! $(SCAN_CASE_CHECK) tests/cases/scan_plain_flop.v > $(SCAN_CASE_DIR)/plain_flop.log 2>&1
+	grep -q "^FAIL: u_regs.overrun_q.* (DFFHQNx1_ASAP7_75t_L) is a flop without scan" $(SCAN_CASE_DIR)/plain_flop.log
+	grep -q "^FAIL: 1 findings" $(SCAN_CASE_DIR)/plain_flop.log
+	$(SCAN_CASE_CHECK) tests/cases/scan_plain_flop.v --exceptions tests/cases/scan_plain_flop.exceptions \
+		> $(SCAN_CASE_DIR)/plain_flop_excepted.log 2>&1
+	sed -e 's/ non-scan .*/ non-scan/' tests/cases/scan_plain_flop.exceptions > $(SCAN_CASE_DIR)/no_reason.exceptions
+	! $(SCAN_CASE_CHECK) tests/cases/scan_plain_flop.v --exceptions $(SCAN_CASE_DIR)/no_reason.exceptions \
+		> $(SCAN_CASE_DIR)/no_reason.log 2>&1
+	grep -q "^FAIL: .*no_reason.exceptions line 1 is not a pattern, a kind" $(SCAN_CASE_DIR)/no_reason.log
+	! $(SCAN_CASE_CHECK) tests/cases/scan_off_chain.v > $(SCAN_CASE_DIR)/off_chain.log 2>&1
+	grep -q "^FAIL: u_sweep.pass_advances_q\[0\].* (SDFHx1_ASAP7_75t_L) is on no chain" $(SCAN_CASE_DIR)/off_chain.log
+	grep -q "^FAIL: 1 findings" $(SCAN_CASE_DIR)/off_chain.log
+	@echo "the scan check failed on tests/cases/scan_mixed_clocks.v, scan_plain_flop.v, scan_off_chain.v and an"
+	@echo "exception without its reason, and passed the flop without scan that an exception lists, as it must"
 
 # the chains of the routed netlist, stitched again by clock leaf after the tree, with their balance, which
 # must fail when no spread is allowed

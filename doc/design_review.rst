@@ -213,12 +213,18 @@ synthesis before placement.
      - The ECO readiness section states the limits of item 7. The ECO stage
        makes every new flop a scan flop, renames a used spare after its
        register, and splices it into the chain of its clock leaf. The chain
-       check itself still passes a flop of a non-scan cell, which is not
-       fixed.
-     - The chain check and the scan shift simulation on each ECO's routed
-       netlist (`make eco-scan-a`, `eco-own-a`, and b), the frozen check's
-       list of added flops in each revision's sign-off, and the count of
-       changed cells in runs R012 and R013.
+       check now fails on every flop or latch of a non-scan cell and on every
+       scan flop on no chain, unless a line of the exception list that every
+       call reads (flow/scan_exceptions.txt) names it with its reason. The
+       list holds the four reset synchronizer flops, the tick synchronizer's
+       first stage and the spares, which may be on a chain or off it.
+     - The chain check on the base and each ECO's routed netlist (`make
+       check-scan-final`, `make eco-scan-a`, and b), which `make
+       check-scan-cases` shows failing on a flop without scan and on a scan
+       flop off the chains, the scan shift simulation on each ECO's routed
+       netlist (`eco-own-a`, and b), the frozen check's list of added flops
+       in each revision's sign-off, and the count of changed cells in runs
+       R012 and R013.
    * - DR-13
      - The north band holds fewer spare flops than ECO (b) adds there.
      - rejected
