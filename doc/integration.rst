@@ -581,18 +581,18 @@ and with `VIEWS_LAYOUT_DIR` and `VIEWS_DIR` set, those of a revision:
      - the routed netlist
    * - astern_cms_ss.spef, astern_cms_tt.spef, astern_cms_ff.spef
      - parasitics of the routed layout
-   * - astern_cms.sdc
-     - the standalone integration SDC (constraints/astern_cms.integration.sdc)
+   * - astern_cms_ss.sdc, astern_cms_tt.sdc, astern_cms_ff.sdc
+     - the integration SDC of each corner, written from
+       constraints/astern_cms.integration.sdc
 
 Each corner's Liberty view is written in a session of its own, because a view
 written with several corners loaded can give the fast corner the slow
 corner's clock-to-output, which hides hold at the top. The clock-to-output of
 `egr_valid` reads 360.0 to 383.5 ps at SS, 265.8 to 282.2 ps at TT and 213.2
-to 225.6 ps at FF. The views are written from the integration SDC without its
-`set_driving_cell` lines, because a model writer that counts the driving cell
-into every arc makes hold from the block read better at the top than flat
-timing shows. A black-box read of the three views with the integration SDC
-came within 0.8 ps of flat timing of the block at every corner.
+to 225.6 ps at FF. Each view is written from its own corner's integration SDC
+without the `set_driving_cell` lines, because a model writer that counts the
+driving cell into every arc makes hold from the block read better at the top
+than flat timing shows.
 
 The flow's extraction rules hold one RC model, so the three SPEF files are the
 same extraction. The clock-to-output arcs carry no on-chip variation derate,
@@ -603,12 +603,122 @@ view, which the block's timing uses at every corner with a 10% derate, so the
 views' minimum period of `core_clk` and the earliest clock-tree path, which
 ends at the macros' clock pins, are estimates.
 
-The integration SDC is plain SDC. Port delays are given against the clock
-ports from the mean clock arrival of the routed base layout, at SS for setup
-and at FF for hold, because one SDC value cannot follow the corner. At SS the
-hold checks of the ports therefore read about 108 ps tighter on inputs than
-the block's own constraints, and an ingress hold check at SS can show a
-negative slack that the block does not have (-25.0 ps against +56.4 ps).
+Integration SDC
+~~~~~~~~~~~~~~~
+
+The port budgets count from the mean clock arrival at the block's registers
+(Astern-CMS design specification, Budgets), and that arrival differs by
+corner, so every corner has its own SDC. `make views` measures on the routed
+layout, under the SDC's drivers and derates, the early and late rising-edge
+arrival at every register of each clock, macros and clock gates left out. It
+writes their means as four Tcl variables at the head of the corner's copy of
+constraints/astern_cms.integration.sdc, from which every port delay is
+derived. An input delay is the budget plus the late arrival for setup and the
+early arrival for hold. An output delay is the budget less the early arrival
+for setup and less the late arrival for hold. These are the arrivals from
+which the block's own constraints count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 18 27 27
+
+   * - Corner
+     - `core_clk` early / late (ps)
+     - `ref_clk` early / late (ps)
+     - Ingress input delay max / min (ps)
+     - Egress output delay max / min (ps)
+   * - SS
+     - 249.2 / 297.4
+     - 31.3 / 37.8
+     - 697.4 / 249.2
+     - 105.8 / -297.4
+   * - TT
+     - 186.4 / 221.0
+     - 22.3 / 26.4
+     - 621.0 / 186.4
+     - 168.6 / -221.0
+   * - FF
+     - 152.2 / 179.2
+     - 17.0 / 20.0
+     - 579.2 / 152.2
+     - 202.8 / -179.2
+
+The midpoints of the `core_clk` figures are the mean arrivals of the clock
+table above. The scan ports of chains 0 to 6 take the ingress and egress
+delays, and `scan_in[7]` and `scan_out[7]` the same budgets against the
+`ref_clk` figures.
+
+Under these constraints the ingress slacks come within 1.2 ps of those of the
+block's own constraints. The egress slacks read up to 22.7 ps smaller at SS,
+21.3 ps at TT and 13.5 ps at FF. The block's own constraints count an output
+delay from a register inside its clock tree, and so take the clock
+reconvergence credit of the tree that the register shares with the egress
+register, which a register of the top does not share.
+
+The block bounds the path from each reset pin to its synchronizer to 888 ps
+with the clock latency ignored. A Liberty view can hold that bound only as a
+recovery arc against its clock pin, and the arc contains the latency, so the
+integration SDC gives `core_rst_n` and `ref_rst_n` an input delay at their
+clock's late arrival and bounds `ref_rst_n` to 888 ps at the `ref_clk`
+registers. The reset paths then read up to 41 ps less slack than under the
+block's own bound. Hold is not checked on either reset.
+
+The tick crossing's exceptions name cells of the block, so they take effect
+only in flat timing, and a tool that reads the SDC with the views drops them
+with a warning.
+
+Views against flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+`make check-views`, which takes the same two variables for a revision, times
+each corner's Liberty view as a black box, under a wrapper netlist with the
+block's ports, and the routed netlist flat with that corner's SPEF and cell
+libraries, both under the corner's integration SDC and each in a session of
+its own. It reports the worst setup and hold slack at every port and fails
+when the two runs differ by more than 2 ps at a port, when a port is missing
+from a report or has no check in one run, when a report line cannot be
+parsed, or when a run ends with an error. The tolerance lies above the table
+interpolation of the views (under 1 ps) and well below the smallest fault
+that a view has been seen to carry (its driving cell counted into every arc,
+about 18 ps). The clock ports, `scan_en` and `scan_mode` (held by case
+analysis), `ing_mirror` where the revision does not read it, and the hold of
+both reset pins have no check in either run. `make check-views-fault` shows
+the comparison failing with the FF view timed under the SS SDC, and with a
+port missing from one report.
+
+The base views gave the following differences, view less flat (run R016).
+The largest differences of the two revisions' views are within 0.01 ps of
+these. ECO (a) reads `ing_mirror`, whose hold at FF is the worst of that
+revision (10.31 ps flat, 10.18 ps in the view).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 22 23 23
+
+   * - Corner
+     - Largest setup difference
+     - Largest hold difference
+     - Worst setup slack, flat / view
+     - Worst hold slack, flat / view
+   * - SS
+     - -0.82 ps (`scan_out[6]`)
+     - +0.39 ps (`ing_type[0]`)
+     - 193.33 / 192.61 ps (`scan_out[0]`)
+     - 31.98 / 31.79 ps (`scan_in[7]`)
+   * - TT
+     - -0.69 ps (`scan_out[6]`)
+     - +0.44 ps (`ing_type[0]`)
+     - 292.58 / 291.93 ps (`scan_out[0]`)
+     - 17.98 / 17.67 ps (`scan_in[7]`)
+   * - FF
+     - -0.48 ps (`egr_rdata[3]`)
+     - +0.37 ps (`ing_type[0]`)
+     - 345.82 / 345.89 ps (`ing_handle[2]`)
+     - 11.52 / 11.22 ps (`scan_in[7]`)
+
+A view reads hold up to 0.44 ps better than flat timing at some ports. The
+comparison holds only at the SDC's driving cell and load, and judges the worst
+path at each port, not every arc of the view.
 
 Hold margin for flat timing
 ---------------------------
