@@ -3,13 +3,10 @@ set eco_dir $::env(ECO_DIR)
 set cell_budget $::env(ECO_CELL_BUDGET)
 set spare_reach $::env(ECO_SPARE_REACH)
 
-define_corners WC BC
-foreach lib $::env(SLOW_LIB_FILES) {
-  read_liberty -corner WC $lib
-}
-foreach lib $::env(FAST_LIB_FILES) {
-  read_liberty -corner BC $lib
-}
+source [file join [file dirname [file normalize [info script]]] scan_trace.tcl]
+source [file join [file dirname [file normalize [info script]]] eco_procs.tcl]
+
+read_corner_libraries
 read_db $::env(ECO_START_ODB)
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
@@ -22,33 +19,6 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
-source [file join [file dirname [file normalize [info script]]] scan_trace.tcl]
-
-proc plain_name {object} {
-  string map {\\ {}} [$object getName]
-}
-
-proc pins_of {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  lsort $pins
-}
-
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { return $iterm }
-  }
-  return {}
-}
-
-proc is_tie {inst} {
-  string match TIE* [[$inst getMaster] getName]
-}
 
 proc tied {iterm} {
   set net [$iterm getNet]
@@ -77,17 +47,6 @@ proc release {iterm} {
   }
 }
 
-proc distance {a b} {
-  lassign $a ax ay
-  lassign $b bx by
-  expr {abs($ax - $bx) + abs($ay - $by)}
-}
-
-proc centre_of {inst} {
-  set box [$inst getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
 # base state
 # Fillers are left out, since they are removed here and put back at the end.
 set filler_masters {}
@@ -103,17 +62,6 @@ foreach net [$block getNets] {
 }
 utl::info FLW 80 "base: [array size base_cell] cells, [array size base_pins] nets"
 
-# timing: the base nets keep their extracted parasitics, the new and changed nets are estimated
-proc report_timing_state {label} {
-  estimate_parasitics -placement
-  read_spef -corner WC $::env(BASE_PARASITICS)
-  read_spef -corner BC $::env(BASE_PARASITICS)
-  foreach scene {WC BC} {
-    utl::info FLW 89 [format "%s at %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" $label \
-      [dict get {WC SS BC FF} $scene] [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
-      [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
-  }
-}
 report_timing_state "base"
 
 # Repair aims at the flow's margins, or at the base's own slack where that is less, so that it works on the
@@ -585,14 +533,7 @@ utl::info FLW 93 "router violations: $violations, antenna violations: $antennas"
 # views
 write_db $eco_dir/astern_cms.odb
 write_def $eco_dir/astern_cms.def
-set physical {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isFiller] || [string match TAPCELL* [$master getName]] || [string match DECAP* [$master getName]]} {
-    dict set physical [$master getName] 1
-  }
-}
-write_verilog -remove_cells [dict keys $physical] $eco_dir/astern_cms.v
+write_logical_netlist $eco_dir/astern_cms.v
 extract_parasitics -ext_model_file $rules
 write_spef $eco_dir/astern_cms.spef
 file delete $eco_dir/round.spef
