@@ -63,6 +63,7 @@ include tools/scan.mk
 include tools/views.mk
 include tools/eco.mk
 include tools/eco_equiv.mk
+include tools/eco_metal.mk
 
 $(FLOW_DIR)/synth $(FLOW_DIR)/place $(FLOW_DIR)/scan $(FLOW_DIR)/cts $(FLOW_DIR)/grt $(FLOW_DIR)/route $(FLOW_DIR)/final:
 	mkdir -p $@

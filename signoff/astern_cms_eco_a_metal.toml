@@ -1,0 +1,54 @@
+include = "signoff/astern_cms.limits.toml"
+design = "eco/a/design.json"
+
+[files]
+synth = "build/eco/a/synth/astern_cms.v"
+def = "build/eco/a_metal/layout/astern_cms.def"
+gds = "build/eco/a_metal/layout/astern_cms.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/astern_cms.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/astern_cms.shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.sv"]
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tick.toggle_q"]
+reason = "epoch tick toggle from the ref_clk domain, three-stage synchronizer in the core domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ref_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, asserted asynchronously and released through a synchronizer in each domain"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement; functional mode holds the test inputs low"
+
+# feed points where an M9 strap crosses an M8 strap of the same rail, 48 um apart for each rail, with VSS
+# 27 um, about half a pitch, from VDD along the rows of points
+[power]
+sources.VDD = [["M9", 18.08, 19.16], ["M9", 66.08, 19.16], ["M9", 114.08, 19.16], ["M9", 162.08, 19.16], ["M9", 18.08, 67.16], ["M9", 66.08, 67.16], ["M9", 114.08, 67.16], ["M9", 162.08, 67.16], ["M9", 18.08, 115.16], ["M9", 66.08, 115.16], ["M9", 114.08, 115.16], ["M9", 162.08, 115.16]]
+sources.VSS = [["M9", 45.08, 22.16], ["M9", 93.08, 22.16], ["M9", 141.08, 22.16], ["M9", 189.08, 22.16], ["M9", 45.08, 70.16], ["M9", 93.08, 70.16], ["M9", 141.08, 70.16], ["M9", 189.08, 70.16], ["M9", 45.08, 118.16], ["M9", 93.08, 118.16], ["M9", 141.08, 118.16], ["M9", 189.08, 118.16]]
+
+# the routed base layout of commit 7199aed; only the signal layers M1 to M5 and the vias up to V4 may change
+[frozen]
+start = "build/flow/final/astern_cms.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
+layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "ECO (a) on the base masks: the spare cells of the decoder are rewired on M1 to M5, and every cell, fill included, stays as the base placed it"
+
+[[goal]]
+figure = "metal_only_cells"
+value = "cells_added + cells_removed + cells_resized + cells_moved"
+max = 0
