@@ -245,8 +245,13 @@ check-scan-cases:
 	! $(SCAN_CASE_CHECK) tests/cases/scan_off_chain.v > $(SCAN_CASE_DIR)/off_chain.log 2>&1
 	grep -q "^FAIL: u_sweep.pass_advances_q\[0\].* (SDFHx1_ASAP7_75t_L) is on no chain" $(SCAN_CASE_DIR)/off_chain.log
 	grep -q "^FAIL: 1 findings" $(SCAN_CASE_DIR)/off_chain.log
-	@echo "the scan check failed on tests/cases/scan_mixed_clocks.v, scan_plain_flop.v, scan_off_chain.v and an"
-	@echo "exception without its reason, and passed the flop without scan that an exception lists, as it must"
+	! $(SCAN_CASE_CHECK) tests/cases/scan_spare_in_use.v > $(SCAN_CASE_DIR)/spare_in_use.log 2>&1
+	grep -q "^FAIL: spare_row0_sdfhx1_0 (SDFHx1_ASAP7_75t_L) is a spare in use, its D from spare_row0_ao22x1_0" \
+		$(SCAN_CASE_DIR)/spare_in_use.log
+	grep -q "^FAIL: 1 findings" $(SCAN_CASE_DIR)/spare_in_use.log
+	@echo "the scan check failed on tests/cases/scan_mixed_clocks.v, scan_plain_flop.v, scan_off_chain.v,"
+	@echo "scan_spare_in_use.v and an exception without its reason, and passed the flop without scan that an exception"
+	@echo "lists, as it must"
 
 # the chains of the routed netlist, stitched again by clock leaf after the tree, with their balance, which
 # must fail when no spread is allowed

@@ -12,7 +12,7 @@ from pathlib import Path
 OUTPUT_PINS = {"Q", "QN", "Y", "GCLK", "H", "L", "CON", "SN"}
 PASS_CELL = re.compile(r"^(BUF|INV|CKINV|HB)")
 PROJECT_EXCEPTIONS = Path(__file__).resolve().parent.parent / "flow" / "scan_exceptions.txt"
-EXCEPTION_KINDS = ("non-scan", "off-chain")
+EXCEPTION_KINDS = ("non-scan", "off-chain", "spare")
 
 
 class Unreadable(Exception):
@@ -266,6 +266,14 @@ def main():
         if name not in on_chain:
             if excepted(exceptions, "off-chain", name):
                 off_chain += 1
+                continue
+            # a spare may stay off the chains only while its D is tied
+            if excepted(exceptions, "spare", name):
+                root, gate, _ = source(net_of(name, "D"))
+                if (gate and instances[gate][0].startswith("TIE")) or root in ("1'b0", "1'b1", ""):
+                    off_chain += 1
+                    continue
+                failures.append(f"{name} ({cell}) is a spare in use, its D from {gate or root}, on no chain")
                 continue
             failures.append(f"{name} ({cell}) is on no chain and matches no exception")
         root, gate, inversions = source(net_of(name, "SE"))
