@@ -3,6 +3,9 @@ import subprocess
 import sys
 import time
 
+# revisions that read ing_mirror must show its setup and hold in their views
+MIRROR_TIMED = ' VIEWS_UNTIMED="core_clk ref_clk scan_en scan_mode core_rst_n:hold ref_rst_n:hold"'
+
 # suite name, step name, command
 STEPS = {
     "ci": [
@@ -23,14 +26,18 @@ STEPS = {
                       " && signoff run signoff/astern_cms_eco_a.toml -j 4 --only design,bench --out build/ci/eco_a"
                       " && signoff run signoff/astern_cms_eco_b.toml -j 4 --only design,bench --out build/ci/eco_b"),
         ("eco-layout", "make --no-print-directory eco-a eco-b eco-check-a eco-check-b eco-patch-faults"),
+        ("eco-metal", "make --no-print-directory eco-a-metal eco-check-a-metal eco-a-metal-faults"
+                      " eco-eqcheck-a-metal-fault"),
     ],
     "signoff": [
         ("layout", "make --no-print-directory gds"),
-        ("eco-layout", "make --no-print-directory eco-a eco-b eco-check-a eco-check-b"),
-        # the three sign-off runs side by side, four jobs each
+        ("eco-layout", "make --no-print-directory eco-a eco-b eco-check-a eco-check-b eco-a-metal eco-check-a-metal"),
+        # the four sign-off runs side by side, four jobs each
         ("signoff", ["signoff run signoff/astern_cms.toml -j 4 --record --out build/signoff/astern_cms",
                      "signoff run signoff/astern_cms_eco_a.toml -j 4 --record --out build/signoff/astern_cms_eco_a",
-                     "signoff run signoff/astern_cms_eco_b.toml -j 4 --record --out build/signoff/astern_cms_eco_b"]),
+                     "signoff run signoff/astern_cms_eco_b.toml -j 4 --record --out build/signoff/astern_cms_eco_b",
+                     "signoff run signoff/astern_cms_eco_a_metal.toml -j 4 --record"
+                     " --out build/signoff/astern_cms_eco_a_metal"]),
         ("scan-chains", "make --no-print-directory check-scan-final"),
         ("scan-shift", "make --no-print-directory check-scan-shift"
                        " SCAN_NETLIST=build/flow/final/astern_cms.v SCAN_DIR=build/scan/final"),
@@ -38,11 +45,13 @@ STEPS = {
         ("floorplan", "make --no-print-directory check-floorplan"),
         ("slvt", "make --no-print-directory check-slvt"),
         ("clock", "make --no-print-directory check-clock"),
-        ("views", "make --no-print-directory views"),
-        ("eco-own-checks", "make --no-print-directory eco-own-a eco-own-b"),
+        ("views", "make --no-print-directory views check-views check-views-fault"),
+        ("eco-own-checks", "make --no-print-directory eco-own-a eco-own-b eco-own-a-metal"),
         ("eco-equiv", "make --no-print-directory eco-equiv-a eco-equiv-b"),
-        ("eco-views", "make --no-print-directory views VIEWS_LAYOUT_DIR=build/eco/a/layout VIEWS_DIR=build/views/eco_a"
-                      " && make --no-print-directory views VIEWS_LAYOUT_DIR=build/eco/b/layout VIEWS_DIR=build/views/eco_b"),
+        ("eco-views", " && ".join(
+            f"make --no-print-directory views check-views VIEWS_LAYOUT_DIR=build/eco/{name}/layout"
+            f" VIEWS_DIR=build/views/eco_{name}{untimed}" for name, untimed in (
+                ("a", MIRROR_TIMED), ("b", ""), ("a_metal", MIRROR_TIMED)))),
     ],
 }
 
