@@ -12,11 +12,12 @@ interface), and the figures below are those of the routed base layout of
 run R011 unless another run is named.
 
 Two functional revisions, ECO (a) and ECO (b), are built from the base
-layout on their own (Astern-CMS interface, Revisions). Their macros, pins,
-power grid and clock buffers are those of the base, so the outline, the pin
-table, the grid and the feed points below hold for every revision. The ID
-register is the same in all three, so the revision of an instance is known
-only from the views that it was built from.
+layout on their own (Astern-CMS interface, Revisions), and ECO (a) is also
+built as a metal-only revision on the base masks. Their macros, pins, power
+grid and clock buffers are those of the base, so the outline, the pin table,
+the grid and the feed points below hold for every revision. The ID register
+is the same in all four, so the revision of an instance is known only from
+the views that it was built from.
 
 Outline
 -------
@@ -772,6 +773,9 @@ revisions start from its routed database.
    * - ECO (b)
      - `make eco-b`
      - signoff/astern_cms_eco_b.toml
+   * - ECO (a), metal-only
+     - `make eco-a-metal`
+     - signoff/astern_cms_eco_a_metal.toml
 
 `make gds` rebuilds the routed base layout from the committed files and runs
 a stage again only when one of its inputs has changed. Each ECO target
@@ -780,5 +784,13 @@ copy of the frozen RTL and runs the revision's change as a script on that
 database. Each revision's sign-off configuration takes the same locked
 limits as the base and adds a table of what must stay frozen. The views of
 a revision are written with `make views VIEWS_LAYOUT_DIR=build/eco/a/layout
-VIEWS_DIR=build/views/eco_a` (and `b`), and `make signoff` writes those of
-the base and of both revisions.
+VIEWS_DIR=build/views/eco_a` (and `b`, and `a_metal` for the metal-only
+revision), and `make signoff` writes those of the base and of every
+revision.
+
+The metal-only revision rewires spare cells of the base (eco/a/metal) and
+changes no cell. Against the base GDS it changes the masks of M1 to M5 and
+V1 to V4 only. Every other layer, contacts and the vias from V5 up included,
+is the base's, which the frozen check of its sign-off compares. Its views
+have ECO (a)'s pins, and differ from ECO (a)'s in the spare flop's name, the
+wiring of the changed nets and the timing arcs of `ing_mirror`.

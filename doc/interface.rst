@@ -742,3 +742,16 @@ Verification of ECO (b) covers the following cases.
      - As a core reset.
    * - Every base run with STATUS bit 0 masked in every compare
      - Passes unchanged.
+
+Metal-only ECO (a)
+~~~~~~~~~~~~~~~~~~
+
+ECO (a) is also built as a change of the base's metal and via masks alone, for
+silicon whose base layers are already made. The metal-only revision behaves at
+its ports and registers exactly as ECO (a) does, with the same latency, ID
+word and reset values, and it is verified with ECO (a)'s testbench. Its
+netlist differs from ECO (a)'s only in how the mirror flag is built: the flag
+register is a spare scan flop of the base that keeps its spare name
+(`spare_decoder_sdfhx1_0`), and it sits in scan chain 6 ahead of
+`u_egress.egr_rdata_q[17]`, so that chain 6 holds 1300 flops. The Astern-CMS design
+specification, ECO readiness, lists the spares and masks that the change uses.

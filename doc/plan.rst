@@ -492,3 +492,47 @@ base database. A new flop is a scan flop on an existing clock leaf of its own
 clock, and is spliced into an existing scan chain of that clock, so the chains
 may then differ in length by a few flops. Each ECO starts from the base
 database of run R011 (commit 7199aed), and neither depends on the other.
+
+Metal-only ECO (a)
+~~~~~~~~~~~~~~~~~~
+
+ECO (a) is also made on the base masks, for silicon whose base layers are
+already made. It takes five spares of the decoder's place and one input of a
+base gate, and it changes no cell.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Spare
+     - Use
+   * - `spare_decoder_sdfhx1_0`
+     - `u_ingress.mirror_q`, on its own clock leaf 151 and spliced into chain
+       6 ahead of `u_egress.egr_rdata_q[17]` (7.4 um away)
+   * - `spare_decoder_ao22x1_0`
+     - the flop's D, `rst_n & ing_mirror` from `_11473_` (the ingress
+       registers' reset term), with its B inputs left tied
+   * - `spare_decoder_nand2x1_0`
+     - `type_q[0] | mirror_q` from both flops' QN, into input B1 of the AO32
+       `_52936_` that forms bit 0 of the S1 op code (32 um away); the
+       inverter that drove B1 stays in place without a load
+   * - `spare_decoder_xor2x1_0`, `_1`
+     - buffers with B tied low between `ing_mirror` and the AO22, for the hold
+       time that the other ingress inputs get from their hold buffers
+
+The 15 nets whose pins change are routed on M2 to M5. Wires and vias change
+on M1 to M5 and V1 to V4. Contacts, every front-end layer, the vias from V5
+up and M6 to M9 keep the base masks, and every cell, fill included, keeps its
+place.
+
+ECO (b) cannot be made metal-only on this base. Its cone in the base
+synthesis takes 5 flops and 35 gates (ten AO32, two AND4, two AND5, an
+OA332, an AO332, an XNOR2 and smaller gates), about 90 gates once it is
+broken into the spares' two-input types. Within 40 um of the sweeper and the
+status register lie the decoder's and the sweeper's places, with 4 flops and
+22 logic spares (3 and 18 once the metal-only ECO (a) has taken its own),
+so one to two flops and about 70 gates are missing. A next stepping that is
+to take a change of ECO (b)'s size on its metal masks needs, in each place
+near the control logic (decoder, sweeper, status register), at least 6
+spare flops and about 40 logic spares with complex AND-OR and OR-AND gates
+among them. At about 5 um2 a place this is under 0.3% of the cell area.
