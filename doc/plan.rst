@@ -497,7 +497,7 @@ Metal-only ECO (a)
 ~~~~~~~~~~~~~~~~~~
 
 ECO (a) is also made on the base masks, for silicon whose base layers are
-already made. It takes five spares of the decoder's place and one input of a
+already made. It takes seven spares of the decoder's place and one input of a
 base gate, and it changes no cell.
 
 .. list-table::
@@ -516,11 +516,15 @@ base gate, and it changes no cell.
      - `type_q[0] | mirror_q` from both flops' QN, into input B1 of the AO32
        `_52936_` that forms bit 0 of the S1 op code (32 um away); the
        inverter that drove B1 stays in place without a load
+   * - `spare_decoder_invx1_0`, `_1`
+     - an inverter pair as the input buffer of `ing_mirror`, which every
+       input port has
    * - `spare_decoder_xor2x1_0`, `_1`
-     - buffers with B tied low between `ing_mirror` and the AO22, for the hold
-       time that the other ingress inputs get from their hold buffers
+     - buffers with B tied low between the inverter pair and the AO22, for
+       the hold time that the other ingress inputs get from their hold
+       buffers
 
-The 15 nets whose pins change are routed on M2 to M5. Wires and vias change
+The 17 nets whose pins change are routed on M2 to M5. Wires and vias change
 on M1 to M5 and V1 to V4. Contacts, every front-end layer, the vias from V5
 up and M6 to M9 keep the base masks, and every cell, fill included, keeps its
 place.

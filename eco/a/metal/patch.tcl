@@ -9,9 +9,14 @@ rewire spare_decoder_ao22x1_0 Y eco_a_mirror_d
 rewire spare_decoder_sdfhx1_0 D eco_a_mirror_d
 rewire spare_decoder_sdfhx1_0 QN eco_a_mirror_qn
 
-# ing_mirror reaches the flop through both spare XOR gates, each a buffer with its B input tied low, for the
-# hold time that the other ingress inputs get from their hold buffers
-rewire spare_decoder_xor2x1_0 A ing_mirror
+# ing_mirror meets a spare inverter pair first, as every input port meets a buffer, and reaches the flop
+# through both spare XOR gates, each a buffer with its B input tied low, for the hold time that the other
+# ingress inputs get from their hold buffers
+rewire spare_decoder_invx1_0 A ing_mirror
+rewire spare_decoder_invx1_0 Y eco_a_mirror_inverted
+rewire spare_decoder_invx1_1 A eco_a_mirror_inverted
+rewire spare_decoder_invx1_1 Y eco_a_mirror_in
+rewire spare_decoder_xor2x1_0 A eco_a_mirror_in
 rewire spare_decoder_xor2x1_0 Y eco_a_mirror_early
 rewire spare_decoder_xor2x1_1 A eco_a_mirror_early
 rewire spare_decoder_xor2x1_1 Y eco_a_mirror_late
