@@ -85,13 +85,14 @@ def read_def(path):
 
 
 def scan_enable_pins(design):
-    """SE pins reached from the scan_en port through buffers and pairs of inverters, by polarity."""
+    """SE pins reached from the scan_en port through buffers and pairs of inverters, by polarity, and their cells."""
     output_net = {}
     for net, pins in design["nets"].items():
         for inst, pin in pins:
             if pin == "Y":
                 output_net[inst] = net
     reached = {True: 0, False: 0}
+    cells = set()
     pending = [("scan_en", True)]
     seen = set()
     while pending:
@@ -103,11 +104,12 @@ def scan_enable_pins(design):
             master = design["components"].get(inst, ("",))[0]
             if pin == "SE":
                 reached[upright] += 1
+                cells.add(inst)
             elif pin == "A" and master.startswith(("BUF", "HB")) and inst in output_net:
                 pending.append((output_net[inst], upright))
             elif pin == "A" and master.startswith("INV") and inst in output_net:
                 pending.append((output_net[inst], not upright))
-    return reached
+    return reached, cells
 
 
 def main():
@@ -240,9 +242,13 @@ def main():
     plain_flops = [name for name, (master, _) in design["components"].items() if master.startswith("DFFHQN")]
     check(not plain_flops, f"{len(plain_flops)} flops without scan, such as {plain_flops[:3]}")
     clock_gates = sum(1 for master, _ in design["components"].values() if master.startswith("ICG"))
-    reached = scan_enable_pins(design)
-    check(reached[True] == scan_flops + clock_gates and reached[False] == 0,
-          f"scan_en reaches {reached[True]} of {scan_flops} scan flops and {clock_gates} clock gates, and {reached[False]} inverted")
+    # a spare flop that a metal-only revision took keeps its name and is on scan_en too
+    reached, enabled = scan_enable_pins(design)
+    used_spares = sum(1 for name, (master, _) in design["components"].items()
+                      if master.startswith("SDFH") and name.startswith("spare_") and name in enabled)
+    check(reached[True] == scan_flops + used_spares + clock_gates and reached[False] == 0,
+          f"scan_en reaches {reached[True]} of {scan_flops} scan flops, {used_spares} spare flops in use and "
+          f"{clock_gates} clock gates, and {reached[False]} inverted")
 
     print(f"core {width:.3f} x {height:.3f} um, aspect {aspect:.3f}, utilization {utilization:.2f}% "
           f"(cells {cell_area:.1f} um2, macros {macro_area:.1f} um2), {scan_flops} scan flops, {len(north)} north pins")
