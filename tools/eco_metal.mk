@@ -33,10 +33,12 @@ $(METAL_DIR)/astern_cms.odb: $(FINAL_ODB) $(METAL_PATCH) flow/eco_metal.tcl flow
 	$(METAL_ENV) $(LAYPNR) -threads 8 -exit flow/eco_metal.tcl > $(METAL_DIR)/route.log 2>&1 \
 		|| (grep -E "FLW|ERROR" $(METAL_DIR)/route.log | tail -30; exit 1)
 	python3 scripts/splice_def.py --patched $(METAL_DIR)/patched.def --routes $(METAL_DIR)/changed_routes.def \
-		--nets $(METAL_DIR)/changed_nets.txt --base $(ECO_BASE_DEF) --out $(METAL_DIR)/astern_cms.def
+		--nets $(METAL_DIR)/changed_nets.txt --base $(ECO_BASE_DEF) --out $(METAL_DIR)/astern_cms.def \
+		> $(METAL_DIR)/splice.log || (cat $(METAL_DIR)/splice.log; exit 1)
 	$(METAL_ENV) $(LAYPNR) -threads 8 -exit flow/eco_metal_final.tcl > $(METAL_DIR)/final.log 2>&1 \
 		|| (grep -E "FLW|ERROR" $(METAL_DIR)/final.log | tail -30; exit 1)
 	grep -h -E "FLW-01" $(METAL_DIR)/route.log $(METAL_DIR)/final.log
+	cat $(METAL_DIR)/splice.log
 
 # GDS by the flow's own merge step, in a flow variant of its own
 $(METAL_DIR)/astern_cms.gds: $(METAL_DIR)/astern_cms.odb
@@ -62,6 +64,7 @@ eco-a-metal-faults: $(METAL_DIR)/astern_cms.odb
 
 eco-a-metal: $(METAL_DIR)/astern_cms.gds
 	grep -h -E "FLW-011[34]" $(METAL_DIR)/final.log
+	cat $(METAL_DIR)/splice.log
 
 # the spare flop joins the chain of its clock leaf, so the base's spread of one flop grows to two
 METAL_SCAN_SPREAD := 2
