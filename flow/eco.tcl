@@ -6,13 +6,7 @@ set spare_reach $::env(ECO_SPARE_REACH)
 source [file join [file dirname [file normalize [info script]]] scan_trace.tcl]
 source [file join [file dirname [file normalize [info script]]] eco_procs.tcl]
 
-read_corner_libraries
-read_db $::env(ECO_START_ODB)
-set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
-set_propagated_clock [all_clocks]
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-set_wire_rc -clock -layer M5
+read_routed_database $::env(ECO_START_ODB)
 set_dont_use $::env(DONT_USE_CELLS)
 
 set block [ord::get_db_block]
@@ -318,16 +312,8 @@ dict for {net members} $leaves {
   dict set leaf_root $net [clock_root $net]
 }
 
-set chain_of [dict create]
-set index 0
-set lengths {}
-foreach chain [trace_chains] {
-  foreach inst $chain {
-    dict set chain_of $inst $index
-  }
-  lappend lengths [llength $chain]
-  incr index
-}
+set chain_of [chain_index]
+set lengths [lmap chain [trace_chains] { llength $chain }]
 utl::info FLW 85 "scan chains before: [join $lengths {, }] flops"
 
 # each new flop joins the leaf of the nearest flop on its clock and a scan chain, and goes into the chain ahead

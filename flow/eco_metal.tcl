@@ -5,13 +5,7 @@ set metal_dir $::env(METAL_DIR)
 source [file join [file dirname [file normalize [info script]]] scan_trace.tcl]
 source [file join [file dirname [file normalize [info script]]] eco_procs.tcl]
 
-read_corner_libraries
-read_db $::env(METAL_START_ODB)
-set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
-set_propagated_clock [all_clocks]
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-set_wire_rc -clock -layer M5
+read_routed_database $::env(METAL_START_ODB)
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -53,16 +47,8 @@ source $::env(METAL_PATCH)
 
 # a spare flop that the patch took joins the scan chain of its own clock leaf, ahead of the nearest flop on a
 # chain there, and takes that flop's scan enable
-set chain_of [dict create]
-set index 0
-set lengths {}
-foreach chain [trace_chains] {
-  foreach inst $chain {
-    dict set chain_of $inst $index
-  }
-  lappend lengths [llength $chain]
-  incr index
-}
+set chain_of [chain_index]
+set lengths [lmap chain [trace_chains] { llength $chain }]
 utl::info FLW 103 "scan chains before: [join $lengths {, }] flops"
 foreach inst [$block getInsts] {
   if {![string match spare_* [$inst getName]] || ![string match SDFH* [[$inst getMaster] getName]]} { continue }

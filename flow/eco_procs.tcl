@@ -71,3 +71,14 @@ proc write_logical_netlist {path} {
   }
   write_verilog -remove_cells [dict keys $physical] $path
 }
+
+# the routed database with both corners and the functional constraints, clocks propagated
+proc read_routed_database {path} {
+  read_corner_libraries
+  read_db $path
+  set ::clock_tree_built 1
+  read_sdc $::env(FUNC_SDC)
+  set_propagated_clock [all_clocks]
+  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  set_wire_rc -clock -layer M5
+}

@@ -38,3 +38,16 @@ proc trace_chains {} {
   }
   return $chains
 }
+
+# the chain of every flop on one
+proc chain_index {} {
+  set chain_of [dict create]
+  set index 0
+  foreach chain [trace_chains] {
+    foreach inst $chain {
+      dict set chain_of $inst $index
+    }
+    incr index
+  }
+  return $chain_of
+}
