@@ -41,19 +41,6 @@ reason = "scan chains are stitched after placement; functional mode holds the te
 sources.VDD = [["M9", 18.08, 19.16], ["M9", 66.08, 19.16], ["M9", 114.08, 19.16], ["M9", 162.08, 19.16], ["M9", 18.08, 67.16], ["M9", 66.08, 67.16], ["M9", 114.08, 67.16], ["M9", 162.08, 67.16], ["M9", 18.08, 115.16], ["M9", 66.08, 115.16], ["M9", 114.08, 115.16], ["M9", 162.08, 115.16]]
 sources.VSS = [["M9", 45.08, 22.16], ["M9", 93.08, 22.16], ["M9", 141.08, 22.16], ["M9", 189.08, 22.16], ["M9", 45.08, 70.16], ["M9", 93.08, 70.16], ["M9", 141.08, 70.16], ["M9", 189.08, 70.16], ["M9", 45.08, 118.16], ["M9", 93.08, 118.16], ["M9", 141.08, 118.16], ["M9", 189.08, 118.16]]
 
-# the revision's further runs, past the twelve of the main bench; they count for coverage and mutants
-[[extra_bench]]
-top = "astern_cms_tb"
-files = ["build/eco/a/src/tb/cms_tb_pkg.sv", "build/eco/a/src/tb/astern_cms_tb.sv"]
-timescale = "1ps/1ps"
-plusargs = ["+test=mirror_collisions", "+test=mirror_aging", "+test=mirror_saturation", "+test=mirror_registers", "+test=workload +mirror_high", "+test=collisions +mirror_high", "+test=epochs +mirror_high", "+test=saturation +mirror_high", "+test=sweep +mirror_high", "+test=registers +mirror_high", "+test=core_reset +mirror_high", "+test=ref_reset +mirror_high"]
-
-[[extra_bench]]
-top = "astern_cms_tb"
-files = ["build/eco/a/src/tb/cms_tb_pkg.sv", "build/eco/a/src/tb/astern_cms_tb.sv"]
-timescale = "1ps/1ps"
-plusargs = ["+test=both_resets +mirror_high", "+test=random +seed=1 +mirror_high", "+test=random +seed=2 +mirror_high"]
-
 # the routed base layout of commit 7199aed, which the ECO stage starts from
 [frozen]
 start = "build/flow/final/astern_cms.def"

@@ -46,13 +46,6 @@ reason = "the mirror flag is carried to the block for a later revision and is no
 sources.VDD = [["M9", 18.08, 19.16], ["M9", 66.08, 19.16], ["M9", 114.08, 19.16], ["M9", 162.08, 19.16], ["M9", 18.08, 67.16], ["M9", 66.08, 67.16], ["M9", 114.08, 67.16], ["M9", 162.08, 67.16], ["M9", 18.08, 115.16], ["M9", 66.08, 115.16], ["M9", 114.08, 115.16], ["M9", 162.08, 115.16]]
 sources.VSS = [["M9", 45.08, 22.16], ["M9", 93.08, 22.16], ["M9", 141.08, 22.16], ["M9", 189.08, 22.16], ["M9", 45.08, 70.16], ["M9", 93.08, 70.16], ["M9", 141.08, 70.16], ["M9", 189.08, 70.16], ["M9", 45.08, 118.16], ["M9", 93.08, 118.16], ["M9", 141.08, 118.16], ["M9", 189.08, 118.16]]
 
-# the revision's further runs, past the twelve of the main bench; they count for coverage and mutants
-[[extra_bench]]
-top = "astern_cms_tb"
-files = ["build/eco/b/src/tb/cms_tb_pkg.sv", "build/eco/b/src/tb/astern_cms_tb.sv"]
-timescale = "1ps/1ps"
-plusargs = ["+test=overrun_edges", "+test=overrun_clear", "+test=overrun_resets", "+test=overrun_margin +epoch_len=380", "+test=overrun_margin +epoch_len=512"]
-
 # the routed base layout of commit 7199aed, which the ECO stage starts from
 [frozen]
 start = "build/flow/final/astern_cms.def"

@@ -64,7 +64,7 @@
       "+test=both_resets",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=mirror_workload"
+      "+test=mirror"
     ]
   },
   "spec": "doc/interface.rst",

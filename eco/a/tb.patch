@@ -12,24 +12,43 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  
  `core_clk` runs at the period of the `+period_ns` argument (0.888 ns) and `ref_clk` at
  6.4 ns. Core edges fall on multiples of 4 ps and ref_clk edges 1 ps after one, so the
-@@ -19,7 +21,12 @@
+@@ -19,7 +21,23 @@
  
  Each run is selected with `+test=NAME` and ends with `BENCH PASS` or `BENCH FAIL`.
  The times are those of the RTL in Verilator 5.046, about 2.9 s for the eleven runs
 -that `design.json` lists (random runs with seeds 1 and 2).
-+that `design.json` lists (random runs with seeds 1 and 2). The revision's list,
-+`eco/a/bench_runs.txt`, adds the five mirror runs and every listed run again with
-+`+mirror_high`, which sets `ing_mirror` on every query and register packet. Its 27
-+runs take about 7.5 s. A packet can be held at the head of the queue for the edge of
-+an epoch advance or the edge before it, which the bench finds from the ticks on their
-+way and the ref_clk edges still to come.
++that `design.json` lists (random runs with seeds 1 and 2). The revision's bench
++(`eco/a/bench_runs.txt`, and the plusargs of its design file) holds those eleven and
++the combined run `mirror`, twelve runs in about 6.1 s in the bench check of sign-off.
++`mirror` runs the five mirror tests, then the eleven again with `+mirror_high`, which
++sets `ing_mirror` on every query and register packet. A packet can be held at the head
++of the queue for the edge of an epoch advance or the edge before it, which the bench
++finds from the ticks on their way and the ref_clk edges still to come.
++
++A combined run holds several runs as its parts, one after the other, and each part
++drives and checks every cycle as the run of that name does alone. Before a later part
++the bench waits for a time at which both clocks stand as at time 0 and the tick
++register is low, takes the random numbers from their first value and applies both
++resets as at startup. The part's counters start again on the edge on which that core
++reset acts. Every part must check at least one result, and it ends with 12 cycles in
++which no stray result may appear, as a run does. A `NOTE part` line gives each part's
++cycles, results and errors, and the run ends with one `BENCH PASS` or `BENCH FAIL`
++line.
  
  .. list-table::
     :header-rows: 1
-@@ -91,6 +98,42 @@
+@@ -91,6 +109,50 @@
         `+seed=N` picks the sequence.
       - 12,000
       - 0.19 s
++   * - mirror
++     - Combined run of mirror_collisions, mirror_aging, mirror_saturation,
++       mirror_registers and mirror_workload, then of workload, collisions, epochs,
++       saturation, sweep, registers, core_reset, ref_reset, both_resets and random
++       with seeds 1 and 2, each with `+mirror_high`. Both workload parts print
++       `FIGURE pkts_per_kcycle`.
++     - 316,800
++     - 3.4 s
 +   * - mirror_collisions
 +     - A mirrored update 1 to 4 cycles ahead of and behind an update, a query and a sweep
 +       of one cell, in every row and in each row alone, with a later query of the cell.
@@ -69,7 +88,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
     * - first_packets
       - Both resets and eleven packets of every kind. It is the four-state run of the
         simulator's make targets and is not listed in `design.json`. `+plant_x` drives
-@@ -161,8 +204,8 @@
+@@ -161,8 +223,8 @@
       - `scan_mode` set to level L at T ps
     * - `trace ready K L`
       - `ing_ready` is L after core edge K, printed when it changes
@@ -118,7 +137,45 @@ diff -ruN a/tb/astern_cms_tb.sv b/tb/astern_cms_tb.sv
      if ($value$plusargs("period_ns=%f", period_ns))
        core_period_ps = int'(period_ns * 1000.0);
      core_first_edge_ps = core_period_ps - core_period_ps / 2;
-@@ -260,7 +270,12 @@
+@@ -130,7 +140,8 @@
+ 
+   // random numbers of the bench's own, so that every simulator draws the same sequence
+ 
+-  logic [63:0] random_state = 64'h9E3779B97F4A7C15;
++  localparam logic [63:0] RANDOM_START = 64'h9E3779B97F4A7C15;
++  logic [63:0] random_state = RANDOM_START;
+ 
+   function automatic logic [31:0] random32();
+     random_state = random_state ^ (random_state << 13);
+@@ -161,6 +172,8 @@
+ 
+   int errors = 0;
+   int watchdog_cycles = 20000;
++  int watchdog_from = 0;
++  string part_name;
+ 
+   function automatic void fail(string message);
+     errors++;
+@@ -177,8 +190,8 @@
+     core_edge_time = $time;
+     if ($time == ref_edge_time || $time == pin_time)
+       fail("a core_clk edge coincides with a ref_clk edge or a reset pin change");
+-    if (core_edges > watchdog_cycles) begin
+-      $display("ERROR watchdog: test %s still running after %0d cycles", test_name, watchdog_cycles);
++    if (core_edges - watchdog_from > watchdog_cycles) begin
++      $display("ERROR watchdog: test %s still running after %0d cycles", part_name, watchdog_cycles);
+       $display("BENCH FAIL");
+       $finish;
+     end
+@@ -240,6 +253,7 @@
+   expectation expected[$];
+   int core_resets_seen = 0;
+   int marked_before_reset = 0;
++  bit part_starting = 1'b0;
+ 
+   // figures and coverage
+   int results_checked = 0;
+@@ -260,7 +274,12 @@
    int flag_flips[2];
    int last_access_edge[MAX_ROWS][CELLS];
    int last_access_kind[MAX_ROWS][CELLS];
@@ -132,7 +189,19 @@ diff -ruN a/tb/astern_cms_tb.sv b/tb/astern_cms_tb.sv
  
    task automatic core_reset_pin(bit level);
      if (!level) begin
-@@ -311,6 +326,33 @@
+@@ -276,6 +295,11 @@
+ 
+   function automatic void apply_core_reset(int edge_index);
+     longint absolute;
++    // a later part of a combined run counts from its first reset, as a run of its own does
++    if (part_starting) begin
++      part_starting = 1'b0;
++      clear_counters();
++    end
+     assert_pending = 1'b0;
+     release_seen = 1'b0;
+     state = RESET;
+@@ -311,6 +335,33 @@
      last_access_kind[row][target_cell] = kind;
    endfunction
  
@@ -166,7 +235,7 @@ diff -ruN a/tb/astern_cms_tb.sv b/tb/astern_cms_tb.sv
    function automatic void process_packet(int edge_index, packet_t packet, logic [15:0] handle);
      expectation item;
      logic [7:0] address;
-@@ -332,10 +374,25 @@
+@@ -332,10 +383,25 @@
      end
      case (packet.kind)
        UPDATE, QUERY: begin
@@ -194,7 +263,7 @@ diff -ruN a/tb/astern_cms_tb.sv b/tb/astern_cms_tb.sv
          if (threshold_moved != 0 && item.heavy != last_heavy)
            flag_flips[(threshold_moved > 0) ? 1 : 0]++;
          threshold_moved = 0;
-@@ -362,6 +419,10 @@
+@@ -362,6 +428,10 @@
  
    function automatic void sweep_slot(int edge_index);
      if (sketch != null) begin
@@ -205,7 +274,7 @@ diff -ruN a/tb/astern_cms_tb.sv b/tb/astern_cms_tb.sv
        for (int r = 0; r < sketch.num_rows; r++)
          cover_access(edge_index, SWEEP, r, sweep_index);
        sketch.sweep(sweep_index, ticks.epoch, ticks.absolute);
-@@ -495,7 +556,8 @@
+@@ -495,7 +565,8 @@
      sketch_slot = 1'b0;
      if (accept_next) begin
        if (trace)
@@ -215,7 +284,7 @@ diff -ruN a/tb/astern_cms_tb.sv b/tb/astern_cms_tb.sv
        if (state == RUNNING) begin
          process_packet(edge_index, accept_packet, accept_handle);
          sketch_slot = accept_packet.kind == UPDATE || accept_packet.kind == QUERY;
-@@ -514,13 +576,13 @@
+@@ -514,13 +585,13 @@
      ready_previous = ready_now;
    endfunction
  
@@ -232,7 +301,7 @@ diff -ruN a/tb/astern_cms_tb.sv b/tb/astern_cms_tb.sv
      return solved;
    endfunction
  
-@@ -534,6 +596,11 @@
+@@ -534,6 +605,11 @@
      packet.measured = 1'b0;
      packet.aim = AIM_NONE;
      packet.aim_offset = 0;
@@ -244,7 +313,7 @@ diff -ruN a/tb/astern_cms_tb.sv b/tb/astern_cms_tb.sv
      return packet;
    endfunction
  
-@@ -543,9 +610,55 @@
+@@ -543,9 +619,55 @@
      packet.valid = 1'b1;
      packet.kind = READ;
      packet.key = register_key(address, random32(), random_key());
@@ -300,7 +369,7 @@ diff -ruN a/tb/astern_cms_tb.sv b/tb/astern_cms_tb.sv
    bit plant_unknown = 1'b0;
  
    // an empty queue gives idle slots, or updates of the filler cells when a test sets them
-@@ -556,7 +669,7 @@
+@@ -556,7 +678,7 @@
      packet_t packet;
      bit from_queue;
      from_queue = 1'b0;
@@ -309,7 +378,7 @@ diff -ruN a/tb/astern_cms_tb.sv b/tb/astern_cms_tb.sv
        packet = stimulus[0];
        from_queue = 1'b1;
      end else if (filler_span > 0 && sketch != null) begin
-@@ -569,9 +682,11 @@
+@@ -569,9 +691,11 @@
        packet = idle_packet();
      if (packet.valid && ready_now && state == RUNNING && sketch != null) begin
        if (packet.aim == AIM_NEXT_SWEEP)
@@ -323,7 +392,7 @@ diff -ruN a/tb/astern_cms_tb.sv b/tb/astern_cms_tb.sv
        if ((packet.kind == UPDATE || packet.kind == QUERY) && run_length >= 63) begin
          packet = read_packet(ADDR_STATUS);
          from_queue = 1'b0;
-@@ -590,8 +705,11 @@
+@@ -590,8 +714,11 @@
      accept_next = packet.valid && ready_now;
      accept_packet = packet;
      accept_handle = ing_handle;
@@ -336,7 +405,7 @@ diff -ruN a/tb/astern_cms_tb.sv b/tb/astern_cms_tb.sv
      if (from_queue && (accept_next || packet.drop_ok))
        void'(stimulus.pop_front());
      if (accept_next && (packet.kind == UPDATE || packet.kind == QUERY))
-@@ -621,6 +739,8 @@
+@@ -621,6 +748,8 @@
    endfunction
  
    task automatic push(packet_t packet);
@@ -345,7 +414,47 @@ diff -ruN a/tb/astern_cms_tb.sv b/tb/astern_cms_tb.sv
      stimulus.push_back(packet);
      while (stimulus.size() > 16)
        @(negedge core_clk);
-@@ -750,7 +870,7 @@
+@@ -729,8 +858,38 @@
+     set_core_reset(1'b1);
+   endtask
+ 
++  bit started = 1'b0;
++
++  function automatic longint common_divisor(longint first, longint second);
++    while (second != 0) begin
++      longint rest;
++      rest = first % second;
++      first = second;
++      second = rest;
++    end
++    return first;
++  endfunction
++
+   task automatic startup();
+-    #(RESET_SKEW_PS / 2);
++    // A later part of a combined run starts where both clocks and the tick register stand as at
++    // time 0, with the random numbers that it had on entry, so that it repeats its own run edge for
++    // edge. The clocks meet every 111 ref_clk cycles at 0.888 ns, and the tick register is low at
++    // every other meeting.
++    if (started) begin
++      logic [63:0] saved;
++      longint common;
++      saved = random_state;
++      common = longint'(core_period_ps) * REF_PERIOD_PS / common_divisor(core_period_ps, REF_PERIOD_PS);
++      #(common - $time % common + 1);
++      if (ticks.toggle)
++        #(common);
++      random_state = saved;
++      part_starting = 1'b1;
++      watchdog_from = core_edges;
++      #(RESET_SKEW_PS / 2 - 1);
++    end else
++      #(RESET_SKEW_PS / 2);
++    started = 1'b1;
+     set_core_reset(1'b0);
+     set_ref_reset(1'b0);
+     repeat (5) @(posedge ref_clk);
+@@ -750,7 +909,7 @@
  
    // tests
  
@@ -354,7 +463,7 @@ diff -ruN a/tb/astern_cms_tb.sv b/tb/astern_cms_tb.sv
      logic [95:0] flows[4096];
      logic [95:0] heavy[8];
      int frames;
-@@ -778,7 +898,10 @@
+@@ -778,7 +937,10 @@
            packet = make_packet(QUERY, heavy[random_below(8)]);
          else
            packet = make_packet(UPDATE, flows[random_below(256) * 16 + random_below(16)]);
@@ -366,7 +475,7 @@ diff -ruN a/tb/astern_cms_tb.sv b/tb/astern_cms_tb.sv
          packet.measured = 1'b1;
          push(packet);
        end
-@@ -799,8 +922,8 @@
+@@ -799,8 +961,8 @@
        int cycles;
        cycles = window_last - window_first + 1;
        $display("FIGURE pkts_per_kcycle %0d", window_results * 1000 / cycles);
@@ -377,12 +486,18 @@ diff -ruN a/tb/astern_cms_tb.sv b/tb/astern_cms_tb.sv
      end
      if (sweep_progress < CELLS)
        fail($sformatf("no full sweep pass seen in STATUS (%0d cells)", sweep_progress));
-@@ -1474,6 +1597,388 @@
+@@ -1474,16 +1636,482 @@
        note($sformatf("random: %0d EPOCH_LEN writes executed on an edge that counts a tick", epoch_len_beside_tick));
    endtask
  
+-  // run
 +  // mirrored updates
-+
+ 
+-  initial begin
+-    for (int r = 0; r < MAX_ROWS; r++)
+-      for (int c = 0; c < CELLS; c++) begin
+-        last_access_edge[r][c] = -100;
+-        last_access_kind[r][c] = 0;
 +  // cells that every row but the one under test takes in the mirror collisions, counted high so
 +  // that the row under test gives the estimate
 +  localparam int HIGH_CELL = 480;
@@ -602,7 +717,9 @@ diff -ruN a/tb/astern_cms_tb.sv b/tb/astern_cms_tb.sv
 +        drain();
 +        wait_cycles(2);
 +        check_logged($sformatf("aliased cell at distance %0d", distance), '{1, 0, (k == 0) ? 6 : 5}, '{0, 0, 0});
-+      end
+       end
+-    case (test_name)
+-      "workload": test_workload();
 +
 +    // a flow at the threshold, with THRESHOLD writes ahead of and behind its mirrored updates
 +    filler_span = 0;
@@ -763,14 +880,94 @@ diff -ruN a/tb/astern_cms_tb.sv b/tb/astern_cms_tb.sv
 +                     mirrored_low_offers));
 +  endtask
 +
-   // run
- 
-   initial begin
-@@ -1483,7 +1988,12 @@
-         last_access_kind[r][c] = 0;
-       end
-     case (test_name)
--      "workload": test_workload();
++  // combined run
++
++  typedef struct {
++    string name;
++    bit mirror_high;
++    int seed;
++  } part_t;
++
++  part_t parts[$];
++  int part_from_edge = 0;
++  int part_from_results = 0;
++  int part_from_errors = 0;
++
++  // each part sees the counters that it would see as a run of its own
++  function automatic void clear_counters();
++    ticks.absolute = 0;
++    ticks.given_at_assertion = 0;
++    ticks.lost_at_assertion = 0;
++    foreach (ref_phase_seen[i])
++      ref_phase_seen[i] = 0;
++    ref_edges_seen = 0;
++    core_resets_seen = 0;
++    window_first = -1;
++    window_last = -1;
++    window_results = 0;
++    status_reads = 0;
++    status_last = -1;
++    sweep_progress = 0;
++    foreach (epoch_values_read[i])
++      epoch_values_read[i] = 0;
++    heavy_results = 0;
++    last_heavy = 1'b0;
++    threshold_moved = 0;
++    epoch_len_beside_tick = 0;
++    foreach (flag_flips[i])
++      flag_flips[i] = 0;
++    foreach (collision_seen[i, j, k])
++      collision_seen[i][j][k] = 0;
++    foreach (mirror_seen[i, j, k, l])
++      mirror_seen[i][j][k][l] = 0;
++    mirrored_accepted = 0;
++    mirrored_low_offers = 0;
++    logged_estimate.delete();
++    logged_heavy.delete();
++    inserted_reads = 0;
++    ready_low_offers = 0;
++    filler_base = 0;
++    filler_span = 0;
++    if (sketch != null) begin
++      foreach (sketch.age_seen[i])
++        sketch.age_seen[i] = 0;
++      sketch.clear_unique_minimum();
++    end
++  endfunction
++
++  // the mirror runs, then the base runs with ing_mirror high on every query and register packet
++  function automatic void plan_mirror();
++    string mirror_tests[5];
++    string base_tests[11];
++    mirror_tests = '{"mirror_collisions", "mirror_aging", "mirror_saturation", "mirror_registers", "mirror_workload"};
++    base_tests = '{"workload", "collisions", "epochs", "saturation", "sweep", "registers", "core_reset", "ref_reset",
++                   "both_resets", "random", "random"};
++    foreach (mirror_tests[i])
++      parts.push_back('{mirror_tests[i], 1'b0, 1});
++    foreach (base_tests[i])
++      parts.push_back('{base_tests[i], 1'b1, (i == 10) ? 2 : 1});
++  endfunction
++
++  // a later part starts from both resets, in the startup of its test
++  task automatic run_part(part_t part, bit combined);
++    if (combined) begin
++      if (started)
++        settle();
++      part_name = part.name;
++      if (part.name == "random")
++        part_name = $sformatf("%s +seed=%0d", part_name, part.seed);
++      if (part.mirror_high)
++        part_name = {part_name, " +mirror_high"};
++      note($sformatf("part %s from edge %0d", part_name, core_edges));
++      random_state = RANDOM_START;
++      mirror_high = part.mirror_high;
++      seed = part.seed;
++      watchdog_from = core_edges;
++      part_from_edge = core_edges;
++      part_from_results = results_checked;
++      part_from_errors = errors;
++    end
++    case (part.name)
 +      "workload": test_workload(1'b0);
 +      "mirror_workload": test_workload(1'b1);
 +      "mirror_collisions": test_mirror_collisions();
@@ -780,6 +977,41 @@ diff -ruN a/tb/astern_cms_tb.sv b/tb/astern_cms_tb.sv
        "collisions": test_collisions();
        "epochs": test_epochs();
        "saturation": test_saturation();
+@@ -1494,8 +2122,33 @@
+       "both_resets": test_both_resets();
+       "random": test_random();
+       "first_packets": test_first_packets();
+-      default: fail($sformatf("unknown test %s", test_name));
++      default: fail($sformatf("unknown test %s", part.name));
+     endcase
++    if (combined) begin
++      settle();
++      wait_cycles(12);
++      if (results_checked == part_from_results)
++        fail($sformatf("no result checked in part %s", part_name));
++      note($sformatf("part %s: %0d cycles, %0d results checked, %0d errors", part_name, core_edges - part_from_edge,
++                     results_checked - part_from_results, errors - part_from_errors));
++    end
++  endtask
++
++  // run
++
++  initial begin
++    for (int r = 0; r < MAX_ROWS; r++)
++      for (int c = 0; c < CELLS; c++) begin
++        last_access_edge[r][c] = -100;
++        last_access_kind[r][c] = 0;
++      end
++    part_name = test_name;
++    if (test_name == "mirror")
++      plan_mirror();
++    else
++      parts.push_back('{test_name, mirror_high, seed});
++    foreach (parts[i])
++      run_part(parts[i], parts.size() > 1);
+     settle();
+     wait_cycles(12);
+     if (trace)
 diff -ruN a/tb/cms_tb_pkg.sv b/tb/cms_tb_pkg.sv
 --- a/tb/cms_tb_pkg.sv
 +++ b/tb/cms_tb_pkg.sv

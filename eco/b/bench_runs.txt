@@ -9,9 +9,4 @@
 +test=both_resets
 +test=random +seed=1
 +test=random +seed=2
-+test=overrun_traffic
-+test=overrun_edges
-+test=overrun_clear
-+test=overrun_resets
-+test=overrun_margin +epoch_len=380
-+test=overrun_margin +epoch_len=512
++test=overrun

@@ -64,7 +64,7 @@
       "+test=both_resets",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=overrun_traffic"
+      "+test=overrun"
     ]
   },
   "spec": "doc/interface.rst",

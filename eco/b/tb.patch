@@ -12,23 +12,39 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  
  `core_clk` runs at the period of the `+period_ns` argument (0.888 ns) and `ref_clk` at
  6.4 ns. Core edges fall on multiples of 4 ps and ref_clk edges 1 ps after one, so the
-@@ -19,7 +21,11 @@
+@@ -19,7 +21,22 @@
  
  Each run is selected with `+test=NAME` and ends with `BENCH PASS` or `BENCH FAIL`.
  The times are those of the RTL in Verilator 5.046, about 2.9 s for the eleven runs
 -that `design.json` lists (random runs with seeds 1 and 2).
-+that `design.json` lists (random runs with seeds 1 and 2). The revision's list,
-+`eco/b/bench_runs.txt`, adds the overrun runs, and its 17 runs take about 8 s. A
-+packet can be held at the head of the queue for an edge counted from an epoch advance
-+of the current sweep pass, which the bench finds from the ticks on their way and the
-+ref_clk edges still to come.
++that `design.json` lists (random runs with seeds 1 and 2). The revision's bench
++(`eco/b/bench_runs.txt`, and the plusargs of its design file) holds those eleven and
++the combined run `overrun`, twelve runs in about 6.3 s in the bench check of sign-off.
++A packet can be held at the head of the queue for an edge counted from an epoch
++advance of the current sweep pass, which the bench finds from the ticks on their way
++and the ref_clk edges still to come.
++
++A combined run holds several runs as its parts, one after the other, and each part
++drives and checks every cycle as the run of that name does alone. Before a later part
++the bench waits for a time at which both clocks stand as at time 0 and the tick
++register is low, takes the random numbers from their first value and applies both
++resets as at startup. The part's counters start again on the edge on which that core
++reset acts. Every part must check at least one result, and it ends with 12 cycles in
++which no stray result may appear, as a run does. A `NOTE part` line gives each part's
++cycles, results and errors, and the run ends with one `BENCH PASS` or `BENCH FAIL`
++line.
  
  .. list-table::
     :header-rows: 1
-@@ -91,6 +97,43 @@
+@@ -91,6 +108,48 @@
         `+seed=N` picks the sequence.
       - 12,000
       - 0.19 s
++   * - overrun
++     - Combined run of overrun_traffic, overrun_edges, overrun_clear, overrun_resets,
++       and overrun_margin at EPOCH_LEN 380 and at 512.
++     - 219,400
++     - 3.6 s
 +   * - overrun_traffic
 +     - EPOCH_LEN 32 under 63 updates and a STATUS read in every 64 cycles. The bit is
 +       set on the 13th advance of the pass, with reads on the three edges before it, on
@@ -62,14 +78,14 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +     - 0.06 s
 +   * - overrun_margin
 +     - Three passes under the traffic of overrun_traffic at the EPOCH_LEN that
-+       `+epoch_len=N` gives (380 and 512 in the revision's list). A pass then takes
++       `+epoch_len=N` gives (380 if it is not given). A pass then takes
 +       32,768 cycles and spans at most 12 or 9 advances, and the bit must stay 0.
 +     - 99,400
 +     - 1.6 s
     * - first_packets
       - Both resets and eleven packets of every kind. It is the four-state run of the
         simulator's make targets and is not listed in `design.json`. `+plant_x` drives
-@@ -131,6 +174,10 @@
+@@ -131,6 +190,10 @@
       - the cell swept in the read's own slot
     * - EPOCH_LEN write
       - used from the tick counted on the edge after the one that executes it
@@ -107,7 +123,17 @@ diff -ruN a/tb/astern_cms_tb.sv b/tb/astern_cms_tb.sv
    class expectation;
      int accepted;
      int launch;
-@@ -150,6 +160,7 @@
+@@ -130,7 +140,8 @@
+ 
+   // random numbers of the bench's own, so that every simulator draws the same sequence
+ 
+-  logic [63:0] random_state = 64'h9E3779B97F4A7C15;
++  localparam logic [63:0] RANDOM_START = 64'h9E3779B97F4A7C15;
++  logic [63:0] random_state = RANDOM_START;
+ 
+   function automatic logic [31:0] random32();
+     random_state = random_state ^ (random_state << 13);
+@@ -150,6 +161,7 @@
    // clock edges and reset pins as seen by the scoreboard
  
    cms_ticks ticks = new();
@@ -115,7 +141,35 @@ diff -ruN a/tb/astern_cms_tb.sv b/tb/astern_cms_tb.sv
    int core_edges = 0;
    longint core_edge_time = -1;
    longint ref_edge_time = -1;
-@@ -261,6 +272,15 @@
+@@ -161,6 +173,8 @@
+ 
+   int errors = 0;
+   int watchdog_cycles = 20000;
++  int watchdog_from = 0;
++  string part_name;
+ 
+   function automatic void fail(string message);
+     errors++;
+@@ -177,8 +191,8 @@
+     core_edge_time = $time;
+     if ($time == ref_edge_time || $time == pin_time)
+       fail("a core_clk edge coincides with a ref_clk edge or a reset pin change");
+-    if (core_edges > watchdog_cycles) begin
+-      $display("ERROR watchdog: test %s still running after %0d cycles", test_name, watchdog_cycles);
++    if (core_edges - watchdog_from > watchdog_cycles) begin
++      $display("ERROR watchdog: test %s still running after %0d cycles", part_name, watchdog_cycles);
+       $display("BENCH FAIL");
+       $finish;
+     end
+@@ -240,6 +254,7 @@
+   expectation expected[$];
+   int core_resets_seen = 0;
+   int marked_before_reset = 0;
++  bit part_starting = 1'b0;
+ 
+   // figures and coverage
+   int results_checked = 0;
+@@ -261,6 +276,15 @@
    int last_access_edge[MAX_ROWS][CELLS];
    int last_access_kind[MAX_ROWS][CELLS];
    int collision_seen[6][6][5];
@@ -131,7 +185,19 @@ diff -ruN a/tb/astern_cms_tb.sv b/tb/astern_cms_tb.sv
  
    task automatic core_reset_pin(bit level);
      if (!level) begin
-@@ -283,6 +303,7 @@
+@@ -276,6 +300,11 @@
+ 
+   function automatic void apply_core_reset(int edge_index);
+     longint absolute;
++    // a later part of a combined run counts from its first reset, as a run of its own does
++    if (part_starting) begin
++      part_starting = 1'b0;
++      clear_counters();
++    end
+     assert_pending = 1'b0;
+     release_seen = 1'b0;
+     state = RESET;
+@@ -283,6 +312,7 @@
      len_for_ticks = EPOCH_LEN_RESET;
      absolute = ticks.absolute;
      ticks.core_reset_effect();
@@ -139,7 +205,7 @@ diff -ruN a/tb/astern_cms_tb.sv b/tb/astern_cms_tb.sv
      expected.delete();
      marked_before_reset = 0;
      if (sketch != null) begin
-@@ -347,6 +368,17 @@
+@@ -347,6 +377,17 @@
            epoch_len_beside_tick++;
          if (address == ADDR_THRESHOLD && int'(packet.key[48:32]) != sketch.threshold)
            threshold_moved = (int'(packet.key[48:32]) > sketch.threshold) ? 1 : -1;
@@ -157,7 +223,7 @@ diff -ruN a/tb/astern_cms_tb.sv b/tb/astern_cms_tb.sv
          sketch.write(address, packet.key[63:32]);
        end
        default: begin
-@@ -355,12 +387,21 @@
+@@ -355,12 +396,21 @@
          else if (address == ADDR_STATUS)
            item.kind = STATUS_READ;
          item.rdata = sketch.read(address, ticks.epoch, sweep_index);
@@ -179,7 +245,7 @@ diff -ruN a/tb/astern_cms_tb.sv b/tb/astern_cms_tb.sv
      if (sketch != null) begin
        for (int r = 0; r < sketch.num_rows; r++)
          cover_access(edge_index, SWEEP, r, sweep_index);
-@@ -462,6 +503,7 @@
+@@ -462,6 +512,7 @@
  
    function automatic void sample_edge(int edge_index, bit ready_now);
      bit sketch_slot;
@@ -187,7 +253,7 @@ diff -ruN a/tb/astern_cms_tb.sv b/tb/astern_cms_tb.sv
      if (trace && (edge_index == 1 || ready_now != ready_previous))
        $display("trace ready %0d %0d", edge_index, ready_now);
      if (assert_pending) begin
-@@ -489,7 +531,19 @@
+@@ -489,7 +540,19 @@
        fail($sformatf("ing_ready still low on edge %0d after the core reset release", first_clear_edge + CELLS - 1));
      else if (state == RUNNING && !ready_now && !assert_pending)
        fail("ing_ready fell without a core reset");
@@ -207,7 +273,7 @@ diff -ruN a/tb/astern_cms_tb.sv b/tb/astern_cms_tb.sv
      if (sketch != null)
        len_for_ticks = sketch.epoch_len;
      sketch_slot = 1'b0;
-@@ -534,6 +588,9 @@
+@@ -534,6 +597,9 @@
      packet.measured = 1'b0;
      packet.aim = AIM_NONE;
      packet.aim_offset = 0;
@@ -217,7 +283,7 @@ diff -ruN a/tb/astern_cms_tb.sv b/tb/astern_cms_tb.sv
      return packet;
    endfunction
  
-@@ -546,6 +603,112 @@
+@@ -546,6 +612,112 @@
      return packet;
    endfunction
  
@@ -330,7 +396,7 @@ diff -ruN a/tb/astern_cms_tb.sv b/tb/astern_cms_tb.sv
    bit plant_unknown = 1'b0;
  
    // an empty queue gives idle slots, or updates of the filler cells when a test sets them
-@@ -556,7 +719,9 @@
+@@ -556,7 +728,9 @@
      packet_t packet;
      bit from_queue;
      from_queue = 1'b0;
@@ -341,12 +407,58 @@ diff -ruN a/tb/astern_cms_tb.sv b/tb/astern_cms_tb.sv
        packet = stimulus[0];
        from_queue = 1'b1;
      end else if (filler_span > 0 && sketch != null) begin
-@@ -1474,6 +1639,337 @@
+@@ -729,8 +903,38 @@
+     set_core_reset(1'b1);
+   endtask
+ 
++  bit started = 1'b0;
++
++  function automatic longint common_divisor(longint first, longint second);
++    while (second != 0) begin
++      longint rest;
++      rest = first % second;
++      first = second;
++      second = rest;
++    end
++    return first;
++  endfunction
++
+   task automatic startup();
+-    #(RESET_SKEW_PS / 2);
++    // A later part of a combined run starts where both clocks and the tick register stand as at
++    // time 0, with the random numbers that it had on entry, so that it repeats its own run edge for
++    // edge. The clocks meet every 111 ref_clk cycles at 0.888 ns, and the tick register is low at
++    // every other meeting.
++    if (started) begin
++      logic [63:0] saved;
++      longint common;
++      saved = random_state;
++      common = longint'(core_period_ps) * REF_PERIOD_PS / common_divisor(core_period_ps, REF_PERIOD_PS);
++      #(common - $time % common + 1);
++      if (ticks.toggle)
++        #(common);
++      random_state = saved;
++      part_starting = 1'b1;
++      watchdog_from = core_edges;
++      #(RESET_SKEW_PS / 2 - 1);
++    end else
++      #(RESET_SKEW_PS / 2);
++    started = 1'b1;
+     set_core_reset(1'b0);
+     set_ref_reset(1'b0);
+     repeat (5) @(posedge ref_clk);
+@@ -1474,15 +1678,424 @@
        note($sformatf("random: %0d EPOCH_LEN writes executed on an edge that counts a tick", epoch_len_beside_tick));
    endtask
  
+-  // run
 +  // sweep overrun
-+
+ 
+-  initial begin
+-    for (int r = 0; r < MAX_ROWS; r++)
+-      for (int c = 0; c < CELLS; c++) begin
+-        last_access_edge[r][c] = -100;
+-        last_access_kind[r][c] = 0;
 +  function automatic packet_t status_read();
 +    return make_packet(READ, register_key(ADDR_STATUS, random32(), random_key()));
 +  endfunction
@@ -485,7 +597,8 @@ diff -ruN a/tb/astern_cms_tb.sv b/tb/astern_cms_tb.sv
 +        write_register(8'(a), (a == ADDR_EPOCH_LEN) ? 32'hFFFF0001 : random32() | 32'h1);
 +        if (a % 4 == 0)
 +          read_register(ADDR_STATUS);
-+      end
+       end
+-    case (test_name)
 +    settle();
 +
 +    // a clearing write executed on the set edge, and one executed on the edge after it
@@ -652,12 +765,9 @@ diff -ruN a/tb/astern_cms_tb.sv b/tb/astern_cms_tb.sv
 +  endtask
 +
 +  // three passes of full traffic, none of which may reach 13 advances
-+  task automatic test_overrun_margin();
-+    int length;
++  task automatic test_overrun_margin(int length);
 +    int passes_from;
 +    watchdog_cycles = 110000;
-+    if (!$value$plusargs("epoch_len=%d", length))
-+      length = 380;
 +    startup();
 +    write_register(ADDR_EPOCH_LEN, length);
 +    settle();
@@ -676,21 +786,142 @@ diff -ruN a/tb/astern_cms_tb.sv b/tb/astern_cms_tb.sv
 +                   overrun.passes - passes_from, CELLS * 64, length, overrun.most_advances));
 +  endtask
 +
-   // run
- 
-   initial begin
-@@ -1494,6 +1990,11 @@
++  // combined run
++
++  typedef struct {
++    string name;
++    int epoch_len;
++  } part_t;
++
++  part_t parts[$];
++  int part_from_edge = 0;
++  int part_from_results = 0;
++  int part_from_errors = 0;
++
++  // each part sees the counters that it would see as a run of its own
++  function automatic void clear_counters();
++    ticks.absolute = 0;
++    ticks.given_at_assertion = 0;
++    ticks.lost_at_assertion = 0;
++    foreach (ref_phase_seen[i])
++      ref_phase_seen[i] = 0;
++    ref_edges_seen = 0;
++    core_resets_seen = 0;
++    window_first = -1;
++    window_last = -1;
++    window_results = 0;
++    status_reads = 0;
++    status_last = -1;
++    sweep_progress = 0;
++    foreach (epoch_values_read[i])
++      epoch_values_read[i] = 0;
++    heavy_results = 0;
++    last_heavy = 1'b0;
++    threshold_moved = 0;
++    epoch_len_beside_tick = 0;
++    foreach (flag_flips[i])
++      flag_flips[i] = 0;
++    foreach (collision_seen[i, j, k])
++      collision_seen[i][j][k] = 0;
++    inserted_reads = 0;
++    ready_low_offers = 0;
++    filler_base = 0;
++    filler_span = 0;
++    if (sketch != null) begin
++      foreach (sketch.age_seen[i])
++        sketch.age_seen[i] = 0;
++      sketch.clear_unique_minimum();
++    end
++    overrun.sets = 0;
++    overrun.passes = 0;
++    overrun.most_advances = 0;
++    status_before_set = 0;
++    status_on_set = 0;
++    last_status_edge = -10;
++    last_status_flag = 1'b0;
++    last_clear_edge = -10;
++    clear_on_set = 0;
++    clear_after_set = 0;
++    clear_late_in_pass = 0;
++    epoch_len_cut = 0;
++    pace_advances = 0;
++    pace_offset = 0;
++    pace_target = -1;
++    pace_ended = -1;
++  endfunction
++
++  // the overrun runs, with both margins
++  function automatic void plan_overrun();
++    parts.push_back('{"overrun_traffic", 0});
++    parts.push_back('{"overrun_edges", 0});
++    parts.push_back('{"overrun_clear", 0});
++    parts.push_back('{"overrun_resets", 0});
++    parts.push_back('{"overrun_margin", 380});
++    parts.push_back('{"overrun_margin", EPOCH_LEN_RESET});
++  endfunction
++
++  // a later part starts from both resets, in the startup of its test
++  task automatic run_part(part_t part, bit combined);
++    if (combined) begin
++      if (started)
++        settle();
++      part_name = part.name;
++      if (part.name == "overrun_margin")
++        part_name = $sformatf("%s +epoch_len=%0d", part_name, part.epoch_len);
++      note($sformatf("part %s from edge %0d", part_name, core_edges));
++      random_state = RANDOM_START;
++      watchdog_from = core_edges;
++      part_from_edge = core_edges;
++      part_from_results = results_checked;
++      part_from_errors = errors;
++    end
++    case (part.name)
+       "workload": test_workload();
+       "collisions": test_collisions();
+       "epochs": test_epochs();
+@@ -1494,8 +2107,41 @@
        "both_resets": test_both_resets();
        "random": test_random();
        "first_packets": test_first_packets();
+-      default: fail($sformatf("unknown test %s", test_name));
 +      "overrun_traffic": test_overrun_traffic();
 +      "overrun_edges": test_overrun_edges();
 +      "overrun_clear": test_overrun_clear();
 +      "overrun_resets": test_overrun_resets();
-+      "overrun_margin": test_overrun_margin();
-       default: fail($sformatf("unknown test %s", test_name));
++      "overrun_margin": test_overrun_margin(part.epoch_len);
++      default: fail($sformatf("unknown test %s", part.name));
      endcase
++    if (combined) begin
++      settle();
++      wait_cycles(12);
++      if (results_checked == part_from_results)
++        fail($sformatf("no result checked in part %s", part_name));
++      note($sformatf("part %s: %0d cycles, %0d results checked, %0d errors", part_name, core_edges - part_from_edge,
++                     results_checked - part_from_results, errors - part_from_errors));
++    end
++  endtask
++
++  // run
++
++  initial begin
++    int length;
++    for (int r = 0; r < MAX_ROWS; r++)
++      for (int c = 0; c < CELLS; c++) begin
++        last_access_edge[r][c] = -100;
++        last_access_kind[r][c] = 0;
++      end
++    part_name = test_name;
++    if (!$value$plusargs("epoch_len=%d", length))
++      length = 380;
++    if (test_name == "overrun")
++      plan_overrun();
++    else
++      parts.push_back('{test_name, length});
++    foreach (parts[i])
++      run_part(parts[i], parts.size() > 1);
      settle();
+     wait_cycles(12);
+     if (trace)
 diff -ruN a/tb/cms_tb_pkg.sv b/tb/cms_tb_pkg.sv
 --- a/tb/cms_tb_pkg.sv
 +++ b/tb/cms_tb_pkg.sv
