@@ -231,6 +231,17 @@ or macros.
      - 36,412 to 36,442
      - 6,398.5 to 6,402.5
      - r014_release
+   * - R017
+     - bbb600a, metal-only ECO (a) on R011
+     - ECO to GDS, sign-off without the function group
+     - +52.8
+     - 0
+     - +9.8 (FF)
+     - not run
+     - 0
+     - 36,412
+     - 6,398.5
+     - r017_eco_a_metal
 
 From R005 on, timing is sign-off's on the extracted layout and DRC is the
 count of markers of sign-off's routing check; cells and area are sign-off's
@@ -240,3 +251,9 @@ cells are counted on the routed netlist with macros aside, and overflow is the
 count of global-route edges over their adjusted capacity after the last
 repair. The ECO runs route only the changed nets, with no global route of the
 whole block.
+
+R015 and R016 are not runs of the flow: R015 records the revisions' benches
+at the release bars (runs/r015_revision_benches.rst), and R016 the
+comparison of each corner's timing view with flat timing of the block
+(runs/r016_integration_timing.rst). The metal-only run R017 routes its
+changed nets alone, and its cells are the base's, spares included.
