@@ -12,4 +12,11 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
   set shown [expr {$routed && $layer in {M2 M3 M4 M5 M6 M7}}]
   lappend options -display_option [list Layers/$layer [expr {$shown ? "true" : "false"}]]
 }
-save_image -resolution 0.2 {*}$options -display_option {Misc/Regions true} $::env(IMAGE)
+
+# a window of the layout, for a picture of a change
+set resolution 0.2
+if {[info exists ::env(IMAGE_AREA)]} {
+  lappend options -area $::env(IMAGE_AREA) -display_option {Nets/Power false} -display_option {Nets/Ground false}
+  set resolution 0.03
+}
+save_image -resolution $resolution {*}$options -display_option {Misc/Regions true} $::env(IMAGE)

@@ -50,6 +50,8 @@ def main():
     parser.add_argument("--nets", required=True, help="changed nets, one a line")
     parser.add_argument("--base", help="routed base DEF, to list the layers whose wires change")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--changed-only", metavar="DEF", help="also write a copy in which only the changed nets have "
+                        "wires, for a picture of the change")
     args = parser.parse_args()
 
     changed = [line.strip() for line in open(args.nets) if line.strip()]
@@ -84,6 +86,18 @@ def main():
     with open(args.out, "w") as out:
         out.write(patched[:begin] + body + patched[end:])
     print(f"spliced {len(changed)} changed nets, {routed} of them with wires, into {args.out}")
+
+    if args.changed_only:
+        bare = {}
+        for name, entry in spliced.items():
+            ending = entry[len(entry.rstrip()):]
+            if name in changed or "+ ROUTED" not in entry:
+                bare[name] = entry
+            else:
+                bare[name] = entry.split("+ ROUTED")[0].rstrip() + " ;" + ending
+        body = "\n" + "\n".join(bare[name] for name in order)
+        with open(args.changed_only, "w") as out:
+            out.write(patched[:begin] + body + patched[end:])
 
     if args.base:
         _, _, base_nets, _ = net_entries(open(args.base).read(), args.base)
