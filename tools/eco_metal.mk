@@ -22,7 +22,7 @@ METAL_ENV = METAL_DIR=$(METAL_DIR) METAL_START_ODB=$(METAL_START_ODB) METAL_PATC
 	SLOW_LIB_FILES="$(call corner_libs,SS)" FAST_LIB_FILES="$(call corner_libs,FF)"
 
 .PHONY: eco-a-metal eco-gds-a-metal eco-scan-a-metal eco-eqcheck-a-metal eco-eqcheck-a-metal-fault eco-check-a-metal \
-	eco-own-a-metal eco-a-metal-faults
+	eco-own-a-metal eco-a-metal-faults eco-image-a-metal
 .PRECIOUS: $(METAL_DIR)/astern_cms.odb $(METAL_DIR)/astern_cms.gds
 
 # rewire and route the changed nets, splice their routes into the patched base, then extract and time
@@ -34,6 +34,7 @@ $(METAL_DIR)/astern_cms.odb: $(FINAL_ODB) $(METAL_PATCH) flow/eco_metal.tcl flow
 		|| (grep -E "FLW|ERROR" $(METAL_DIR)/route.log | tail -30; exit 1)
 	python3 scripts/splice_def.py --patched $(METAL_DIR)/patched.def --routes $(METAL_DIR)/changed_routes.def \
 		--nets $(METAL_DIR)/changed_nets.txt --base $(ECO_BASE_DEF) --out $(METAL_DIR)/astern_cms.def \
+		--changed-only $(METAL_DIR)/changed_only.def \
 		> $(METAL_DIR)/splice.log || (cat $(METAL_DIR)/splice.log; exit 1)
 	$(METAL_ENV) $(LAYPNR) -threads 8 -exit flow/eco_metal_final.tcl > $(METAL_DIR)/final.log 2>&1 \
 		|| (grep -E "FLW|ERROR" $(METAL_DIR)/final.log | tail -30; exit 1)
@@ -48,6 +49,13 @@ $(METAL_DIR)/astern_cms.gds: $(METAL_DIR)/astern_cms.odb
 	cp $(ECO_ORFS_WORK)/results/asap7/astern_cms/eco_$(METAL_NAME)/6_final.gds $@
 
 eco-gds-a-metal: $(METAL_DIR)/astern_cms.gds
+
+# picture of the change: the decoder's spares and the ing_mirror pin, with only the changed nets' wires drawn
+METAL_IMAGE_AREA := 55 112 145 140
+eco-image-a-metal: $(METAL_DIR)/astern_cms.odb
+	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(METAL_DIR)/changed_only.def IMAGE=$(METAL_DIR)/change.png SHOW_ROUTES=1 \
+		IMAGE_AREA="$(METAL_IMAGE_AREA)" $(OPENROAD) -no_init -threads 8 -exit flow/image.tcl \
+		> $(METAL_DIR)/image.log 2>&1 || (tail -20 $(METAL_DIR)/image.log; exit 1)
 
 # the stage must stop on a patch that resizes a cell, and the splice on a changed net that the routed DEF lacks
 eco-a-metal-faults: $(METAL_DIR)/astern_cms.odb
