@@ -67,6 +67,15 @@ a session where the other 37,962 nets are special nets of fixed shapes, with
 Masks changed: M1, V1, M2, V2, M3, V3, M4, V4 and M5. Unchanged: every
 front-end layer and contacts, V5, M6, V6, M7, V7, M8, V8 and M9.
 
+.. image:: ../doc/images/astern_cms_eco_a_metal.png
+   :width: 700
+   :alt: the changed nets between the ing_mirror pin, the decoder's spares and the AO32 of the op code
+
+The picture (`make eco-image-a-metal`, which draws only the changed nets'
+wires over the placed cells, x 55 to 145 um and y 112 to 140 um) shows the
+`ing_mirror` wire from its north pin to the decoder's spares, the op code
+term east to `_52936_` and the reset term from `_11473_`.
+
 Sign-off
 --------
 
