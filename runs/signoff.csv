@@ -30,6 +30,22 @@ astern_cms_eco_a,setup_slack_ns,0.052766
 astern_cms_eco_a,synth_cells,30333
 astern_cms_eco_a,timed_endpoints,40878
 astern_cms_eco_a,wire_length_um,487663
+astern_cms_eco_a_metal,bench_latency_cycles,9
+astern_cms_eco_a_metal,bench_pkts_per_kcycle,1000
+astern_cms_eco_a_metal,cell_area_um2,6398.54
+astern_cms_eco_a_metal,core_area_um2,27301
+astern_cms_eco_a_metal,die_area_um2,28475.6
+astern_cms_eco_a_metal,excepted_endpoints,20
+astern_cms_eco_a_metal,exceptions,10
+astern_cms_eco_a_metal,hold_slack_ns,0.00978
+astern_cms_eco_a_metal,max_delays_ns,0.888
+astern_cms_eco_a_metal,metal_only_cells,0
+astern_cms_eco_a_metal,period_ns,0.888
+astern_cms_eco_a_metal,power_mw,95.1485
+astern_cms_eco_a_metal,setup_slack_ns,0.052766
+astern_cms_eco_a_metal,synth_cells,30333
+astern_cms_eco_a_metal,timed_endpoints,40878
+astern_cms_eco_a_metal,wire_length_um,487554
 astern_cms_eco_b,bench_latency_cycles,9
 astern_cms_eco_b,bench_pkts_per_kcycle,1000
 astern_cms_eco_b,cell_area_um2,6402.49
