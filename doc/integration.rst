@@ -690,7 +690,9 @@ port missing from one report.
 The base views gave the following differences, view less flat (run R016).
 The largest differences of the two revisions' views are within 0.01 ps of
 these. ECO (a) reads `ing_mirror`, whose hold at FF is the worst of that
-revision (10.31 ps flat, 10.18 ps in the view).
+revision (10.31 ps flat, 10.18 ps in the view). The metal-only revision's
+largest difference is 1.20 ps, at the hold of `ing_mirror` at FF (25.88 ps
+flat, 27.08 ps in the view, run R017), within the tolerance.
 
 .. list-table::
    :header-rows: 1

@@ -242,6 +242,18 @@ or macros.
      - 36,412
      - 6,398.5
      - r017_eco_a_metal
+   * - R018
+     - b4e713a, base and three revisions
+     - clean rebuild, full sign-off and release runs of the four
+       configurations
+     - +52.8
+     - 0
+     - +9.6 (FF, ECO a)
+     - not run
+     - 0
+     - 36,412 to 36,442
+     - 6,398.5 to 6,402.5
+     - r018_release
 
 From R005 on, timing is sign-off's on the extracted layout and DRC is the
 count of markers of sign-off's routing check; cells and area are sign-off's
