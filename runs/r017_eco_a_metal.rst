@@ -118,6 +118,9 @@ the bench of the release, see below):
    * - Hold slack at SS
      - +25.0 ps
      - +25.0 ps
+   * - Setup slack at FF
+     - +346.5 ps
+     - +346.5 ps
    * - `ing_mirror` to the mirror flop, hold at SS and FF
      -
      - +67.9 ps, +32.9 ps
