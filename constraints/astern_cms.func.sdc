@@ -1,7 +1,13 @@
 # times in ps, capacitance in fF
 
 # core_clk
-create_clock -name core_clk -period 888 [get_ports core_clk]
+# The 1.25 GHz speed grade sets CORE_CLK_PERIOD to 800, and the tick and reset bounds follow the period.
+if {[info exists ::env(CORE_CLK_PERIOD)]} {
+  set core_period $::env(CORE_CLK_PERIOD)
+} else {
+  set core_period 888
+}
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 25 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
@@ -62,13 +68,13 @@ if {[info exists ::env(FLOW_SCAN_EN_FREE)]} {
 
 # tick crossing
 # The toggle is sampled by the three-stage synchronizer in the core domain, so only its delay is bounded, to one core period.
-set_max_delay 888 -ignore_clock_latency -from [get_cells u_tick.toggle_q*] -to [get_cells u_epoch.u_tick_sync.*]
+set_max_delay $core_period -ignore_clock_latency -from [get_cells u_tick.toggle_q*] -to [get_cells u_epoch.u_tick_sync.*]
 # Hold has no meaning on an asynchronous crossing.
 set_false_path -hold -from [get_cells u_tick.toggle_q*] -to [get_cells u_epoch.u_tick_sync.*]
 
 # reset inputs
 # Both resets are asserted asynchronously and released through a synchronizer, so their delay is bounded to one core period.
-set_max_delay 888 -ignore_clock_latency -from [get_ports {core_rst_n ref_rst_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n ref_rst_n}]
 if {![info exists ::env(FLOW_SCAN_EN_FREE)]} {
   # Hold has no meaning on an asynchronous reset input.
   set_false_path -hold -from [get_ports {core_rst_n ref_rst_n}]

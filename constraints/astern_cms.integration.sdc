@@ -1,10 +1,10 @@
 # times in ps, capacitance in fF
-# Each corner's copy in the hand-off views sets core_clk_early, core_clk_late, ref_clk_early and ref_clk_late ahead
-# of this text. They are the mean early and late clock arrival at the registers of the routed layout at that corner,
-# with the drivers and derates below.
+# Each corner's copy in the hand-off views sets core_clk_period (888, or 800 for the 1.25 GHz speed grade),
+# core_clk_early, core_clk_late, ref_clk_early and ref_clk_late ahead of this text. The arrivals are the mean early
+# and late clock arrival at the registers of the routed layout at that corner, with the drivers and derates below.
 
 # core_clk
-create_clock -name core_clk -period 888 [get_ports core_clk]
+create_clock -name core_clk -period $core_clk_period [get_ports core_clk]
 set_clock_uncertainty -setup 25 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
@@ -62,13 +62,13 @@ set_input_delay -clock core_clk -max $core_clk_late [get_ports core_rst_n]
 set_input_delay -clock ref_clk -max $ref_clk_late [get_ports ref_rst_n]
 # The bound on ref_rst_n ends at ref_clk registers, so that no pin behind a gate that the case analysis blocks
 # becomes an endpoint of its own.
-set_max_delay 888 -from [get_ports ref_rst_n] -to [get_clocks ref_clk]
+set_max_delay $core_clk_period -from [get_ports ref_rst_n] -to [get_clocks ref_clk]
 # An asynchronous reset input has no hold check.
 set_false_path -hold -from [get_ports {core_rst_n ref_rst_n}]
 
 # tick crossing
 # The toggle is sampled by a three-stage synchronizer in the core domain, so only its delay is bounded, to one core period.
-set_max_delay 888 -ignore_clock_latency -from [get_cells u_tick.toggle_q*] -to [get_cells u_epoch.u_tick_sync.*]
+set_max_delay $core_clk_period -ignore_clock_latency -from [get_cells u_tick.toggle_q*] -to [get_cells u_epoch.u_tick_sync.*]
 # The crossing is asynchronous, so it has no hold check.
 set_false_path -hold -from [get_cells u_tick.toggle_q*] -to [get_cells u_epoch.u_tick_sync.*]
 

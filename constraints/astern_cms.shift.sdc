@@ -46,8 +46,14 @@ set_output_delay {*}$core_outside -max 4000 $egress
 set_output_delay {*}$core_outside -min 0 $egress
 
 # tick crossing
+# The bound is one core period of the functional mode, 800 ps in the 1.25 GHz speed grade (CORE_CLK_PERIOD).
+if {[info exists ::env(CORE_CLK_PERIOD)]} {
+  set core_period $::env(CORE_CLK_PERIOD)
+} else {
+  set core_period 888
+}
 # The toggle is sampled by the three-stage synchronizer in the core domain, so only its delay is bounded, to one core period.
-set_max_delay 888 -ignore_clock_latency -from [get_cells u_tick.toggle_q*] -to [get_cells u_epoch.u_tick_sync.*]
+set_max_delay $core_period -ignore_clock_latency -from [get_cells u_tick.toggle_q*] -to [get_cells u_epoch.u_tick_sync.*]
 # Hold has no meaning on an asynchronous crossing.
 set_false_path -hold -from [get_cells u_tick.toggle_q*] -to [get_cells u_epoch.u_tick_sync.*]
 

@@ -35,10 +35,15 @@ if {$step eq "sdc"} {
   set file [open $::env(INTEGRATION_SDC)]
   set template [read $file]
   close $file
+  # the 1.25 GHz speed grade sets CORE_CLK_PERIOD to 800
+  set core_clk_period 888
+  if {[info exists ::env(CORE_CLK_PERIOD)]} {
+    set core_clk_period $::env(CORE_CLK_PERIOD)
+  }
   # Port delays do not move the clock tree, so arrivals of 0 serve for the measurement.
   set measure_sdc $::env(VIEWS_WORK)/measure_$corner.sdc
   set file [open $measure_sdc w]
-  puts $file "set core_clk_early 0\nset core_clk_late 0\nset ref_clk_early 0\nset ref_clk_late 0\n$template"
+  puts $file "set core_clk_period $core_clk_period\nset core_clk_early 0\nset core_clk_late 0\nset ref_clk_early 0\nset ref_clk_late 0\n$template"
   close $file
   read_sdc $measure_sdc
   set_propagated_clock [all_clocks]
@@ -70,6 +75,7 @@ if {$step eq "sdc"} {
 
   set file [open $views_dir/astern_cms_$corner.sdc w]
   puts $file "# written by flow/views.tcl from constraints/astern_cms.integration.sdc and the routed layout at [string toupper $corner]"
+  puts $file "set core_clk_period $core_clk_period"
   foreach clock {core_clk ref_clk} {
     puts $file [format "set %s_early %.1f\nset %s_late %.1f" $clock $early_mean($clock) $clock $late_mean($clock)]
   }
