@@ -3,6 +3,15 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
 FLOW_DIR := build/flow
+FLOW_CONFIG := flow/config.mk
+SIGNOFF_CONFIG := signoff/astern_cms.toml
+
+# The constraints take the core clock period in ps from CORE_CLK_PERIOD, 888 when it is unset. Stage records
+# hold the value only where it is set, so that the base's records stay as they were.
+ifdef CORE_CLK_PERIOD
+export CORE_CLK_PERIOD
+PERIOD_VALUE := --value "core_clk_period=$(CORE_CLK_PERIOD)"
+endif
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 FUNC_SDC := constraints/astern_cms.func.sdc
 SHIFT_SDC := constraints/astern_cms.shift.sdc
@@ -36,7 +45,7 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* SDFL* DHL* DLL* ICG* \
 	*DFF*_75t_R *DFF*_75t_SL SDF*_75t_R SDF*_75t_SL FAx1*
 
 # inputs of each layout stage beside the one before it
-FLOORPLAN_INPUTS := flow/config.mk flow/dont_use.tcl flow/pins.tcl flow/scan_swap.tcl
+FLOORPLAN_INPUTS := $(sort flow/config.mk $(FLOW_CONFIG)) flow/dont_use.tcl flow/pins.tcl flow/scan_swap.tcl
 MACRO_INPUTS := flow/macro_place.tcl flow/regions.tcl
 PDN_INPUTS := flow/pdn.tcl
 PLACE_INPUTS := flow/spares.tcl
@@ -111,7 +120,7 @@ check-resets: $(SYNTH_NETLIST) $(PLACED_DEF)
 	@echo "the reset check failed on $(RESET_FAULT) and passed once it was mended, as it must"
 
 early: $(PLACED_DEF)
-	signoff run signoff/astern_cms.toml --early $(PLACED_DEF) --out $(FLOW_DIR)/early
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(FLOW_DIR)/early
 
 # the flow part of CI, from a clean build folder
 ci-flow:
@@ -143,13 +152,16 @@ CLOCK_ODB ?= $(FINAL_ODB)
 CLOCK_PARASITICS ?= $(ORFS_RESULTS)/6_final.spef
 CLOCK_MAX_SKEW ?= 60
 CLOCK_DIR ?= $(FLOW_DIR)/clock
+CLOCK_LEAD_SS := 40 60
+CLOCK_LEAD_FF := 25
 CLOCK_RUN = ODB=$(CLOCK_ODB) SDC=$(FUNC_SDC) PARASITICS=$(CLOCK_PARASITICS) MAX_SKEW=
 .PHONY: check-clock
 check-clock: $(CLOCK_ODB)
 	mkdir -p $(CLOCK_DIR)
-	$(CLOCK_RUN)$(CLOCK_MAX_SKEW) CORNER=ss LIB_FILES="$(call corner_libs,SS)" ADVANCE_MIN=40 ADVANCE_MAX=60 MAX_SLEW= \
+	$(CLOCK_RUN)$(CLOCK_MAX_SKEW) CORNER=ss LIB_FILES="$(call corner_libs,SS)" ADVANCE_MIN=$(word 1,$(CLOCK_LEAD_SS)) \
+		ADVANCE_MAX=$(word 2,$(CLOCK_LEAD_SS)) MAX_SLEW= \
 		$(LAYOUT_SHELL) -threads 8 -exit scripts/check_clock.tcl > $(CLOCK_DIR)/ss.log 2>&1 || true
-	$(CLOCK_RUN)$(CLOCK_MAX_SKEW) CORNER=ff LIB_FILES="$(call corner_libs,FF)" ADVANCE_MIN=25 ADVANCE_MAX= MAX_SLEW= \
+	$(CLOCK_RUN)$(CLOCK_MAX_SKEW) CORNER=ff LIB_FILES="$(call corner_libs,FF)" ADVANCE_MIN=$(CLOCK_LEAD_FF) ADVANCE_MAX= MAX_SLEW= \
 		$(LAYOUT_SHELL) -threads 8 -exit scripts/check_clock.tcl > $(CLOCK_DIR)/ff.log 2>&1 || true
 	$(CLOCK_RUN) CORNER=tt LIB_FILES="$(call corner_libs,TT)" ADVANCE_MIN= ADVANCE_MAX= MAX_SLEW=60 \
 		$(LAYOUT_SHELL) -threads 8 -exit scripts/check_clock.tcl > $(CLOCK_DIR)/tt.log 2>&1 || true
@@ -260,3 +272,27 @@ check-scan-final: $(FINAL_ODB)
 	! $(SCAN_CHECK) --max-spread 0 $(FLOW_DIR)/final/astern_cms.v > $(FLOW_DIR)/final/fault_scan.log 2>&1
 	grep -q "FAIL: chains on core_clk hold .* more than 0 apart" $(FLOW_DIR)/final/fault_scan.log
 	@echo "the chain check failed with no spread allowed, as it must"
+
+# 1.25 GHz speed grade
+# The grade is the base's RTL, outline, pins and scripts at a core clock of 800 ps, with its own flow settings and
+# build folder. Every target runs for it with the prefix s1250-, for instance make s1250-gds or make s1250-check-clock.
+S1250_VARIABLES := FLOW_DIR=build/s1250 FLOW_CONFIG=flow/s1250/config.mk FLOORPLAN_SETTINGS=flow/s1250/config.mk \
+	CORE_CLK_PERIOD=800 SIGNOFF_CONFIG=signoff/astern_cms_s1250.toml SCAN_DIR=build/scan/s1250 VIEWS_DIR=build/views/s1250
+s1250-%:
+	$(MAKE) --no-print-directory $(S1250_VARIABLES) $*
+
+# worst setup path of each endpoint within 25 ps at SS, sorted by pipeline stage, on a routed layout and the
+# parasitics that sign-off extracted from it
+PATHS_ODB ?= $(FINAL_ODB)
+PATHS_SPEF ?= build/signoff/astern_cms/parasitics/SS.spef
+PATHS_DIR ?= $(FLOW_DIR)/paths
+.PHONY: report-paths
+report-paths:
+	mkdir -p $(PATHS_DIR)
+	PATHS_ODB=$(PATHS_ODB) PATHS_SPEF=$(PATHS_SPEF) PATHS_SLACK_MAX=25 PATHS_REPORT=$(PATHS_DIR)/paths_ss.json \
+		FUNC_SDC=$(FUNC_SDC) LIB_FILES="$(call corner_libs,SS)" \
+		$(LAYOUT_SHELL) -threads 8 -exit flow/report_paths.tcl > $(PATHS_DIR)/paths_ss.log 2>&1 \
+		|| (tail -20 $(PATHS_DIR)/paths_ss.log; exit 1)
+	grep -E "^(wns|tns)" $(PATHS_DIR)/paths_ss.log
+	python3 scripts/classify_paths.py $(PATHS_DIR)/paths_ss.json > $(PATHS_DIR)/paths_ss.rst
+	cat $(PATHS_DIR)/paths_ss.rst
