@@ -9,14 +9,14 @@ ORFS_WORK := $(CURDIR)/$(FLOW_DIR)/orfs
 ORFS_RESULTS := $(ORFS_WORK)/results/asap7/astern_cms/base
 # the netlist, the SDC and the hooks are held old, so that only the input records below decide what runs again
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/flow/config.mk PROJECT_ROOT=$(CURDIR) WORK_HOME=$(ORFS_WORK) \
+	DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) PROJECT_ROOT=$(CURDIR) WORK_HOME=$(ORFS_WORK) \
 	OPENROAD_EXE=$(LAYPNR) DONT_USE_CELLS="$(DONT_USE_CELLS)" \
 	-o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc $(foreach hook,$(wildcard flow/*.tcl),-o $(CURDIR)/$(hook))
 
 # synthesis
 $(FLOW_DIR)/synth/inputs.sha256: FORCE | $(FLOW_DIR)/synth
 	@$(STAGE_INPUTS) $@ tools/synth.tcl $(RTL_FILES) $(FUNC_SDC) $(SDC_PROCEDURES) \
-		--value "dont_use=$(DONT_USE_CELLS)" --value "tool=$$($(GATESYN) --version)"
+		--value "dont_use=$(DONT_USE_CELLS)" --value "tool=$$($(GATESYN) --version)" $(PERIOD_VALUE)
 
 $(SYNTH_NETLIST): $(FLOW_DIR)/synth/inputs.sha256
 	rm -rf $(FLOW_DIR)/synth/stages
@@ -27,7 +27,7 @@ $(SYNTH_NETLIST): $(FLOW_DIR)/synth/inputs.sha256
 # floorplan to global placement, each stage restarted when its own inputs changed
 $(FLOW_DIR)/place/layout_inputs.sha256: $(SYNTH_NETLIST) FORCE | $(FLOW_DIR)/place
 	@$(STAGE_INPUTS) $@ $(SYNTH_NETLIST) $(LAYOUT_INPUTS) \
-		--value "dont_use=$(DONT_USE_CELLS)" --value "tool=$$($(LAYPNR) -version)"
+		--value "dont_use=$(DONT_USE_CELLS)" --value "tool=$$($(LAYPNR) -version)" $(PERIOD_VALUE)
 
 $(PLACED_ODB): $(FLOW_DIR)/place/layout_inputs.sha256
 	mkdir -p $(ORFS_RESULTS)
