@@ -137,5 +137,5 @@ $(FINAL_ODB): $(ROUTE_ODB) FORCE | $(FLOW_DIR)/final
 	$(ORFS) $(ORFS_RESULTS)/6_final.gds
 	test $(ORFS_RESULTS)/6_final.spef -nt $(ORFS_RESULTS)/5_route.odb || rm -f $(ORFS_RESULTS)/6_final.spef
 	cmp -s $(ORFS_RESULTS)/6_final.odb $@ || (cp $(ORFS_RESULTS)/6_final.odb $@ && $(call stage_views,$@))
-	cp $(ORFS_RESULTS)/6_final.gds $(FLOW_DIR)/final/astern_cms.gds
-	cp $(ORFS_RESULTS)/6_final.v $(FLOW_DIR)/final/astern_cms.v
+	cmp -s $(ORFS_RESULTS)/6_final.gds $(FLOW_DIR)/final/astern_cms.gds || cp $(ORFS_RESULTS)/6_final.gds $(FLOW_DIR)/final/astern_cms.gds
+	cmp -s $(ORFS_RESULTS)/6_final.v $(FLOW_DIR)/final/astern_cms.v || cp $(ORFS_RESULTS)/6_final.v $(FLOW_DIR)/final/astern_cms.v
