@@ -252,8 +252,11 @@ synthesis before placement.
        The interface states that outside the parser's rule, or below
        EPOCH_LEN 380, a cell can go up to 24 epochs without a sweep while
        the bit reads 0, past the aliasing limit of 15.
-     - A directed ECO (b) case with this slot pattern: the bit read as 0 and
-       the aliased estimate.
+     - Testbench run `overrun`, part `overrun_alias` (run R019): this slot
+       pattern at EPOCH_LEN 16 with the identity matrices. The passes span 11
+       and 12 advances and every STATUS read returns bit 0 as 0, cell 256 is
+       swept 17 epochs apart, and a query 18 epochs after three updates of it
+       must return the aliased 3.
    * - DR-15
      - A mirrored update could still write its cell, forward its result or
        take the sweeper's slot from it.

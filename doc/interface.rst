@@ -715,6 +715,13 @@ Verification of ECO (b) covers the following cases.
    * - Full traffic with EPOCH_LEN 512, and with 380, for at least three
        passes each
      - Never set.
+   * - EPOCH_LEN 16, sweep slots in every cycle for cells 0 to 255 and in
+       every fourth cycle for cells 256 to 511 in one pass, and the reverse in
+       the next. Three updates of cell 256 of every row in the slots after its
+       sweep in the first pass, and a query of it 18 epochs later
+     - Stays 0 through both passes. The query returns 3 (Sketch function), as
+       cell 256 goes more than 15 epochs between its sweeps, although none of
+       the updates lies in the window.
    * - A set, then EPOCH_LEN 512 for two more passes with reads of STATUS
      - Stays 1.
    * - STATUS writes of 0x00000001 and 0xFFFFFFFF, each followed at distance

@@ -19,7 +19,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 -that `design.json` lists (random runs with seeds 1 and 2).
 +that `design.json` lists (random runs with seeds 1 and 2). The revision's bench
 +(`eco/b/bench_runs.txt`, and the plusargs of its design file) holds those eleven and
-+the combined run `overrun`, twelve runs in about 6.3 s in the bench check of sign-off.
++the combined run `overrun`, twelve runs in about 6.7 s in the bench check of sign-off.
 +A packet can be held at the head of the queue for an edge counted from an epoch
 +advance of the current sweep pass, which the bench finds from the ticks on their way
 +and the ref_clk edges still to come.
@@ -36,15 +36,15 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  
  .. list-table::
     :header-rows: 1
-@@ -91,6 +108,48 @@
+@@ -91,6 +108,57 @@
         `+seed=N` picks the sequence.
       - 12,000
       - 0.19 s
 +   * - overrun
 +     - Combined run of overrun_traffic, overrun_edges, overrun_clear, overrun_resets,
-+       and overrun_margin at EPOCH_LEN 380 and at 512.
-+     - 219,400
-+     - 3.6 s
++       overrun_alias, and overrun_margin at EPOCH_LEN 380 and at 512.
++     - 223,400
++     - 3.7 s
 +   * - overrun_traffic
 +     - EPOCH_LEN 32 under 63 updates and a STATUS read in every 64 cycles. The bit is
 +       set on the 13th advance of the pass, with reads on the three edges before it, on
@@ -76,6 +76,15 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +       resets together with the bit set.
 +     - 3,900
 +     - 0.06 s
++   * - overrun_alias
++     - EPOCH_LEN 16 and the identity matrices. One pass sweeps cells 0 to 255 in
++       consecutive slots and cells 256 to 511 in every fourth slot, and the next pass
++       the reverse, so the passes span 11 and 12 advances while cell 256 goes 17 epochs
++       between its sweeps. Three updates of cell 256 follow its first sweep, and a
++       query of it 18 epochs later must return the aliased count of 3. STATUS reads at
++       the pass boundaries and in every 32nd free slot must return bit 0 as 0.
++     - 3,700
++     - 0.08 s
 +   * - overrun_margin
 +     - Three passes under the traffic of overrun_traffic at the EPOCH_LEN that
 +       `+epoch_len=N` gives (380 if it is not given). A pass then takes
@@ -85,7 +94,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
     * - first_packets
       - Both resets and eleven packets of every kind. It is the four-state run of the
         simulator's make targets and is not listed in `design.json`. `+plant_x` drives
-@@ -131,6 +190,10 @@
+@@ -131,6 +199,10 @@
       - the cell swept in the read's own slot
     * - EPOCH_LEN write
       - used from the tick counted on the edge after the one that executes it
@@ -169,7 +178,7 @@ diff -ruN a/tb/astern_cms_tb.sv b/tb/astern_cms_tb.sv
  
    // figures and coverage
    int results_checked = 0;
-@@ -261,6 +276,15 @@
+@@ -261,6 +276,37 @@
    int last_access_edge[MAX_ROWS][CELLS];
    int last_access_kind[MAX_ROWS][CELLS];
    int collision_seen[6][6][5];
@@ -182,10 +191,32 @@ diff -ruN a/tb/astern_cms_tb.sv b/tb/astern_cms_tb.sv
 +  int clear_after_set = 0;
 +  int clear_late_in_pass = 0;
 +  int epoch_len_cut = 0;
++
++  // slot pattern of the aliasing case: pattern pass 1 sweeps the cells from CELLS / 2 up, and pass 2
++  // the cells below, in every fourth slot only, and -1 waits for the next sweep of cell 0
++  localparam int ALIAS_CELL = 256;
++  localparam int ALIAS_GAP = 3;
++  localparam int ALIAS_EPOCH_LEN = 16;
++  localparam int ALIAS_AGE = 18;
++  int pattern_pass = 0;
++  int pattern_gap = 0;
++  int pattern_free = 0;
++  int pattern_advances[2];
++  int pattern_status_reads = 0;
++  logic [95:0] alias_key = '0;
++  int alias_updates_left = 0;
++  int alias_updates = 0;
++  longint alias_update_epoch = -1;
++  int alias_sweep_edge[$];
++  longint alias_sweep_epoch[$];
++  bit alias_query_sent = 1'b0;
++  int alias_query_edge = -1;
++  int alias_query_estimate = -1;
++  longint alias_query_epoch = -1;
  
    task automatic core_reset_pin(bit level);
      if (!level) begin
-@@ -276,6 +300,11 @@
+@@ -276,6 +322,11 @@
  
    function automatic void apply_core_reset(int edge_index);
      longint absolute;
@@ -197,7 +228,7 @@ diff -ruN a/tb/astern_cms_tb.sv b/tb/astern_cms_tb.sv
      assert_pending = 1'b0;
      release_seen = 1'b0;
      state = RESET;
-@@ -283,6 +312,7 @@
+@@ -283,6 +334,7 @@
      len_for_ticks = EPOCH_LEN_RESET;
      absolute = ticks.absolute;
      ticks.core_reset_effect();
@@ -205,7 +236,24 @@ diff -ruN a/tb/astern_cms_tb.sv b/tb/astern_cms_tb.sv
      expected.delete();
      marked_before_reset = 0;
      if (sketch != null) begin
-@@ -347,6 +377,17 @@
+@@ -335,6 +387,16 @@
+         for (int r = 0; r < sketch.num_rows; r++)
+           cover_access(edge_index, int'(packet.kind), r, sketch.index(r, packet.key));
+         item.estimate = sketch.operate(int'(packet.kind), packet.key, ticks.epoch, ticks.absolute);
++        if (pattern_pass != 0 && packet.key == alias_key) begin
++          if (packet.kind == UPDATE) begin
++            alias_updates++;
++            alias_update_epoch = ticks.absolute;
++          end else begin
++            alias_query_edge = edge_index;
++            alias_query_estimate = item.estimate;
++            alias_query_epoch = ticks.absolute;
++          end
++        end
+         item.heavy = item.estimate >= sketch.threshold;
+         if (threshold_moved != 0 && item.heavy != last_heavy)
+           flag_flips[(threshold_moved > 0) ? 1 : 0]++;
+@@ -347,6 +409,17 @@
            epoch_len_beside_tick++;
          if (address == ADDR_THRESHOLD && int'(packet.key[48:32]) != sketch.threshold)
            threshold_moved = (int'(packet.key[48:32]) > sketch.threshold) ? 1 : -1;
@@ -223,7 +271,7 @@ diff -ruN a/tb/astern_cms_tb.sv b/tb/astern_cms_tb.sv
          sketch.write(address, packet.key[63:32]);
        end
        default: begin
-@@ -355,12 +396,21 @@
+@@ -355,17 +428,46 @@
          else if (address == ADDR_STATUS)
            item.kind = STATUS_READ;
          item.rdata = sketch.read(address, ticks.epoch, sweep_index);
@@ -233,19 +281,44 @@ diff -ruN a/tb/astern_cms_tb.sv b/tb/astern_cms_tb.sv
 +            status_on_set++;
 +          last_status_edge = edge_index;
 +          last_status_flag = overrun.flag;
++          if (pattern_pass != 0)
++            pattern_status_reads++;
 +        end
        end
      endcase
      expected.push_back(item);
    endfunction
  
++  function automatic void pattern_sweep(int edge_index);
++    if (sweep_index == 0) begin
++      if (pattern_pass > 0)
++        pattern_advances[pattern_pass - 1] = overrun.last_pass_advances;
++      pattern_pass = (pattern_pass == 2) ? 0 : (pattern_pass < 0) ? 1 : 2;
++    end
++    if (pattern_pass > 0 && (sweep_index >= CELLS / 2) == (pattern_pass == 1))
++      pattern_gap = ALIAS_GAP;
++    if (pattern_pass > 0 && sweep_index == ALIAS_CELL) begin
++      alias_sweep_edge.push_back(edge_index);
++      alias_sweep_epoch.push_back(ticks.absolute);
++      if (pattern_pass == 1)
++        alias_updates_left = ALIAS_GAP;
++    end
++  endfunction
++
    function automatic void sweep_slot(int edge_index);
 +    if (sweep_index == 0)
 +      overrun.start_pass(edge_index);
      if (sketch != null) begin
        for (int r = 0; r < sketch.num_rows; r++)
          cover_access(edge_index, SWEEP, r, sweep_index);
-@@ -462,6 +512,7 @@
+       sketch.sweep(sweep_index, ticks.epoch, ticks.absolute);
+     end
++    if (pattern_pass != 0)
++      pattern_sweep(edge_index);
+     last_sweep_cell = sweep_index;
+     sweep_index = (sweep_index + 1) % CELLS;
+     sweeps++;
+@@ -462,6 +564,7 @@
  
    function automatic void sample_edge(int edge_index, bit ready_now);
      bit sketch_slot;
@@ -253,7 +326,7 @@ diff -ruN a/tb/astern_cms_tb.sv b/tb/astern_cms_tb.sv
      if (trace && (edge_index == 1 || ready_now != ready_previous))
        $display("trace ready %0d %0d", edge_index, ready_now);
      if (assert_pending) begin
-@@ -489,7 +540,19 @@
+@@ -489,7 +592,19 @@
        fail($sformatf("ing_ready still low on edge %0d after the core reset release", first_clear_edge + CELLS - 1));
      else if (state == RUNNING && !ready_now && !assert_pending)
        fail("ing_ready fell without a core reset");
@@ -273,7 +346,7 @@ diff -ruN a/tb/astern_cms_tb.sv b/tb/astern_cms_tb.sv
      if (sketch != null)
        len_for_ticks = sketch.epoch_len;
      sketch_slot = 1'b0;
-@@ -534,6 +597,9 @@
+@@ -534,6 +649,9 @@
      packet.measured = 1'b0;
      packet.aim = AIM_NONE;
      packet.aim_offset = 0;
@@ -283,7 +356,7 @@ diff -ruN a/tb/astern_cms_tb.sv b/tb/astern_cms_tb.sv
      return packet;
    endfunction
  
-@@ -546,6 +612,112 @@
+@@ -546,6 +664,150 @@
      return packet;
    endfunction
  
@@ -393,21 +466,61 @@ diff -ruN a/tb/astern_cms_tb.sv b/tb/astern_cms_tb.sv
 +    return packet;
 +  endfunction
 +
++  // the three slots after a sweep of a sparse cell hold updates and queries, and a free slot
++  // carries a STATUS read at each pass boundary and in every 32nd one
++  function automatic packet_t pattern_packet();
++    packet_t packet;
++    int target_cell;
++    if (!alias_query_sent && alias_sweep_edge.size() == 2 && ticks.absolute >= alias_update_epoch + ALIAS_AGE) begin
++      alias_query_sent = 1'b1;
++      if (pattern_gap > 0)
++        pattern_gap--;
++      packet = idle_packet();
++      packet.valid = 1'b1;
++      packet.kind = QUERY;
++      packet.key = alias_key;
++      return packet;
++    end
++    if (pattern_gap > 0) begin
++      pattern_gap--;
++      packet = idle_packet();
++      packet.valid = 1'b1;
++      if (alias_updates_left > 0) begin
++        alias_updates_left--;
++        packet.kind = UPDATE;
++        packet.key = alias_key;
++      end else begin
++        target_cell = random_below(CELLS - 1);
++        if (target_cell >= ALIAS_CELL)
++          target_cell++;
++        packet.kind = random_below(4) == 0 ? QUERY : UPDATE;
++        packet.key = random32() << 9 | 96'(target_cell);
++      end
++      return packet;
++    end
++    pattern_free++;
++    if (sweep_index == 0 || pattern_free % 32 == 0)
++      return read_packet(ADDR_STATUS);
++    return idle_packet();
++  endfunction
++
    bit plant_unknown = 1'b0;
  
    // an empty queue gives idle slots, or updates of the filler cells when a test sets them
-@@ -556,7 +728,9 @@
+@@ -556,7 +818,11 @@
      packet_t packet;
      bit from_queue;
      from_queue = 1'b0;
 -    if (stimulus.size() > 0) begin
 +    if (pace_advances > 0 && ready_now && state == RUNNING && sketch != null)
 +      packet = paced_packet(edge_index + 1);
++    else if (pattern_pass > 0 && ready_now && state == RUNNING && sketch != null)
++      packet = pattern_packet();
 +    else if (stimulus.size() > 0 && !(ready_now && state == RUNNING && held_for_pass(edge_index + 1, stimulus[0]))) begin
        packet = stimulus[0];
        from_queue = 1'b1;
      end else if (filler_span > 0 && sketch != null) begin
-@@ -729,8 +903,38 @@
+@@ -729,8 +995,38 @@
      set_core_reset(1'b1);
    endtask
  
@@ -447,7 +560,7 @@ diff -ruN a/tb/astern_cms_tb.sv b/tb/astern_cms_tb.sv
      set_core_reset(1'b0);
      set_ref_reset(1'b0);
      repeat (5) @(posedge ref_clk);
-@@ -1474,15 +1678,424 @@
+@@ -1474,15 +1770,482 @@
        note($sformatf("random: %0d EPOCH_LEN writes executed on an edge that counts a tick", epoch_len_beside_tick));
    endtask
  
@@ -786,6 +899,45 @@ diff -ruN a/tb/astern_cms_tb.sv b/tb/astern_cms_tb.sv
 +                   overrun.passes - passes_from, CELLS * 64, length, overrun.most_advances));
 +  endtask
 +
++  // Cell 256 goes more than 15 epochs between two sweeps while neither pass reaches 13 advances, so the
++  // bit stays 0 and the tag age of the cell wraps. The query expects the aliased count, as the interface does.
++  task automatic test_overrun_alias();
++    watchdog_cycles = 8000;
++    startup();
++    program_identity(sketch.num_rows);
++    write_register(ADDR_EPOCH_LEN, ALIAS_EPOCH_LEN);
++    settle();
++    clear_pattern();
++    alias_key = random_key();
++    alias_key[INDEX_BITS - 1:0] = INDEX_BITS'(ALIAS_CELL);
++    for (int r = 0; r < sketch.num_rows; r++)
++      if (sketch.index(r, alias_key) != ALIAS_CELL)
++        fail($sformatf("bench: the key takes cell %0d in row %0d", sketch.index(r, alias_key), r));
++
++    pattern_pass = -1;
++    while (pattern_pass != 0)
++      @(negedge core_clk);
++    read_register(ADDR_STATUS);
++    settle();
++
++    if (alias_updates != ALIAS_GAP || alias_sweep_edge.size() != 2 || alias_query_edge < 0)
++      fail($sformatf("bench: %0d updates, %0d sweeps and %0d queries of cell %0d", alias_updates,
++                     alias_sweep_edge.size(), alias_query_edge >= 0, ALIAS_CELL));
++    else if (pattern_advances[0] > cms_overrun::LIMIT || pattern_advances[1] > cms_overrun::LIMIT || overrun.sets != 0
++             || alias_sweep_epoch[1] - alias_sweep_epoch[0] <= 15 || alias_query_epoch - alias_update_epoch != ALIAS_AGE)
++      fail($sformatf("bench: passes of %0d and %0d advances, %0d sets, cell %0d swept %0d epochs apart, queried %0d after its updates",
++                     pattern_advances[0], pattern_advances[1], overrun.sets, ALIAS_CELL,
++                     alias_sweep_epoch[1] - alias_sweep_epoch[0], alias_query_epoch - alias_update_epoch));
++    else if (alias_query_estimate != ALIAS_GAP || pattern_status_reads == 0)
++      fail($sformatf("bench: the query expects %0d where the aliased count is %0d, %0d STATUS reads", alias_query_estimate,
++                     ALIAS_GAP, pattern_status_reads));
++    else
++      note($sformatf("overrun alias: passes of %0d and %0d advances, cell %0d swept on edges %0d and %0d, %0d epochs apart, query on edge %0d, %0d epochs after the updates, estimate %0d, %0d STATUS reads at 0",
++                     pattern_advances[0], pattern_advances[1], ALIAS_CELL, alias_sweep_edge[0], alias_sweep_edge[1],
++                     alias_sweep_epoch[1] - alias_sweep_epoch[0], alias_query_edge, alias_query_epoch - alias_update_epoch,
++                     alias_query_estimate, pattern_status_reads));
++  endtask
++
 +  // combined run
 +
 +  typedef struct {
@@ -797,6 +949,23 @@ diff -ruN a/tb/astern_cms_tb.sv b/tb/astern_cms_tb.sv
 +  int part_from_edge = 0;
 +  int part_from_results = 0;
 +  int part_from_errors = 0;
++
++  function automatic void clear_pattern();
++    pattern_pass = 0;
++    pattern_gap = 0;
++    pattern_free = 0;
++    pattern_advances = '{-1, -1};
++    pattern_status_reads = 0;
++    alias_updates_left = 0;
++    alias_updates = 0;
++    alias_update_epoch = -1;
++    alias_sweep_edge.delete();
++    alias_sweep_epoch.delete();
++    alias_query_sent = 1'b0;
++    alias_query_edge = -1;
++    alias_query_estimate = -1;
++    alias_query_epoch = -1;
++  endfunction
 +
 +  // each part sees the counters that it would see as a run of its own
 +  function automatic void clear_counters();
@@ -848,6 +1017,7 @@ diff -ruN a/tb/astern_cms_tb.sv b/tb/astern_cms_tb.sv
 +    pace_offset = 0;
 +    pace_target = -1;
 +    pace_ended = -1;
++    clear_pattern();
 +  endfunction
 +
 +  // the overrun runs, with both margins
@@ -856,6 +1026,7 @@ diff -ruN a/tb/astern_cms_tb.sv b/tb/astern_cms_tb.sv
 +    parts.push_back('{"overrun_edges", 0});
 +    parts.push_back('{"overrun_clear", 0});
 +    parts.push_back('{"overrun_resets", 0});
++    parts.push_back('{"overrun_alias", 0});
 +    parts.push_back('{"overrun_margin", 380});
 +    parts.push_back('{"overrun_margin", EPOCH_LEN_RESET});
 +  endfunction
@@ -879,7 +1050,7 @@ diff -ruN a/tb/astern_cms_tb.sv b/tb/astern_cms_tb.sv
        "workload": test_workload();
        "collisions": test_collisions();
        "epochs": test_epochs();
-@@ -1494,8 +2107,41 @@
+@@ -1494,8 +2257,42 @@
        "both_resets": test_both_resets();
        "random": test_random();
        "first_packets": test_first_packets();
@@ -889,6 +1060,7 @@ diff -ruN a/tb/astern_cms_tb.sv b/tb/astern_cms_tb.sv
 +      "overrun_clear": test_overrun_clear();
 +      "overrun_resets": test_overrun_resets();
 +      "overrun_margin": test_overrun_margin(part.epoch_len);
++      "overrun_alias": test_overrun_alias();
 +      default: fail($sformatf("unknown test %s", part.name));
      endcase
 +    if (combined) begin
