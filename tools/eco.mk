@@ -13,7 +13,7 @@ ECO_FAULT_DIR := $(ECO_BUILD)/faults
 
 ECO_TARGETS := $(foreach step,eco eco-src eco-gds eco-report eco-scan eco-eqcheck eco-check,$(addprefix $(step)-,$(ECO_REVISIONS)))
 .PHONY: $(ECO_TARGETS)
-.PRECIOUS: $(ECO_BUILD)/%/src.stamp $(ECO_BUILD)/%/synth/astern_cms.v $(ECO_BUILD)/%/patch.tcl \
+.PRECIOUS: $(ECO_BUILD)/%/src.stamp $(ECO_BUILD)/%/synth_inputs.sha256 $(ECO_BUILD)/%/synth/astern_cms.v $(ECO_BUILD)/%/patch.tcl \
 	$(ECO_BUILD)/%/layout/astern_cms.odb $(ECO_BUILD)/%/layout/astern_cms.gds
 
 # patched copy of the RTL, the testbench and the model
@@ -31,7 +31,13 @@ $(ECO_BUILD)/%/src.stamp: $$(wildcard eco/$$*/*.patch) $(RTL_FILES) $(wildcard t
 $(addprefix eco-src-,$(ECO_REVISIONS)): eco-src-%: $(ECO_BUILD)/%/src.stamp ;
 
 # synthesis of the patched copy, with the base's script and options
-$(ECO_BUILD)/%/synth/astern_cms.v: $(ECO_BUILD)/%/src.stamp tools/synth.tcl $(FUNC_SDC)
+# It runs again only when the content of the patched RTL, the script or the constraints changed, so that a change
+# of a revision's bench patch alone leaves its netlist and layout as they are.
+$(ECO_BUILD)/%/synth_inputs.sha256: $(ECO_BUILD)/%/src.stamp FORCE
+	@$(STAGE_INPUTS) $@ tools/synth.tcl $(FUNC_SDC) $(SDC_PROCEDURES) $(addprefix $(ECO_BUILD)/$*/src/,$(RTL_FILES)) \
+		--value "dont_use=$(DONT_USE_CELLS)" --value "tool=$$($(GATESYN) --version)"
+
+$(ECO_BUILD)/%/synth/astern_cms.v: $(ECO_BUILD)/%/synth_inputs.sha256
 	rm -rf $(ECO_BUILD)/$*/synth
 	mkdir -p $(ECO_BUILD)/$*/synth
 	DONT_USE_CELLS="$(DONT_USE_CELLS)" $(GATESYN) tools/synth.tcl $(ECO_BUILD)/$*/synth $(FUNC_SDC) \
