@@ -277,7 +277,8 @@ check-scan-final: $(FINAL_ODB)
 # The grade is the base's RTL, outline, pins and scripts at a core clock of 800 ps, with its own flow settings and
 # build folder. Every target runs for it with the prefix s1250-, for instance make s1250-gds or make s1250-check-clock.
 S1250_VARIABLES := FLOW_DIR=build/s1250 FLOW_CONFIG=flow/s1250/config.mk FLOORPLAN_SETTINGS=flow/s1250/config.mk \
-	CORE_CLK_PERIOD=800 SIGNOFF_CONFIG=signoff/astern_cms_s1250.toml SCAN_DIR=build/scan/s1250 VIEWS_DIR=build/views/s1250
+	CORE_CLK_PERIOD=800 SIGNOFF_CONFIG=signoff/astern_cms_s1250.toml SCAN_DIR=build/scan/s1250 VIEWS_DIR=build/views/s1250 \
+	SCAN_NETLIST=build/s1250/final/astern_cms.v SIM_DIR=build/tb/s1250 SIM_PERIOD=+period_ns=0.796
 s1250-%:
 	$(MAKE) --no-print-directory $(S1250_VARIABLES) $*
 
@@ -286,13 +287,14 @@ s1250-%:
 PATHS_ODB ?= $(FINAL_ODB)
 PATHS_SPEF ?= build/signoff/astern_cms/parasitics/SS.spef
 PATHS_DIR ?= $(FLOW_DIR)/paths
+PATHS_SLACK_MAX ?= 25
 .PHONY: report-paths
 report-paths:
 	mkdir -p $(PATHS_DIR)
-	PATHS_ODB=$(PATHS_ODB) PATHS_SPEF=$(PATHS_SPEF) PATHS_SLACK_MAX=25 PATHS_REPORT=$(PATHS_DIR)/paths_ss.json \
+	PATHS_ODB=$(PATHS_ODB) PATHS_SPEF=$(PATHS_SPEF) PATHS_SLACK_MAX=$(PATHS_SLACK_MAX) PATHS_REPORT=$(PATHS_DIR)/paths_ss.json \
 		FUNC_SDC=$(FUNC_SDC) LIB_FILES="$(call corner_libs,SS)" \
 		$(LAYOUT_SHELL) -threads 8 -exit flow/report_paths.tcl > $(PATHS_DIR)/paths_ss.log 2>&1 \
 		|| (tail -20 $(PATHS_DIR)/paths_ss.log; exit 1)
-	grep -E "^(wns|tns)" $(PATHS_DIR)/paths_ss.log
+	grep -E "^(wns|tns|macro)|\((MET|VIOLATED)\)" $(PATHS_DIR)/paths_ss.log
 	python3 scripts/classify_paths.py $(PATHS_DIR)/paths_ss.json > $(PATHS_DIR)/paths_ss.rst
 	cat $(PATHS_DIR)/paths_ss.rst

@@ -63,6 +63,10 @@ def threshold_voltages(check):
     return f"{counts['L']}/{counts['R']}/{counts['SL']}"
 
 
+def list_row(cells):
+    return "\n".join((("   * -" if index == 0 else "     -") + (" " + text if text else "")) for index, text in enumerate(cells))
+
+
 def classify(check):
     start = check["startpoint"]
     end = check["endpoint"]
@@ -101,7 +105,7 @@ def main():
     print("   :header-rows: 1\n")
     header = ["Class", "Failing", f"Within {arguments.near:g} ps", "Worst slack", "Clock skew", "Macro clock to output",
               "Cell delay", "Wire", "Cells LVT/RVT/SLVT", "Worst path"]
-    print("\n".join(("   * - " if index == 0 else "     - ") + text for index, text in enumerate(header)))
+    print(list_row(header))
     for name, _ in CLASSES:
         row = rows[name]
         if row["worst"] is None:
@@ -111,7 +115,7 @@ def main():
         path = f"``{worst['startpoint']}`` to ``{worst['endpoint']}``"
         cells = [name, str(row["fail"]), str(row["near"]), f"{picoseconds(worst['slack']):+.1f}", f"{skew:.1f}",
                  f"{macro_delay:.1f}" if macro_delay else "", f"{cell:.1f}", f"{wire:.1f}", threshold_voltages(worst), path]
-        print("\n".join(("   * - " if index == 0 else "     - ") + text for index, text in enumerate(cells)))
+        print(list_row(cells))
     return 0
 
 
