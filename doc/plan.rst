@@ -540,3 +540,129 @@ to take a change of ECO (b)'s size on its metal masks needs, in each place
 near the control logic (decoder, sweeper, status register), at least 6
 spare flops and about 40 logic spares with complex AND-OR and OR-AND gates
 among them. At about 5 um2 a place this is under 0.3% of the cell area.
+
+Speed grade
+-----------
+
+The 1.25 GHz speed grade is the same block for the switch's faster part. It
+has the frozen RTL, the bench and its latency of 9 cycles, and the outline,
+pins, pin order, power grid, macro places and macro sizes of the base, so
+that it takes the base's slot in the chip's floorplan. Its targets are those
+of item 4 of the requirements with a core clock of 800 ps, and the IR drop is
+taken at 1.67 mW a macro, the macro power scaled with the clock.
+
+At exactly 800 ps the ref_clk period of 6,400 ps is eight core periods, so
+every ref_clk edge falls in the same eighth of the core cycle and the bench's
+epochs run fails its phase check. At 799 ps a ref_clk edge meets a core_clk
+edge, which the bench forbids. The grade's bench therefore runs every test at
+796 ps, 0.5% faster than the grade. 796 and 3,200 share a factor of 4, so the
+phase steps through every eighth, and the rising core edges at 398 ps plus
+multiples of 796 never meet the ref_clk edges at 3,237 ps plus multiples of
+3,200. The clocks are asynchronous, and the base bench runs 888 ps for its
+888.9 ps clock in the same way.
+
+Paths at 800 ps
+~~~~~~~~~~~~~~~
+
+The routed base layout, timed at 800 ps, misses setup at SS by 35.2 ps on 29
+endpoints (run R020). The misses fall into four classes of the pipeline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 14 46
+
+   * - Class
+     - Failing
+     - Worst slack (ps)
+     - Make-up of the worst path
+   * - S6 loop
+     - 9
+     - -35.2
+     - 767 ps of cells (9 of 16 RVT) with two rebuffers of the forward
+       select, 15 ps of wire
+   * - S7 window sum
+     - 8
+     - -28.0
+     - 758 ps of cells, mostly SLVT already, 3 ps of wire
+   * - Register readback
+     - 14
+     - -26.6
+     - 703 ps of cells, 41 ps of wire, 40 ps of clock skew
+   * - S8/S9 minimum
+     - 1
+     - -17.9
+     - 719 ps of cells (5 of 16 RVT), 15 ps of wire
+
+No path of the hash, the macro address and write, the read data, the bank
+select or the ports lies within 120 ps of a miss. The paths into the macros
+keep 190 ps and those out of them 408 ps.
+
+Plan
+~~~~
+
+Cell delay makes up the misses, and the base layout was repaired only to
+888 ps. The grade is therefore the base flow at 800 ps, and no change of the
+RTL, the floorplan or the macro places is called for.
+
+- Synthesis runs at 800 ps with the base's script and its aim of 85% of the
+  period, and gives 30,449 cells where the base has 30,452.
+- Flops and clock buffers stay LVT. Synthesis and the repair choose among
+  LVT, RVT and SLVT for the logic, and the misses need about 35 ps at most,
+  which a swap from RVT to LVT and an upsize on the loop's forward select
+  and the minimum give. SLVT stays on the window sums' carry chains, where
+  synthesis put it, and the share rises from 2.02% to about 2.5% of cells,
+  far below the limit of 25%. The SLVT cells leak about 0.01 mW of the
+  block's 3.14 mW at TT, of which the macros' views give 3.09 mW, so neither
+  leakage nor IR drop moves with the share. The drop grows with the macro
+  power of 1.67 mW, by about 0.2 points on each rail.
+- The forward select of the loop keeps its match register. Its buffers of
+  29 and 32 loads are sized and split by the repair at the new period,
+  because a copy of the register is a change of the frozen RTL.
+- Each row's engine stays fenced in its channel beside its four banks, as in
+  the base, so the loop's wires stay at 3 to 15 ps.
+- The macro clock lead is derived again for 800 ps. Its lower bounds come
+  from the macros' hold time and do not depend on the period, so 40 ps at SS
+  and 25 ps at FF stand. Its upper bound of 60 ps at SS takes time from the
+  address and write paths, which keep 190 ps at 800 ps, so it stands as
+  well. The clock step keeps its aim of 52.5 ps at SS and its bounds, and
+  the clock check holds the grade to the base's window.
+- The repair works at both corners with a setup margin of 0, as in the base.
+  The hold margin is 15 ps where the base has 10 ps. The setup repair at
+  800 ps makes the paths into the macros faster, and the repair's estimate
+  then lost up to 5 ps of hold at FF against extraction on them (run R021).
+
+Results
+~~~~~~~
+
+The first layout, with synthesis and repair at 800 ps and the base's
+settings otherwise, met every target but left +4.9 ps of hold at FF on the
+paths into the macros, where the base keeps +9.8 ps for the chip top (run
+R021). The second raised the hold margin to 15 ps and is the grade's layout
+(run R022). Its figures are in the README, and the targets it met are those
+of the locked limits of the speed grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Base, 888 ps
+     - Speed grade, 800 ps
+   * - Setup at SS
+     - +52.8 ps
+     - +35.7 ps
+   * - Hold at FF
+     - +9.8 ps
+     - +9.3 ps
+   * - SLVT share
+     - 2.02%
+     - 2.52%
+   * - Placed cells, hold buffers among them
+     - 36,412, 1,321
+     - 37,083, 1,701
+   * - Macro clock lead at SS and FF
+     - 47.9 to 57.4 ps, 27.1 to 32.3 ps
+     - 51.8 to 56.7 ps, 29.3 to 33.2 ps
+
+The grade's views differ from the base's at the ports only in their clock
+period and timing (Astern-CMS integration notes, Speed grade).
