@@ -254,6 +254,39 @@ or macros.
      - 36,412 to 36,442
      - 6,398.5 to 6,402.5
      - r018_release
+   * - R020
+     - b4e713a layout, 800 ps limits
+     - timing of the base layout at 800 ps
+     - -35.2
+     - -402
+     - +9.8 (FF)
+     - not run
+     - not run
+     - 36,412
+     - 6,398.5
+     - r020_speed_grade_measure
+   * - R021
+     - fe4fb80, speed grade
+     - GDS, full sign-off
+     - +46.4
+     - 0
+     - +4.9 (FF)
+     - not recorded
+     - 0
+     - 36,345
+     - 6,383.4
+     - r021_speed_grade_first_layout
+   * - R022
+     - speed grade, hold margin 15 ps
+     - GDS, full sign-off
+     - +35.7
+     - 0
+     - +9.3 (FF)
+     - 23
+     - 0
+     - 37,083
+     - 6,437.3
+     - r022_speed_grade_hold_margin
 
 From R005 on, timing is sign-off's on the extracted layout and DRC is the
 count of markers of sign-off's routing check; cells and area are sign-off's
@@ -264,7 +297,8 @@ count of global-route edges over their adjusted capacity after the last
 repair. The ECO runs route only the changed nets, with no global route of the
 whole block.
 
-R015 and R016 are not runs of the flow: R015 records the revisions' benches
+R015, R016 and R019 are not runs of the flow: R019 records the directed case
+of DR-14 in the ECO (b) bench (runs/r019_dr14_overrun_alias.rst), R015 the revisions' benches
 at the release bars (runs/r015_revision_benches.rst), and R016 the
 comparison of each corner's timing view with flat timing of the block
 (runs/r016_integration_timing.rst). The metal-only run R017 routes its
