@@ -22,22 +22,28 @@ STEPS = {
         ("scan-shift", "make --no-print-directory check-scan-shift check-scan-shift-fault"
                        " SCAN_NETLIST=build/flow/final/astern_cms.v SCAN_DIR=build/scan/final"),
         ("slvt", "make --no-print-directory check-slvt check-slvt-fault"),
-        ("eco-bench", "make --no-print-directory eco-src-a eco-src-b"
-                      " && signoff run signoff/astern_cms_eco_a.toml -j 4 --only design,bench --out build/ci/eco_a"
-                      " && signoff run signoff/astern_cms_eco_b.toml -j 4 --only design,bench --out build/ci/eco_b"),
+        # the revisions' benches beside the speed grade's layout, its chain check and equivalence
+        ("eco-bench-s1250", [
+            "make --no-print-directory eco-src-a"
+            " && signoff run signoff/astern_cms_eco_a.toml -j 4 --only design,bench --out build/ci/eco_a",
+            "make --no-print-directory eco-src-b"
+            " && signoff run signoff/astern_cms_eco_b.toml -j 4 --only design,bench --out build/ci/eco_b",
+            "make --no-print-directory s1250-gds s1250-check-floorplan s1250-check-scan-final s1250-check-slvt"
+            " s1250-eqcheck s1250-early"]),
         ("eco-layout", "make --no-print-directory eco-a eco-b eco-check-a eco-check-b eco-patch-faults"),
         ("eco-metal", "make --no-print-directory eco-a-metal eco-check-a-metal eco-a-metal-faults"
                       " eco-eqcheck-a-metal-fault"),
     ],
     "signoff": [
-        ("layout", "make --no-print-directory gds"),
+        ("layout", "make --no-print-directory gds s1250-gds"),
         ("eco-layout", "make --no-print-directory eco-a eco-b eco-check-a eco-check-b eco-a-metal eco-check-a-metal"),
-        # the four sign-off runs side by side, four jobs each
-        ("signoff", ["signoff run signoff/astern_cms.toml -j 4 --record --out build/signoff/astern_cms",
-                     "signoff run signoff/astern_cms_eco_a.toml -j 4 --record --out build/signoff/astern_cms_eco_a",
-                     "signoff run signoff/astern_cms_eco_b.toml -j 4 --record --out build/signoff/astern_cms_eco_b",
-                     "signoff run signoff/astern_cms_eco_a_metal.toml -j 4 --record"
-                     " --out build/signoff/astern_cms_eco_a_metal"]),
+        # the five sign-off runs side by side, three jobs each
+        ("signoff", ["signoff run signoff/astern_cms.toml -j 3 --record --out build/signoff/astern_cms",
+                     "signoff run signoff/astern_cms_eco_a.toml -j 3 --record --out build/signoff/astern_cms_eco_a",
+                     "signoff run signoff/astern_cms_eco_b.toml -j 3 --record --out build/signoff/astern_cms_eco_b",
+                     "signoff run signoff/astern_cms_eco_a_metal.toml -j 3 --record"
+                     " --out build/signoff/astern_cms_eco_a_metal",
+                     "signoff run signoff/astern_cms_s1250.toml -j 3 --record --out build/signoff/astern_cms_s1250"]),
         ("scan-chains", "make --no-print-directory check-scan-final"),
         ("scan-shift", "make --no-print-directory check-scan-shift"
                        " SCAN_NETLIST=build/flow/final/astern_cms.v SCAN_DIR=build/scan/final"),
@@ -48,6 +54,9 @@ STEPS = {
         ("views", "make --no-print-directory views check-views check-views-fault"),
         ("eco-own-checks", "make --no-print-directory eco-own-a eco-own-b eco-own-a-metal"),
         ("eco-equiv", "make --no-print-directory eco-equiv-a eco-equiv-b"),
+        ("s1250-own-checks", "make --no-print-directory s1250-check-scan-final s1250-check-scan-shift s1250-sim-xcheck"
+                             " s1250-check-floorplan s1250-check-slvt s1250-check-clock s1250-eqcheck"),
+        ("s1250-views", "make --no-print-directory s1250-views s1250-check-views"),
         ("eco-views", " && ".join(
             f"make --no-print-directory views check-views VIEWS_LAYOUT_DIR=build/eco/{name}/layout"
             f" VIEWS_DIR=build/views/eco_{name}{untimed}" for name, untimed in (
