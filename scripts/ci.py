@@ -56,7 +56,7 @@ STEPS = {
         ("eco-equiv", "make --no-print-directory eco-equiv-a eco-equiv-b"),
         ("s1250-own-checks", "make --no-print-directory s1250-check-scan-final s1250-check-scan-shift s1250-sim-xcheck"
                              " s1250-check-floorplan s1250-check-slvt s1250-check-clock s1250-eqcheck"),
-        ("s1250-views", "make --no-print-directory s1250-views s1250-check-views"),
+        ("s1250-views", "make --no-print-directory s1250-views s1250-check-views s1250-check-views-fault"),
         ("eco-views", " && ".join(
             f"make --no-print-directory views check-views VIEWS_LAYOUT_DIR=build/eco/{name}/layout"
             f" VIEWS_DIR=build/views/eco_{name}{untimed}" for name, untimed in (
