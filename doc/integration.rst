@@ -17,7 +17,8 @@ built as a metal-only revision on the base masks. Their macros, pins, power
 grid and clock buffers are those of the base, so the outline, the pin table,
 the grid and the feed points below hold for every revision. The ID register
 is the same in all four, so the revision of an instance is known only from
-the views that it was built from.
+the views that it was built from. A speed grade of the base for 1.25 GHz is
+built from the same RTL on the same outline and pins (Speed grade below).
 
 Outline
 -------
@@ -752,6 +753,95 @@ mode times too because it holds `scan_en` low. Hold between the block and
 the top should be judged by flat timing with the block's netlist and SPEF at
 FF, and not from the Liberty model alone.
 
+Speed grade
+-----------
+
+The 1.25 GHz speed grade (Astern-CMS design specification, Speed grade) is
+built from the same RTL and has the base's outline, pins, pin order, power
+grid and feed points, so it takes the same slot of the chip's floorplan and
+every table above on the outline, the pins, the resets' lengths and the
+grid holds for it. Its function and latency are the base's. What differs at
+the ports is the clock period, the bounds that follow it and the timing
+that the layout gives, as below. The figures are those of run R022.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Base
+     - Speed grade
+   * - `core_clk` period
+     - 888 ps (1.125 GHz)
+     - 800 ps (1.25 GHz)
+   * - Bound on the reset pins and the tick crossing
+     - 888 ps
+     - 800 ps
+   * - Ingress and egress budgets
+     - 400 ps in, 355 ps out
+     - 400 ps in, 355 ps out
+   * - Mean `core_clk` arrival at the registers, SS / TT / FF
+     - 273.3 / 203.7 / 165.7 ps
+     - 291.6 / 219.3 / 179.8 ps
+   * - Port registers from the mean arrival, SS
+     - within 9 ps
+     - within 18.8 ps
+   * - Macro clock pins ahead of the mean flop, SS / FF
+     - 47.9 to 57.4 / 27.1 to 32.3 ps
+     - 51.8 to 56.7 / 29.3 to 33.2 ps
+   * - Setup at SS, hold at FF (worst in the block)
+     - +52.8 ps, +9.8 ps
+     - +35.7 ps, +9.3 ps
+   * - Power on the bench workload at TT
+     - 95.5 mW
+     - 105.8 mW
+   * - Static IR drop, VDD / VSS
+     - 1.68% / 1.73% at 1.5 mW a macro
+     - 1.85% / 1.97% at 1.67 mW a macro
+
+The insertion delay of the grade's tree at SS is 272.5 to 321.5 ps (mean
+291.6 ps, 49.0 ps of skew), at TT 206.4 to 240.1 ps and at FF 168.4 to
+196.6 ps (`make s1250-check-clock`). Of the power, 81.7 mW are the 24
+macros, their Liberty view's 41.6 mW and the 1.67 mW a macro of the locked
+limits, and the cells' leakage is under 0.1 mW at TT. The power and the drop
+rest on the macro's typical view and are estimates, as for the base.
+
+The grade's integration SDC is the base's text with `core_clk_period` set to
+800, and with the grade's arrivals:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 18 27 27
+
+   * - Corner
+     - `core_clk` early / late (ps)
+     - `ref_clk` early / late (ps)
+     - Ingress input delay max / min (ps)
+     - Egress output delay max / min (ps)
+   * - SS
+     - 266.0 / 317.1
+     - 34.3 / 41.1
+     - 717.1 / 266.0
+     - 89.0 / -317.1
+   * - TT
+     - 200.7 / 237.9
+     - 24.0 / 28.3
+     - 637.9 / 200.7
+     - 154.3 / -237.9
+   * - FF
+     - 165.1 / 194.4
+     - 18.2 / 21.3
+     - 594.4 / 165.1
+     - 189.9 / -194.4
+
+A top that drives both grades from one parser and one sink keeps the same
+budgets, but its clock must reach its own port registers about 18 ps later
+at SS to meet the grade's arrivals, or carry the difference in its budget.
+The grade's views come within 0.86 ps of flat timing of the block at every
+port (`make s1250-check-views`). The worst hold path at FF is a write data
+input of a macro at +9.3 ps, which leaves 3.3 to 5.3 ps for flat timing at
+the top (Hold margin for flat timing).
+
 Rebuilding
 ----------
 
@@ -778,6 +868,9 @@ revisions start from its routed database.
    * - ECO (a), metal-only
      - `make eco-a-metal`
      - signoff/astern_cms_eco_a_metal.toml
+   * - Speed grade at 1.25 GHz
+     - `make s1250-gds`
+     - signoff/astern_cms_s1250.toml
 
 `make gds` rebuilds the routed base layout from the committed files and runs
 a stage again only when one of its inputs has changed. Each ECO target
@@ -788,7 +881,11 @@ limits as the base and adds a table of what must stay frozen. The views of
 a revision are written with `make views VIEWS_LAYOUT_DIR=build/eco/a/layout
 VIEWS_DIR=build/views/eco_a` (and `b`, and `a_metal` for the metal-only
 revision), and `make signoff` writes those of the base and of every
-revision.
+revision. The speed grade is the base flow with its own settings
+(flow/s1250/config.mk) and build folder (build/s1250), and every target of
+the base runs for it with the prefix `s1250-`: `make s1250-views` writes its
+views into build/views/s1250, and `make s1250-check-views` compares them with
+flat timing.
 
 The metal-only revision rewires spare cells of the base (eco/a/metal) and
 changes no cell. Against the base GDS it changes the masks of M1 to M5 and
