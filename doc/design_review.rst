@@ -3,7 +3,11 @@ Design review
 
 The design plan was reviewed against the requirements before any design work,
 by working concrete cases through it. A second review of the plan followed
-later. Each finding below has its failing case, the fix or the reason for none,
+later. The 1.25 GHz speed grade keeps the RTL, the pipeline, the floorplan,
+the clock and power structure and the pins, and changes only the period and
+the repair settings, so it is not an architecture change and was not
+reviewed again. Its bench runs at 796 ps for the reason the specification
+gives (Speed grade), and DR-1 is covered for it below. Each finding below has its failing case, the fix or the reason for none,
 and the test or run that covers it. Names of testbench runs are the
 `+test=` arguments of the top-level testbench.
 
@@ -36,7 +40,12 @@ and the test or run that covers it. Names of testbench runs are the
        R010). Hold slack at FF and SS on every macro input in sign-off, and
        the count of hold buffers in the run's record (R011: hold met at every
        corner, 256 of the 1,321 hold buffers drive macro inputs, 307 scan
-       shift paths, by scripts/hold_buffers.py).
+       shift paths, by scripts/hold_buffers.py). For the 1.25 GHz speed
+       grade the window was derived again and stands (specification, Speed
+       grade), and `make s1250-check-clock` holds the grade's layout to it:
+       51.8 to 56.7 ps at SS and 29.3 to 33.2 ps at FF in run R022, with
+       hold met on every macro input at +9.3 ps at FF and 236 of 1,701 hold
+       buffers on macro inputs.
    * - DR-2
      - A threshold write reaches the packets ahead of it.
      - serious
