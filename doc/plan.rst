@@ -605,7 +605,10 @@ Cell delay makes up the misses, and the base layout was repaired only to
 RTL, the floorplan or the macro places is called for.
 
 - Synthesis runs at 800 ps with the base's script and its aim of 85% of the
-  period, and gives 30,449 cells where the base has 30,452.
+  period, and gives 30,449 cells where the base has 30,452. With scan flops
+  they take 5,824.2 um2, so the grade starts at 46.03% of the base's core
+  where the base starts at 46.02%, and the floorplan check holds both to
+  its band of 44 to 50%.
 - Flops and clock buffers stay LVT. Synthesis and the repair choose among
   LVT, RVT and SLVT for the logic, and the misses need about 35 ps at most,
   which a swap from RVT to LVT and an upsize on the loop's forward select
