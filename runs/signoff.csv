@@ -62,3 +62,18 @@ astern_cms_eco_b,setup_slack_ns,0.052766
 astern_cms_eco_b,synth_cells,30350
 astern_cms_eco_b,timed_endpoints,40894
 astern_cms_eco_b,wire_length_um,488212
+astern_cms_s1250,bench_latency_cycles,9
+astern_cms_s1250,bench_pkts_per_kcycle,1000
+astern_cms_s1250,cell_area_um2,6437.35
+astern_cms_s1250,core_area_um2,27301
+astern_cms_s1250,die_area_um2,28475.6
+astern_cms_s1250,excepted_endpoints,20
+astern_cms_s1250,exceptions,10
+astern_cms_s1250,hold_slack_ns,0.009314
+astern_cms_s1250,max_delays_ns,0.8
+astern_cms_s1250,period_ns,0.8
+astern_cms_s1250,power_mw,105.763
+astern_cms_s1250,setup_slack_ns,0.035699
+astern_cms_s1250,synth_cells,30449
+astern_cms_s1250,timed_endpoints,40874
+astern_cms_s1250,wire_length_um,485786
