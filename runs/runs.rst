@@ -287,6 +287,18 @@ or macros.
      - 37,083
      - 6,437.3
      - r022_speed_grade_hold_margin
+   * - R023
+     - 15857b6, base, three revisions and speed grade
+     - clean rebuild, full sign-off and release runs of the five
+       configurations
+     - +52.8 (base), +35.7 (speed grade)
+     - 0
+     - +9.3 (FF, speed grade)
+     - not run
+     - 0
+     - 36,412 to 37,083
+     - 6,398.5 to 6,437.3
+     - r023_release
 
 From R005 on, timing is sign-off's on the extracted layout and DRC is the
 count of markers of sign-off's routing check; cells and area are sign-off's
