@@ -669,3 +669,10 @@ of the locked limits of the speed grade.
 
 The grade's views differ from the base's at the ports only in their clock
 period and timing (Astern-CMS integration notes, Speed grade).
+
+The clean rebuild signed off the grade again with the same figures (run
+R023). Its bench at 796 ps catches 28 of 30 mutants, as the base's does, but
+19 of 20 control mutants: the minimum unit's copy of THRESHOLD kept through a
+reset is caught at 888 ps only by the random run with seed 2, which draws
+other resets and packets at 796 ps. The bench is locked, so the gap is listed
+as a weakness of the grade's verification.
