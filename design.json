@@ -2,6 +2,7 @@
   "top": "astern_cms",
   "files": [
     "rtl/cms_pkg.sv",
+    "rtl/cms_config_pkg.sv",
     "rtl/cms_clock_gate.sv",
     "rtl/cms_sync.sv",
     "rtl/cms_reset_sync.sv",

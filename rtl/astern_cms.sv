@@ -1,7 +1,7 @@
 module astern_cms
   import cms_pkg::*;
 #(
-  parameter int NUM_ROWS = 6
+  parameter int NUM_ROWS = cms_config_pkg::NUM_ROWS
 ) (
   input  logic                   ing_valid,
   input  logic [KEY_BITS-1:0]    ing_key,

@@ -2,6 +2,7 @@
   "top": "astern_cms",
   "files": [
     "build/eco/b/src/rtl/cms_pkg.sv",
+    "build/eco/b/src/rtl/cms_config_pkg.sv",
     "build/eco/b/src/rtl/cms_clock_gate.sv",
     "build/eco/b/src/rtl/cms_sync.sv",
     "build/eco/b/src/rtl/cms_reset_sync.sv",
