@@ -1,6 +1,7 @@
 POPPY ?= poppy
 FLOW_HOME ?= /opt/orfs/flow
-RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+DESIGN_FILE ?= design.json
+RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_FILE)'))['files']))")
 
 SIM_DIR := build/tb/sim
 SIM_BENCH ?= tb/cms_tb_pkg.sv tb/astern_cms_tb.sv
