@@ -12,7 +12,8 @@ ifdef CORE_CLK_PERIOD
 export CORE_CLK_PERIOD
 PERIOD_VALUE := --value "core_clk_period=$(CORE_CLK_PERIOD)"
 endif
-RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+DESIGN_FILE ?= design.json
+RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_FILE)'))['files']))")
 FUNC_SDC := constraints/astern_cms.func.sdc
 SHIFT_SDC := constraints/astern_cms.shift.sdc
 SDC_PROCEDURES := /opt/signoff/sdc.tcl
@@ -298,3 +299,12 @@ report-paths:
 	grep -E "^(wns|tns|macro)|\((MET|VIOLATED)\)" $(PATHS_DIR)/paths_ss.log
 	python3 scripts/classify_paths.py $(PATHS_DIR)/paths_ss.json > $(PATHS_DIR)/paths_ss.rst
 	cat $(PATHS_DIR)/paths_ss.rst
+
+# four-row derivative
+# The derivative is the frozen RTL at four rows, set by its own configuration package, on an outline, floorplan
+# and grid of its own. Every target runs for it with the prefix r4-, for instance make r4-gds or make r4-check-clock.
+R4_VARIABLES := FLOW_DIR=build/r4 FLOW_CONFIG=flow/r4/config.mk FLOORPLAN_SETTINGS=flow/r4/config.mk \
+	DESIGN_FILE=design_r4.json SIGNOFF_CONFIG=signoff/astern_cms_r4.toml SCAN_DIR=build/scan/r4 VIEWS_DIR=build/views/r4 \
+	SCAN_NETLIST=build/r4/final/astern_cms.v SIM_DIR=build/tb/r4
+r4-%:
+	$(MAKE) --no-print-directory $(R4_VARIABLES) $*
