@@ -28,8 +28,9 @@ foreach inst [[ord::get_db_block] getInsts] {
     lappend ::bank_gates $inst
   }
 }
-if {[llength $::bank_gates] != 48} {
-  utl::error FLW 50 "[llength $::bank_gates] bank clock gates found, 48 expected"
+set macros [llength [lsearch -all -inline [lmap inst [[ord::get_db_block] getInsts] { [$inst getMaster] isBlock }] 1]]
+if {[llength $::bank_gates] != 2 * $macros} {
+  utl::error FLW 50 "[llength $::bank_gates] bank clock gates found, [expr {2 * $macros}] expected"
 }
 set strong_gate [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_L]
 foreach gate $::bank_gates {

@@ -39,8 +39,11 @@ if {$ports ne $listed} {
   utl::error FLW 1 "pin lists and ports differ: [llength $listed] listed, [llength $ports] ports"
 }
 
-# north pins span the middle 150 um
+# north pins span the middle of the edge, 150 um unless the settings give another span
 set span 150.0
+if {[info exists ::env(NORTH_PIN_SPAN)]} {
+  set span $::env(NORTH_PIN_SPAN)
+}
 set pitch [expr {$span / ([llength $north] - 1)}]
 set x [expr {($die_width - $span) / 2}]
 foreach pin $north {

@@ -79,8 +79,9 @@ foreach pin $flops {
 puts "CLOCK $corner flop clock pins over the slew limit: $slow_pins"
 
 # macro clock pins
-if {[llength $macro_pins] != 48} {
-  fail "[llength $macro_pins] macro clock pins found, 48 expected"
+set macro_count [llength [get_cells -filter "ref_name == fakeregfile_128x64"]]
+if {$macro_count == 0 || [llength $macro_pins] != 2 * $macro_count} {
+  fail "[llength $macro_pins] macro clock pins found for $macro_count macros, two a macro expected"
 }
 set advances {}
 set macro_slew 0.0

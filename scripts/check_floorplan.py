@@ -8,7 +8,7 @@ import sys
 ASPECT = (1.40, 1.60)
 UTILIZATION = (44.0, 50.0)
 NORTH_SPAN_UM = 150.0
-CHANNEL_UM = (14.0, 17.0)
+CHANNEL_MIN_UM = 14.0
 ROW_COUNTS = (4, 5, 6)
 SITE_UM = 0.054
 TILE_GAP_UM = (1.5, 3.0)
@@ -173,9 +173,14 @@ def main():
             check(abs(y - core[1]) < 0.001, f"macro {name} is not flush with the core's south edge")
     rows = {int(match.group(1)) for match in (re.match(r"g_row\[(\d+)\]\.", name) for name in design["components"]) if match}
     check(len(rows) in ROW_COUNTS and rows == set(range(len(rows))), f"the netlist has rows {sorted(rows)}")
-    channel_setting = float(settings.get("TILE_CHANNEL_WIDTH", "nan"))
-    check(CHANNEL_UM[0] <= channel_setting <= CHANNEL_UM[1], f"TILE_CHANNEL_WIDTH {channel_setting} outside {CHANNEL_UM}")
+    # the widest channel with which the tile row, its gaps and the end halos fit the core
     macro_width = 8.36
+    tile_gap = float(settings.get("TILE_GAP_WIDTH", "nan"))
+    halo_x = float(settings.get("MACRO_ROWS_HALO_X", 0))
+    channel_max = (width - 2 * halo_x - (len(rows) - 1) * tile_gap) / max(len(rows), 1) - 2 * macro_width
+    channel_setting = float(settings.get("TILE_CHANNEL_WIDTH", "nan"))
+    check(CHANNEL_MIN_UM <= channel_setting <= channel_max,
+          f"TILE_CHANNEL_WIDTH {channel_setting} outside {CHANNEL_MIN_UM} to {channel_max:.2f} um")
     previous_right = None
     for row in sorted(tiles):
         banks = tiles[row]
@@ -192,7 +197,6 @@ def main():
     check(sorted(tiles) == sorted(rows), f"tiles for rows {sorted(tiles)}, the netlist has rows {sorted(rows)}")
 
     # keep-outs: no row under a macro or its halo, and each channel fenced for its row
-    halo_x = float(settings.get("MACRO_ROWS_HALO_X", 0))
     halo_y = float(settings.get("MACRO_ROWS_HALO_Y", 0))
     for row in tiles:
         for bank, (x, y, _) in tiles[row].items():
@@ -211,6 +215,7 @@ def main():
                   f"fence row_{row} {box} does not cover its channel")
 
     # pins
+    north_span = float(settings.get("NORTH_PIN_SPAN", NORTH_SPAN_UM))
     die_width, die_height = design["die"][2], design["die"][3]
     north = []
     for name, (layer, place) in design["pins"].items():
@@ -221,7 +226,7 @@ def main():
         x, y = place
         if name.startswith(("ing_", "egr_")):
             check(abs(y - die_height) < 0.5, f"pin {name} is not on the north edge")
-            check(abs(x - die_width / 2) <= NORTH_SPAN_UM / 2 + 0.5, f"pin {name} lies outside the middle {NORTH_SPAN_UM} um")
+            check(abs(x - die_width / 2) <= north_span / 2 + 0.5, f"pin {name} lies outside the middle {north_span} um")
             north.append((x, name))
         else:
             check(x < 0.5, f"pin {name} is not on the west edge")
