@@ -13,15 +13,17 @@ source [file join [file dirname [file normalize [info script]]] scan_trace.tcl]
 proc chain_flops {block index} {
   set net [$block findNet "scan_in_buffered_$index"]
   set end_buffer [$block findInst "scan_out_buffer_$index"]
+  set end_net [[$end_buffer findITerm A] getNet]
   set flops {}
-  while {1} {
+  # The search behind the last flop would go on through any buffer or inverter of its output, and a chain that
+  # ends on the tick toggle would then reach the synchronizer's first stage, whose SI is its D.
+  while {$net ne $end_net} {
     set next [next_flop $net]
     if {$next eq {}} { break }
     lappend flops $next
     set net [[$next findITerm QN] getNet]
     if {[llength $flops] > 100000} { break }
   }
-  set end_net [[$end_buffer findITerm A] getNet]
   set last [expr {[llength $flops] ? [[[lindex $flops end] findITerm QN] getNet] : {}}]
   if {$last eq {} || ($end_net ne $last && [next_buffer_path $last $end_buffer] == 0)} {
     utl::error FLW 60 "chain $index breaks after [llength $flops] flops"
