@@ -76,15 +76,29 @@ proc near_stripe {pin_left pin_right gap_left gap_right} {
   return 0
 }
 
+# An M5 track on the outer half of the pins, within 12 nm of the macro's side, gave the four-row layout some 1,500
+# M4 spacing faults and shorts against the supply stripes on the two columns that had one (run R024). Columns with
+# the track on the inner half, in the gap or just outside the macro routed clean in the base.
+proc outer_track {low high} {
+  global tracks
+  foreach track $tracks(M5) {
+    if {$track > $low + 1e-6 && $track <= $high + 1e-6} { return 1 }
+  }
+  return 0
+}
+
 proc blocked {left width orientation} {
   global pin_depth stripe_gap
+  set half [expr {$pin_depth / 2}]
   if {$orientation eq "MY"} {
     set right [expr {$left + $width}]
     return [expr {[crossed [expr {$right - $pin_depth}] $right] ||
-      [near_stripe [expr {$right - $pin_depth}] $right [expr {$right - $stripe_gap}] [expr {$right - $pin_depth}]]}]
+      [near_stripe [expr {$right - $pin_depth}] $right [expr {$right - $stripe_gap}] [expr {$right - $pin_depth}]] ||
+      [outer_track [expr {$right - $half - 1e-6}] [expr {$right - 2e-6}]]}]
   }
   expr {[crossed $left [expr {$left + $pin_depth}]] ||
-    [near_stripe $left [expr {$left + $pin_depth}] [expr {$left + $pin_depth}] [expr {$left + $stripe_gap}]]}
+    [near_stripe $left [expr {$left + $pin_depth}] [expr {$left + $pin_depth}] [expr {$left + $stripe_gap}]] ||
+    [outer_track $left [expr {$left + $half}]]}
 }
 
 # banks 0 and 1 in the west column, 2 and 3 in the east, bank 0 and 2 at the bottom
@@ -93,7 +107,8 @@ foreach row $rows {
   set east_left [on_grid [expr {$x + $macro_width + $channel}] $core_left $site_width]
   set west_shift 0
   set east_shift 0
-  foreach pair {{0 0} {-1 0} {0 1} {0 -1} {1 0} {-1 -1} {1 1} {-1 1} {1 -1}} {
+  # whole tiles may also move by two or three sites, which keeps the channel and leaves the gaps within 0.33 um
+  foreach pair {{0 0} {-1 0} {0 1} {0 -1} {1 0} {-1 -1} {1 1} {-1 1} {1 -1} {-2 -2} {2 2} {-3 -3} {3 3}} {
     lassign $pair west east
     set west_left [expr {$x + $west * $site_width}]
     set east_at [expr {$east_left + $east * $site_width}]
