@@ -171,6 +171,7 @@ foreach fence $::row_fences {
   }
   set size($row) 2
   set delays($row) 0
+  set delay_insts($row) {}
 
   # taps tried by measurement, the way from each made of repeaters at most 50 um apart, the first at the tap
   # itself. The way to the macros is then made of cells, as it is to the flops, so that it leads at FF by
@@ -224,6 +225,7 @@ foreach fence $::row_fences {
 # at SS. Pairs of equal lead at SS differ at FF, where wire delay weighs more. Two rounds, since rows share
 # taps.
 set repeater_sizes {BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set delay_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 proc pair_score {row} {
   upvar 1 gates gates mean_flop mean_flop aim aim slow_bound slow_bound fast_floor fast_floor
   estimate_parasitics -placement
@@ -263,8 +265,34 @@ for {set round 1} {$round <= 2} {incr round} {
       set delay_buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins clkbuf_macro_row$row/A] \
         -location [lmap value $location($row) { expr {$value / 1000.0} }] \
         -buffer_name clkbuf_macro_row${row}_delay$delays($row) -net_name clknet_macro_row${row}_delay$delays($row)]
-      $row_group($row) addInst [$block findInst [get_full_name $delay_buffer]]
+      set delay_inst [$block findInst [get_full_name $delay_buffer]]
+      $row_group($row) addInst $delay_inst
+      lappend delay_insts($row) $delay_inst
       incr delays($row)
+    }
+
+    # A delay buffer moves the lead by about 15 ps at SS but only 7 at FF, so a row whose delay buffers leave the
+    # FF floor short gets finer steps: its delay buffers are tried in other sizes, each with every pair.
+    if {[lindex $score 0] > 0.0 && $delays($row) > 0} {
+      set best [list $score $buffer_size $repeater_size BUFx4_ASAP7_75t_L]
+      foreach delay_size $delay_sizes {
+        foreach inst $delay_insts($row) { $inst swapMaster [[ord::get_db] findMaster $delay_size] }
+        foreach buffer_size $buffer_sizes {
+          $buffer swapMaster [[ord::get_db] findMaster $buffer_size]
+          foreach repeater_size $repeater_sizes {
+            $last swapMaster [[ord::get_db] findMaster $repeater_size]
+            set score [pair_score $row]
+            if {[compare_rank [lrange $score 0 1] [lrange [lindex $best 0] 0 1]] < 0} {
+              set best [list $score $buffer_size $repeater_size $delay_size]
+            }
+          }
+        }
+      }
+      lassign $best score buffer_size repeater_size delay_size
+      foreach inst $delay_insts($row) { $inst swapMaster [[ord::get_db] findMaster $delay_size] }
+      $buffer swapMaster [[ord::get_db] findMaster $buffer_size]
+      $last swapMaster [[ord::get_db] findMaster $repeater_size]
+      utl::info FLW 57 [format "row %d: delay buffers %s, %.1f ps short of the bounds" $row $delay_size [lindex $score 0]]
     }
     set size($row) [lsearch $buffer_sizes $buffer_size]
   }
