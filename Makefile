@@ -27,6 +27,7 @@ CTS_ODB := $(FLOW_DIR)/cts/astern_cms.odb
 GRT_ODB := $(FLOW_DIR)/grt/astern_cms.odb
 ROUTE_ODB := $(FLOW_DIR)/route/astern_cms.odb
 FINAL_ODB := $(FLOW_DIR)/final/astern_cms.odb
+FINAL_GDS := $(FLOW_DIR)/final/astern_cms.gds
 ROUTED_IMAGE := $(FLOW_DIR)/astern_cms_routed.png
 
 LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -145,7 +146,7 @@ scan: $(SCAN_ODB)
 cts: $(CTS_ODB)
 grt: $(GRT_ODB)
 route: $(ROUTE_ODB)
-gds: $(FINAL_ODB) $(ROUTED_IMAGE)
+gds: $(FINAL_ODB) $(FINAL_GDS) $(ROUTED_IMAGE)
 
 # clock tree against the plan on the routed and extracted layout: macro clock pins 40 to 60 ps ahead of the
 # mean flop at SS and 25 at FF, flop skew bounded, and clock-pin slew within 60 ps at the typical corner
