@@ -77,15 +77,19 @@ eco-budget-fault: $(ECO_BUILD)/a/patch.tcl
 	grep -q "FLW-0091.* over the budget of 3" $(ECO_FAULT_DIR)/budget/eco.log
 	@echo "the layout stage stopped over its cell budget, as it must"
 
-# GDS by the flow's own merge step, in a flow variant of its own
+# GDS by the flow's own merge step, in a flow variant of its own, merged only when the content of its inputs changed
+# and with its dates at zero, as for the base
 ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	PROJECT_ROOT=$(CURDIR) WORK_HOME=$(ECO_ORFS_WORK) OPENROAD_EXE=$(LAYPNR) DONT_USE_CELLS="$(DONT_USE_CELLS)"
+eco_results = $(ECO_ORFS_WORK)/results/asap7/astern_cms/eco_$(1)
+eco_merge = mkdir -p $(call eco_results,$(1)) $(ECO_ORFS_WORK)/logs/asap7/astern_cms/eco_$(1) \
+	&& (cmp -s $(2)/astern_cms.def $(call eco_results,$(1))/6_final.def \
+		|| cp $(2)/astern_cms.def $(call eco_results,$(1))/6_final.def) \
+	&& $(call merge_record,$(ECO_ORFS) FLOW_VARIANT=eco_$(1),$(call eco_results,$(1))) \
+	&& $(call merge_gds,$(ECO_ORFS) FLOW_VARIANT=eco_$(1),$(call eco_results,$(1)),$(2)/gds.log) \
+	&& cp $(call eco_results,$(1))/6_final.gds $(2)/astern_cms.gds
 $(ECO_BUILD)/%/layout/astern_cms.gds: $(ECO_BUILD)/%/layout/astern_cms.odb
-	mkdir -p $(ECO_ORFS_WORK)/results/asap7/astern_cms/eco_$* $(ECO_ORFS_WORK)/logs/asap7/astern_cms/eco_$*
-	cp $(ECO_BUILD)/$*/layout/astern_cms.def $(ECO_ORFS_WORK)/results/asap7/astern_cms/eco_$*/6_final.def
-	$(ECO_ORFS) FLOW_VARIANT=eco_$* do-gds > $(ECO_BUILD)/$*/layout/gds.log 2>&1 \
-		|| (tail -30 $(ECO_BUILD)/$*/layout/gds.log; exit 1)
-	cp $(ECO_ORFS_WORK)/results/asap7/astern_cms/eco_$*/6_final.gds $@
+	$(call eco_merge,$*,$(ECO_BUILD)/$*/layout)
 
 $(addprefix eco-gds-,$(ECO_REVISIONS)): eco-gds-%: $(ECO_BUILD)/%/layout/astern_cms.gds ;
 

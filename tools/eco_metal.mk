@@ -41,12 +41,9 @@ $(METAL_DIR)/astern_cms.odb: $(FINAL_ODB) $(METAL_PATCH) flow/eco_metal.tcl flow
 	grep -h -E "FLW-01" $(METAL_DIR)/route.log $(METAL_DIR)/final.log
 	cat $(METAL_DIR)/splice.log
 
-# GDS by the flow's own merge step, in a flow variant of its own
+# GDS by the flow's own merge step, in a flow variant of its own, as for the other revisions
 $(METAL_DIR)/astern_cms.gds: $(METAL_DIR)/astern_cms.odb
-	mkdir -p $(ECO_ORFS_WORK)/results/asap7/astern_cms/eco_$(METAL_NAME) $(ECO_ORFS_WORK)/logs/asap7/astern_cms/eco_$(METAL_NAME)
-	cp $(METAL_DIR)/astern_cms.def $(ECO_ORFS_WORK)/results/asap7/astern_cms/eco_$(METAL_NAME)/6_final.def
-	$(ECO_ORFS) FLOW_VARIANT=eco_$(METAL_NAME) do-gds > $(METAL_DIR)/gds.log 2>&1 || (tail -30 $(METAL_DIR)/gds.log; exit 1)
-	cp $(ECO_ORFS_WORK)/results/asap7/astern_cms/eco_$(METAL_NAME)/6_final.gds $@
+	$(call eco_merge,$(METAL_NAME),$(METAL_DIR))
 
 eco-gds-a-metal: $(METAL_DIR)/astern_cms.gds
 

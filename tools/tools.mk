@@ -134,8 +134,34 @@ $(ROUTE_ODB): $(GRT_ODB) FORCE | $(FLOW_DIR)/route
 $(FINAL_ODB): $(ROUTE_ODB) FORCE | $(FLOW_DIR)/final
 	@$(STAGE_INPUTS) $(ORFS_RESULTS)/6_report.sha256 --remove $(ORFS_WORK)/logs/asap7/astern_cms/base/6_report.log \
 		$(FINAL_INPUTS)
-	$(ORFS) $(ORFS_RESULTS)/6_final.gds
+	$(ORFS) $(ORFS_RESULTS)/6_final.def
 	test $(ORFS_RESULTS)/6_final.spef -nt $(ORFS_RESULTS)/5_route.odb || rm -f $(ORFS_RESULTS)/6_final.spef
 	cmp -s $(ORFS_RESULTS)/6_final.odb $@ || (cp $(ORFS_RESULTS)/6_final.odb $@ && $(call stage_views,$@))
-	cmp -s $(ORFS_RESULTS)/6_final.gds $(FLOW_DIR)/final/astern_cms.gds || cp $(ORFS_RESULTS)/6_final.gds $(FLOW_DIR)/final/astern_cms.gds
 	cmp -s $(ORFS_RESULTS)/6_final.v $(FLOW_DIR)/final/astern_cms.v || cp $(ORFS_RESULTS)/6_final.v $(FLOW_DIR)/final/astern_cms.v
+
+# GDS merge
+# The merge step runs only when the content of one of its inputs changed, and its dates are then set to zero,
+# because the flow's own GDS target merges again whenever it is asked for and KLayout writes the time of the run
+# into the file. The inputs are read from the flow's own settings.
+MERGE_FILES := GDS_FILES ADDITIONAL_GDS SEAL_GDS TECH_LEF SC_LEF ADDITIONAL_LEFS WRAP_LEFS KLAYOUT_TECH_FILE FILL_CONFIG \
+	GDS_LAYER_MAP
+MERGE_VALUES := GDS_ALLOW_EMPTY STREAM_SYSTEM_EXT KLAYOUT_VERSION
+MERGE_SCRIPTS := $(FLOW_HOME)/util/def2stream.py $(FLOW_HOME)/util/generate_klayout_tech.py scripts/gds_dates.py
+flow_settings = $(1) $(addprefix print-,$(2)) | sed -e 's/^[A-Z_]*: *//'
+
+# record beside the flow's results: $(1) flow command, $(2) results folder
+merge_record = (set -o pipefail; files=$$($(call flow_settings,$(1),$(MERGE_FILES))) \
+	&& values=$$($(call flow_settings,$(1),$(MERGE_VALUES))) \
+	&& $(STAGE_INPUTS) $(2)/6_1_merge.sha256 --remove $(2)/6_final.gds $(2)/6_final.def $(MERGE_SCRIPTS) $$files \
+		--value "settings=$$values")
+
+# merge unless the record kept the flow's GDS: $(1) flow command, $(2) results folder, $(3) log
+merge_gds = test -f $(2)/6_final.gds || ($(1) do-gds > $(3) 2>&1 && python3 scripts/gds_dates.py $(2)/6_final.gds >> $(3)) \
+	|| (rm -f $(2)/6_final.gds; tail -30 $(3); exit 1)
+
+$(ORFS_RESULTS)/6_1_merge.sha256: $(FINAL_ODB) FORCE
+	@$(call merge_record,$(ORFS),$(ORFS_RESULTS))
+
+$(FINAL_GDS): $(ORFS_RESULTS)/6_1_merge.sha256
+	$(call merge_gds,$(ORFS),$(ORFS_RESULTS),$(FLOW_DIR)/final/gds.log)
+	cmp -s $(ORFS_RESULTS)/6_final.gds $@ && touch $@ || cp $(ORFS_RESULTS)/6_final.gds $@

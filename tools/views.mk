@@ -21,9 +21,6 @@ $(VIEWS_DIR) $(VIEWS_WORK):
 	mkdir -p $@
 
 # layout and netlist as built
-# the base flow writes its GDS with the final database
-$(FLOW_DIR)/final/astern_cms.gds: $(FINAL_ODB) ;
-
 $(VIEWS_DIR)/astern_cms.gds: $(VIEWS_LAYOUT_DIR)/astern_cms.gds | $(VIEWS_DIR)
 	cp $< $@
 
