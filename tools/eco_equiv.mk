@@ -1,4 +1,5 @@
-# equivalence of each revision's RTL with the base RTL, the revision's change held off
+# equivalence of RTL with RTL: each revision's with the base's, the revision's change held off, and the base's
+# with release 1.2's
 # Included by the Makefile after tools/eco.mk. The checker takes only a netlist as its candidate, so the base
 # netlist of synthesis stands in for the base RTL: it is proved against the base RTL (link) and against the
 # revision's RTL with the change held off (equiv), both as in the base proofs.
@@ -64,3 +65,57 @@ $(addprefix eco-equiv-fault-,$(ECO_EQUIV_REVISIONS)): eco-equiv-fault-%: $(ECO_B
 	$(call eco_equiv_run,$(ECO_BUILD)/$*/equiv,fault); test $$status = 1
 	grep -q "Verdict: NOT-EQUIVALENT (exit 1)" $(ECO_BUILD)/$*/equiv/fault.run.log
 	@echo "revision $*: the check failed with the change in force, as it must"
+
+# the base RTL at six rows against the RTL of release 1.2, taken from git
+# The base netlist of synthesis stands in for both RTLs here too. Both proofs run in mode twoway, where each design
+# follows the other from a reset, so that together they show the two RTLs equal. No input is held.
+ROWS_EQUIV_RELEASE := 15857b6
+ROWS_EQUIV_DIR := $(FLOW_DIR)/rows_equiv
+ROWS_EQUIV_RESET := reset: {core_rst_n: 0, ref_rst_n: 0}
+# held for 16 ticks, since a longer reset sets no further register
+ROWS_EQUIV_RESET_CYCLES := 16
+
+# job in mode twoway: $(1) folder, $(2) name, $(3) golden
+rows_equiv_job = $(call eco_equiv_job,$(1),$(2),$(3),) && sed -i -e 's/^mode:.*/mode: twoway/' \
+	-e '$$a $(ROWS_EQUIV_RESET)' -e '$$a reset_cycles: $(ROWS_EQUIV_RESET_CYCLES)' $(1)/$(2).yaml
+
+# reference of a copy of the RTL with one line changed: $(1) name, $(2) file, $(3) text as it is, $(4) as it becomes
+rows_equiv_fault_ref = rm -rf $(ROWS_EQUIV_DIR)/$(1) && mkdir -p $(ROWS_EQUIV_DIR)/$(1) && cp -r rtl $(ROWS_EQUIV_DIR)/$(1)/ \
+	&& sed -i -e "s/$(3)/$(4)/" $(ROWS_EQUIV_DIR)/$(1)/$(2) \
+	&& test "$$(diff -r rtl $(ROWS_EQUIV_DIR)/$(1)/rtl | grep -c '^[<>]')" = 2 \
+	&& $(call eco_equiv_ref,$(ROWS_EQUIV_DIR),$(1).ref.v,$(addprefix $(ROWS_EQUIV_DIR)/$(1)/,$(RTL_FILES)))
+
+$(ROWS_EQUIV_DIR)/inputs.stamp: $(RTL_FILES) $(SYNTH_NETLIST) tools/eqcheck.yaml tools/eco_equiv.mk
+	rm -rf $(@D)
+	mkdir -p $(@D)/in $(@D)/release
+	set -o pipefail; git archive $(ROWS_EQUIV_RELEASE) rtl design.json | tar -x -C $(@D)/release
+	release=$$(python3 -c "import json; print(' '.join('$(@D)/release/' + name \
+		for name in json.load(open('$(@D)/release/design.json'))['files']))") \
+		&& $(call eco_equiv_ref,$(@D),release.ref.v,$$release)
+	$(call eco_equiv_ref,$(@D),current.ref.v,$(RTL_FILES))
+	$(call rows_equiv_fault_ref,five_rows,rtl/cms_config_pkg.sv,NUM_ROWS = 6;,NUM_ROWS = 5;)
+	$(call rows_equiv_fault_ref,threshold_reset,rtl/cms_pkg.sv,THRESHOLD_RESET = 17'h1FFFF;,THRESHOLD_RESET = 17'h1FFFE;)
+	cp -l $(SYNTH_NETLIST) $(@D)/in/base.synth.v
+	cp -rl $(FLOW_DIR)/synth/stages $(@D)/in/stages
+	$(call rows_equiv_job,$(@D),release,release.ref.v)
+	$(call rows_equiv_job,$(@D),current,current.ref.v)
+	$(call rows_equiv_job,$(@D),five_rows,five_rows.ref.v)
+	$(call rows_equiv_job,$(@D),threshold_reset,threshold_reset.ref.v)
+	touch $@
+
+.PHONY: check-rows-equiv check-rows-equiv-fault
+check-rows-equiv: $(ROWS_EQUIV_DIR)/inputs.stamp check-rows-equiv-fault
+	$(call eco_equiv_run,$(ROWS_EQUIV_DIR),release); exit $$status
+	$(call eco_equiv_run,$(ROWS_EQUIV_DIR),current); exit $$status
+	@echo "the base RTL at six rows is equal to the RTL of release 1.2 (commit $(ROWS_EQUIV_RELEASE))"
+
+# at five rows the checker finds no partner for the sixth row's macros and gives no answer, and with one reset
+# value changed it finds the difference
+check-rows-equiv-fault: $(ROWS_EQUIV_DIR)/inputs.stamp
+	$(call eco_equiv_run,$(ROWS_EQUIV_DIR),five_rows); test $$status = 2
+	grep -q "Verdict: INCONCLUSIVE (exit 2): unmatched-free-variables box g_row\[5\]\..* has no partner" \
+		$(ROWS_EQUIV_DIR)/five_rows.run.log
+	$(call eco_equiv_run,$(ROWS_EQUIV_DIR),threshold_reset); test $$status = 1
+	grep -q "Verdict: NOT-EQUIVALENT (exit 1)" $(ROWS_EQUIV_DIR)/threshold_reset.run.log
+	grep -q "Found difference for PO: egr_rdata" $(ROWS_EQUIV_DIR)/threshold_reset.run.log
+	@echo "the proof failed on the RTL at five rows and on a changed reset value of the threshold, as it must"
