@@ -301,6 +301,38 @@ report-paths:
 	python3 scripts/classify_paths.py $(PATHS_DIR)/paths_ss.json > $(PATHS_DIR)/paths_ss.rst
 	cat $(PATHS_DIR)/paths_ss.rst
 
+# hold buffers of the repair on the worst setup path of each of the HOLD_PATH_COUNT worst endpoints at SS, on
+# a routed layout and the parasitics that its own sign-off extracted. HOLD_PATHS_MAX, when set, bounds the
+# count of these paths that pass one.
+HOLD_SPEF ?= build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))/parasitics/SS.spef
+HOLD_PATH_COUNT ?= 20
+HOLD_PATHS_MAX ?=
+HOLD_LOG ?= $(PATHS_DIR)/hold_on_setup.log
+.PHONY: report-hold-on-setup check-hold-on-setup-fault
+report-hold-on-setup:
+	mkdir -p $(dir $(HOLD_LOG))
+	PATHS_ODB=$(PATHS_ODB) PATHS_SPEF=$(HOLD_SPEF) HOLD_PREFIX=hold HOLD_PATH_COUNT=$(HOLD_PATH_COUNT) \
+		HOLD_PATHS_MAX=$(HOLD_PATHS_MAX) FUNC_SDC=$(FUNC_SDC) LIB_FILES="$(call corner_libs,SS)" \
+		$(LAYOUT_SHELL) -threads 4 -exit flow/report_hold_on_setup.tcl > $(HOLD_LOG) 2>&1 \
+		|| (tail -5 $(HOLD_LOG); exit 1)
+	sed -n '/^rank /,/^paths with hold buffers/p' $(HOLD_LOG)
+
+# the report must fail on parasitics of another layout, on a missing layout and on a bound that the layout passes
+HOLD_FAULT_DIR := $(PATHS_DIR)/hold_faults
+HOLD_FAULT_SPEF ?= build/signoff/$(if $(filter astern_cms,$(basename $(notdir $(SIGNOFF_CONFIG)))),astern_cms_s1250,astern_cms)/parasitics/SS.spef
+check-hold-on-setup-fault:
+	mkdir -p $(HOLD_FAULT_DIR)
+	! $(MAKE) --no-print-directory report-hold-on-setup HOLD_SPEF=$(HOLD_FAULT_SPEF) HOLD_LOG=$(HOLD_FAULT_DIR)/spef.log \
+		> /dev/null 2>&1
+	grep -q "FLW-0122.* drivers are partly annotated" $(HOLD_FAULT_DIR)/spef.log
+	! $(MAKE) --no-print-directory report-hold-on-setup PATHS_ODB=$(HOLD_FAULT_DIR)/missing.odb \
+		HOLD_LOG=$(HOLD_FAULT_DIR)/odb.log > /dev/null 2>&1
+	grep -q "missing.odb does not exist" $(HOLD_FAULT_DIR)/odb.log
+	! $(MAKE) --no-print-directory report-hold-on-setup HOLD_PATHS_MAX=0 HOLD_LOG=$(HOLD_FAULT_DIR)/bound.log \
+		> /dev/null 2>&1
+	grep -q "FLW-0125.* worst setup paths pass a hold buffer, more than 0" $(HOLD_FAULT_DIR)/bound.log
+	@echo "the report failed on another layout's parasitics, a missing layout and a bound of 0, as it must"
+
 # four-row derivative
 # The derivative is the frozen RTL at four rows, set by its own configuration package, on an outline, floorplan
 # and grid of its own. Every target runs for it with the prefix r4-, for instance make r4-gds or make r4-check-clock.
