@@ -57,7 +57,7 @@ foreach path [lrange $paths 0 19] {
 # congestion by a global route on the placed cells, with the flow's layer settings
 set_global_routing_layer_adjustment M2-M7 0.25
 set_routing_layers -signal M2-M7 -clock M4-M7
-tee -variable route_text {global_route -allow_congestion -verbose -congestion_report_file $place_dir/congestion.rpt}
+tee -variable route_text [list global_route -allow_congestion -verbose -congestion_report_file $place_dir/congestion.rpt]
 foreach line [split $route_text \n] {
   if {[regexp {^Total\s+(\d+)\s+(\d+)\s+([\d.]+)%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $line -> resource demand usage overflow]} {
     puts $summary "global route: $usage% of the tracks used, overflow $overflow tracks"
