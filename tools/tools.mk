@@ -11,7 +11,7 @@ ORFS_RESULTS := $(ORFS_WORK)/results/asap7/astern_cms/base
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) PROJECT_ROOT=$(CURDIR) WORK_HOME=$(ORFS_WORK) \
 	OPENROAD_EXE=$(LAYPNR) DONT_USE_CELLS="$(DONT_USE_CELLS)" \
-	-o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc $(foreach hook,$(wildcard flow/*.tcl),-o $(CURDIR)/$(hook))
+	-o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc $(foreach hook,$(wildcard flow/*.tcl flow/*/*.tcl),-o $(CURDIR)/$(hook))
 
 # synthesis
 $(FLOW_DIR)/synth/inputs.sha256: FORCE | $(FLOW_DIR)/synth
@@ -64,6 +64,48 @@ $(PLACED_IMAGE): $(PLACED_DEF) $(FLOW_DIR)/place/image_inputs.sha256
 	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(PLACED_DEF) IMAGE=$@ \
 		$(OPENROAD) -no_init -threads 8 -exit flow/image.tcl > $(FLOW_DIR)/place/image.log 2>&1 \
 		|| (tail -30 $(FLOW_DIR)/place/image.log; exit 1)
+
+# congestion map of the placed layout, from the usage of each gcell by a global route
+CONGESTION_DATA := $(FLOW_DIR)/place/congestion_map.txt
+CONGESTION_IMAGE := $(FLOW_DIR)/astern_cms_congestion.png
+CONGESTION_MAP := python3 scripts/congestion_map.py
+
+$(FLOW_DIR)/place/congestion_inputs.sha256: FORCE | $(FLOW_DIR)/place
+	@$(STAGE_INPUTS) $@ flow/congestion_map.tcl $(FUNC_SDC) $(SDC_PROCEDURES) \
+		--value "libraries=$(LAYOUT_LIBS)" --value "tool=$$($(LAYPNR) -version)"
+
+$(CONGESTION_DATA): $(PLACED_DEF) $(FLOW_DIR)/place/congestion_inputs.sha256
+	PLACED_ODB=$(PLACED_ODB) CONGESTION_DATA=$@ LIB_FILES="$(LAYOUT_LIBS)" FUNC_SDC=$(FUNC_SDC) \
+		DONT_USE_CELLS="$(DONT_USE_CELLS)" \
+		$(LAYPNR) -threads 4 -exit flow/congestion_map.tcl > $(FLOW_DIR)/place/congestion_map.log 2>&1 \
+		|| (rm -f $@; tail -30 $(FLOW_DIR)/place/congestion_map.log; exit 1)
+
+$(CONGESTION_IMAGE): $(CONGESTION_DATA) scripts/congestion_map.py
+	$(CONGESTION_MAP) $(CONGESTION_DATA) $@ --title "astern_cms in $(FLOW_DIR) at placement, global route usage by gcell" \
+		> $(FLOW_DIR)/place/congestion_map.rpt
+	cat $(FLOW_DIR)/place/congestion_map.rpt
+
+# the drawing must fail on an empty data file, on one cut short and on one whose router table disagrees
+# with its gcells, and write no picture
+CONGESTION_FAULT := $(FLOW_DIR)/place/congestion_fault
+.PHONY: congestion-map congestion-map-fault
+congestion-map: $(CONGESTION_IMAGE) congestion-map-fault
+
+congestion-map-fault: $(CONGESTION_DATA)
+	rm -f $(CONGESTION_FAULT).png
+	: > $(CONGESTION_FAULT)_empty.txt
+	! $(CONGESTION_MAP) $(CONGESTION_FAULT)_empty.txt $(CONGESTION_FAULT).png > $(CONGESTION_FAULT)_empty.log 2>&1
+	grep -q "^FAIL: .*_empty.txt: no 'units' line" $(CONGESTION_FAULT)_empty.log
+	head -c 200000 $(CONGESTION_DATA) > $(CONGESTION_FAULT)_cut.txt
+	! $(CONGESTION_MAP) $(CONGESTION_FAULT)_cut.txt $(CONGESTION_FAULT).png > $(CONGESTION_FAULT)_cut.log 2>&1
+	grep -q "^FAIL: .*_cut.txt: no 'end' line" $(CONGESTION_FAULT)_cut.log
+	sed -e 's/^router M3 \([0-9]*\) [0-9]*/router M3 \1 1/' $(CONGESTION_DATA) > $(CONGESTION_FAULT)_router.txt
+	! $(CONGESTION_MAP) $(CONGESTION_FAULT)_router.txt $(CONGESTION_FAULT).png > $(CONGESTION_FAULT)_router.log 2>&1
+	grep -q "^  M3 wire tracks: .* against 1 in the router's table" $(CONGESTION_FAULT)_router.log
+	test ! -e $(CONGESTION_FAULT).png
+	rm -f $(CONGESTION_FAULT)_empty.txt $(CONGESTION_FAULT)_cut.txt $(CONGESTION_FAULT)_router.txt
+	@echo "the congestion map failed on an empty data file, on one cut short and on one whose M3 demand differs"
+	@echo "from its gcells, as it must"
 
 # checks on the placed database, one session for each mode
 check-place-mode: $(PLACED_DEF)
