@@ -52,7 +52,10 @@ MACRO_INPUTS := flow/macro_place.tcl flow/regions.tcl
 PDN_INPUTS := flow/pdn.tcl
 PLACE_INPUTS := flow/spares.tcl
 SCAN_INPUTS := flow/scan_chains.tcl
-CTS_INPUTS := flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/scan_order.tcl flow/scan_trace.tcl $(FUNC_SDC)
+# hooks of a configuration's own folder, none for the base
+CONFIG_HOOKS := $(wildcard $(addsuffix *.tcl,$(filter-out flow/,$(dir $(FLOW_CONFIG)))))
+CTS_INPUTS := flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/scan_order.tcl flow/scan_trace.tcl $(FUNC_SDC) \
+	$(CONFIG_HOOKS)
 ROUTE_INPUTS := flow/route.mk
 FINAL_INPUTS := flow/route.mk flow/final_pre.tcl
 LAYOUT_INPUTS := $(FLOORPLAN_INPUTS) $(MACRO_INPUTS) $(PDN_INPUTS) $(PLACE_INPUTS) $(FUNC_SDC) $(SDC_PROCEDURES)

@@ -15,3 +15,11 @@ export CORE_AREA = 1.08 2.16 167.13 112.32
 export TILE_CHANNEL_WIDTH = 20.0
 export HASH_BAND_DEPTH = 33.0
 export NORTH_PIN_SPAN = 130.0
+
+# corners for repair
+# Hold at FF came out at 6.8 ps after extraction with a margin of 10 ps, against the 4 to 6 ps that flat timing at
+# the chip top takes (run R025). The hold repair runs apart from the setup repair and keeps 60 ps of setup slack.
+export HOLD_SLACK_MARGIN = 15
+export HOLD_SETUP_MARGIN = 60
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/r4/cts_post.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/r4/hold_repair.tcl
