@@ -18,24 +18,31 @@ STEPS = {
         ("sim-xcheck", "make --no-print-directory sim-xcheck"),
         ("sim-faults", "make --no-print-directory sim-fault-cases"),
         ("flow", "make --no-print-directory ci-flow"),
+        ("rows-equiv", "make --no-print-directory check-rows-equiv check-rows-equiv-fault"),
         ("scan-chains", "make --no-print-directory check-scan-final"),
         ("scan-shift", "make --no-print-directory check-scan-shift check-scan-shift-fault"
                        " SCAN_NETLIST=build/flow/final/astern_cms.v SCAN_DIR=build/scan/final"),
         ("slvt", "make --no-print-directory check-slvt check-slvt-fault"),
-        # the revisions' benches beside the speed grade's layout, its chain check and equivalence
-        ("eco-bench-s1250", [
+        # the revisions' benches beside the layouts of the speed grade and the four-row derivative, with their
+        # floorplan, chain and SLVT checks, equivalence and early sign-off
+        ("eco-bench-s1250-r4", [
             "make --no-print-directory eco-src-a"
             " && signoff run signoff/astern_cms_eco_a.toml -j 4 --only design,bench --out build/ci/eco_a",
             "make --no-print-directory eco-src-b"
             " && signoff run signoff/astern_cms_eco_b.toml -j 4 --only design,bench --out build/ci/eco_b",
             "make --no-print-directory s1250-gds s1250-check-floorplan s1250-check-scan-final s1250-check-slvt"
-            " s1250-eqcheck s1250-early"]),
-        ("eco-layout", "make --no-print-directory eco-a eco-b eco-check-a eco-check-b eco-patch-faults"),
+            " s1250-eqcheck s1250-early",
+            "make --no-print-directory r4-gds r4-congestion-map r4-check-floorplan r4-check-place r4-check-scan-final r4-check-slvt"
+            " r4-eqcheck r4-early"]),
+        # the derivative's bench, mutants and coverage at four rows beside the revisions' layouts
+        ("eco-layout-r4-bench", [
+            "make --no-print-directory eco-a eco-b eco-check-a eco-check-b eco-patch-faults",
+            "signoff run signoff/astern_cms_r4.toml -j 4 --only design,bench,mutants,coverage --out build/ci/r4"]),
         ("eco-metal", "make --no-print-directory eco-a-metal eco-check-a-metal eco-a-metal-faults"
                       " eco-eqcheck-a-metal-fault"),
     ],
     "signoff": [
-        ("layout", "make --no-print-directory gds s1250-gds"),
+        ("layout", "make --no-print-directory gds s1250-gds r4-gds"),
         ("eco-layout", "make --no-print-directory eco-a eco-b eco-check-a eco-check-b eco-a-metal eco-check-a-metal"),
         # the five sign-off runs side by side, three jobs each
         ("signoff", ["signoff run signoff/astern_cms.toml -j 3 --record --out build/signoff/astern_cms",
@@ -44,6 +51,8 @@ STEPS = {
                      "signoff run signoff/astern_cms_eco_a_metal.toml -j 3 --record"
                      " --out build/signoff/astern_cms_eco_a_metal",
                      "signoff run signoff/astern_cms_s1250.toml -j 3 --record --out build/signoff/astern_cms_s1250"]),
+        # the derivative on its own, beside no other sign-off run
+        ("signoff-r4", "signoff run signoff/astern_cms_r4.toml -j 8 --record --out build/signoff/astern_cms_r4"),
         ("scan-chains", "make --no-print-directory check-scan-final"),
         ("scan-shift", "make --no-print-directory check-scan-shift"
                        " SCAN_NETLIST=build/flow/final/astern_cms.v SCAN_DIR=build/scan/final"),
@@ -53,10 +62,14 @@ STEPS = {
         ("clock", "make --no-print-directory check-clock"),
         ("views", "make --no-print-directory views check-views check-views-fault"),
         ("eco-own-checks", "make --no-print-directory eco-own-a eco-own-b eco-own-a-metal"),
-        ("eco-equiv", "make --no-print-directory eco-equiv-a eco-equiv-b"),
+        ("eco-equiv", "make --no-print-directory eco-equiv-a eco-equiv-b check-rows-equiv"),
         ("s1250-own-checks", "make --no-print-directory s1250-check-scan-final s1250-check-scan-shift s1250-sim-xcheck"
                              " s1250-check-floorplan s1250-check-slvt s1250-check-clock s1250-eqcheck"),
         ("s1250-views", "make --no-print-directory s1250-views s1250-check-views s1250-check-views-fault"),
+        ("r4-own-checks", "make --no-print-directory r4-check-scan-final r4-check-scan-shift r4-sim-xcheck"
+                          " r4-check-floorplan r4-check-slvt r4-check-clock r4-eqcheck r4-congestion-map"
+                          " r4-report-hold-on-setup r4-check-hold-on-setup-fault"),
+        ("r4-views", "make --no-print-directory r4-views r4-check-views r4-check-views-fault"),
         ("eco-views", " && ".join(
             f"make --no-print-directory views check-views VIEWS_LAYOUT_DIR=build/eco/{name}/layout"
             f" VIEWS_DIR=build/views/eco_{name}{untimed}" for name, untimed in (
