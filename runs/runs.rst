@@ -299,6 +299,50 @@ or macros.
      - 36,412 to 37,083
      - 6,398.5 to 6,437.3
      - r023_release
+   * - R024
+     - 3c3489c and 3ab1562, four-row derivative
+     - placement, then detailed route
+     - -6.3 (scan flops, ideal clocks)
+     - -6.3
+     - not timed
+     - 6
+     - 1,496 before the macro rule, 0 after
+     - 22,942
+     - 4,115.5
+     - r024_four_row_floorplan
+   * - R025
+     - c56284e, four-row derivative
+     - GDS, full sign-off
+     - +81.2
+     - 0
+     - +6.8 (FF)
+     - not recorded
+     - 0
+     - not counted
+     - 4,383.7
+     - r025_four_row_first_signoff
+   * - R026
+     - ad167e2, four-row derivative, setup and hold repaired apart
+     - GDS, full sign-off
+     - +111.4
+     - 0
+     - +5.9 (FF)
+     - 5
+     - 0
+     - 25,253
+     - 4,416.3
+     - r026_four_row_hold_repair
+   * - R027
+     - ad167e2 with hold margins of 20 and 100 ps, four-row derivative
+     - GDS, sign-off's timing and clocks
+     - +133.3
+     - 0
+     - +14.1 (FF)
+     - not recorded
+     - 0
+     - not counted
+     - not counted
+     - r027_four_row_hold_margins
 
 From R005 on, timing is sign-off's on the extracted layout and DRC is the
 count of markers of sign-off's routing check; cells and area are sign-off's
@@ -309,7 +353,8 @@ count of global-route edges over their adjusted capacity after the last
 repair. The ECO runs route only the changed nets, with no global route of the
 whole block.
 
-R015, R016 and R019 are not runs of the flow: R019 records the directed case
+R028 is not a run of the flow either: it records the GDS merge that runs
+only when its inputs change (runs/r028_gds_merge.rst). R015, R016 and R019 are not runs of the flow: R019 records the directed case
 of DR-14 in the ECO (b) bench (runs/r019_dr14_overrun_alias.rst), R015 the revisions' benches
 at the release bars (runs/r015_revision_benches.rst), and R016 the
 comparison of each corner's timing view with flat timing of the block
