@@ -165,8 +165,8 @@ returns `egr_rdata` = 0.
 Sketch function
 ---------------
 
-The sketch has `NUM_ROWS` rows (6 in this revision) of 512 cells. A cell is
-64 bits wide:
+The sketch has `NUM_ROWS` rows (6 in the base and its revisions, 4 in the
+four-row derivative) of 512 cells. A cell is 64 bits wide:
 
 .. list-table::
    :header-rows: 1
@@ -762,3 +762,52 @@ register is a spare scan flop of the base that keeps its spare name
 (`spare_decoder_sdfhx1_0`), and it sits in scan chain 6 ahead of
 `u_egress.egr_rdata_q[17]`, so that chain 6 holds 1300 flops. The Astern-CMS design
 specification, ECO readiness, lists the spares and masks that the change uses.
+
+Four-row derivative
+-------------------
+
+The four-row derivative is the base at four rows, for a lower-cost part.
+Everything that the sections before Revisions state holds for it with
+`NUM_ROWS` at 4, and its ports, clocks, resets, test mode, packet formats and
+ordering rules are those of the base. Neither revision is part of it.
+`ing_mirror` is not read, and STATUS bit 0 is reserved.
+
+The estimate is the smallest window count over rows 0 to 3. The minimum is
+found in the same two pipeline stages as at six rows (Astern-CMS design
+specification, Four-row derivative), so the latency stays 9 cycles, and
+`egr_heavy` is compared with the threshold in force for the packet as in the
+base.
+
+The register map differs from the base's only in the ID value and the hash
+words of rows 4 and 5, which the derivative does not decode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 30 38
+
+   * - Address
+     - Name
+     - Base, six rows
+     - Four-row derivative
+   * - 0x00
+     - ID
+     - 0x434D5306, row count 6 in bits 7:0
+     - 0x434D5304, row count 4 in bits 7:0
+   * - 0x20 + 0x20 r + w, r = 0 to 3
+     - HASH r.w
+     - RW, word w of row r's matrix
+     - As in the base, with the same reset values
+   * - 0xA0 to 0xBA
+     - HASH 4.w
+     - RW, word w of row 4's matrix
+     - Unmapped, reads 0 and ignores writes
+   * - 0xC0 to 0xDA
+     - HASH 5.w
+     - RW, word w of row 5's matrix
+     - Unmapped, reads 0 and ignores writes
+
+A write to an address of row 4 or 5 still returns its write data in
+`egr_rdata`, as every write does, and a write or read of one gives its result
+9 cycles after its sampling edge, like any other register packet. Software
+that reads the row count from ID and programs only rows 0 to `NUM_ROWS` - 1
+runs unchanged on both blocks.

@@ -10,10 +10,12 @@ the block in band. One packet is accepted in every core cycle, and its result
 leaves 9 cycles later.
 
 The block is one flat level, `astern_cms`, built in ASAP7 at 1.125 GHz
-(888 ps) with six rows of four SRAM macros. What is seen at the ports and
-registers is specified in the interface document (Astern-CMS interface). This
-document gives the function, the pipeline, the clocking and resets, the
-floorplan and the budgets behind it.
+(888 ps) with six rows of four SRAM macros. A derivative of the same RTL at
+four rows, `astern_cms_r4`, has 16 macros on an outline of its own (Four-row
+derivative). What is seen at the ports and registers is specified in the
+interface document (Astern-CMS interface). This document gives the function,
+the pipeline, the clocking and resets, the floorplan and the budgets behind
+it.
 
 Function
 --------
@@ -196,8 +198,8 @@ after global placement, and again by clock leaf once the tree is built: each
 chain takes every flop of a leaf in a row, nearest flop first, and the leaves
 in strips from south to north, so that a shift connection crosses from one
 leaf to another only 459 times in 9,083 and needs no hold buffer otherwise
-(run R009). The seven `core_clk` chains hold 1,298 or 1,299 flops each, and
-the `ref_clk` chain 3.
+(run R009). At six rows the seven `core_clk` chains hold 1,298 or 1,299
+flops each, and the `ref_clk` chain 3.
 
 Size
 ----
@@ -207,7 +209,9 @@ plan, and 4 to 6 are accepted with the same throughput. The first synthesis
 at five rows gave 25,388 cells (run R001), or 29,272 placed cells after global placement
 with scan flops, far below the planned 48,000. Six rows give 30,108 cells at
 synthesis (5,784 um2 with scan flops), the count nearest the plan, so
-`NUM_ROWS` is 6 and the block has 24 macros.
+`NUM_ROWS` is 6 and the block has 24 macros. The top takes the row count from
+a configuration package, which holds 4 for the four-row derivative (Four-row
+derivative).
 
 The planned size is corrected to about 36,400 placed cells at six rows. The
 first estimate was made before the RTL and put about twice the logic into
@@ -274,7 +278,9 @@ is 27,278 um2, or 202.28 x 134.85 um at 1.5:1. On the site grid it is
 202.23 x 135.0 um (3,745 sites by 500 rows), at 45.96% and 1.498:1. The die
 adds a margin of about 1 um west and east and 2 um south and north for the
 pins, and is 204.39 x 139.32 um. The frozen RTL synthesizes to 5,821.2 um2
-with scan flops, which puts the same core at 46.02%.
+with scan flops, which puts the same core at 46.02%. The four-row derivative
+derives its outline and floorplan in the same way from the four-row netlist
+(Four-row derivative).
 
 The macros form one tile per row along the south edge, in row order from west
 to east. A tile has two columns of two macros. The west column is mirrored so
@@ -309,8 +315,9 @@ Pins
 ~~~~
 
 The ingress and egress buses sit in the middle 150 um of the north edge on
-M5, spread evenly from x = 27.2 um to x = 177.2 um of the 204.4 um die, in the
-spine's bit order from west to east:
+M5, spread evenly from x = 27.2 um to x = 177.2 um of the 204.4 um die (the
+middle 130 um in the four-row derivative), in the spine's bit order from west
+to east:
 
 .. list-table::
    :header-rows: 1
@@ -324,7 +331,7 @@ spine's bit order from west to east:
      - `ing_handle[i]`, `egr_handle[i]` for i = 0 to 15, each handle bit beside
        its egress twin
    * - 3
-     - the ingress fields `ing_type[0..1]`, `ing_mirror`, `ing_key[0..95]`
+     - the ingress fields `ing_type[0..1]`, `ing_mirror`, `ing_key[0..46]`
        alternating one for one with the egress fields `egr_heavy`,
        `egr_estimate[0..16]`, `egr_rdata[0..31]`
    * - 4
@@ -379,10 +386,11 @@ With straps of 1.6 um at a 25 um pitch on M7 to M9, run R006 dropped 9.4%.
 The drop analysis takes current in only at a node of the grid, so each feed
 point lies where an M9 strap crosses an M8 strap of its own net. VDD is fed at
 x = 18.08 + 48i um and y = 19.16 + 48j um, VSS at x = 45.08 + 48i um and
-y = 22.16 + 48j um, for i = 0 to 3 and j = 0 to 2. Each rail has 12 points
-48 um apart, and the VSS array is offset from the VDD array by 27 um, about
-half a pitch, along the rows of points. Both rails then have two rows of
-points over the macro tiles, which draw most of the power.
+y = 22.16 + 48j um, for i = 0 to 3 and j = 0 to 2 on the base's outline.
+Each rail has 12 points 48 um apart, and the VSS array is offset from the
+VDD array by 27 um, about half a pitch, along the rows of points. Both rails
+then have two rows of points over the macro tiles, which draw most of the
+power.
 
 Clock tree
 ----------
@@ -473,7 +481,9 @@ gave is held with it: a die of 204.39 x 139.32 um and a core of
 202.23 x 135.0 um, at 1.498:1. Coverage of the bench's runs is part of CI
 from then on. A later change of the RTL needs a reason from a report, a
 review or a failing test, and the two ECOs are scripts on the routed base
-database with their RTL changes as patches.
+database with their RTL changes as patches. The one change since the freeze
+moves the row count into a configuration package for the four-row derivative
+(Four-row derivative).
 
 ECO readiness
 -------------
@@ -676,3 +686,346 @@ R023). Its bench at 796 ps catches 28 of 30 mutants, as the base's does, but
 reset is caught at 888 ps only by the random run with seed 2, which draws
 other resets and packets at 796 ps. The bench is locked, so the gap is listed
 as a weakness of the grade's verification.
+
+Four-row derivative
+-------------------
+
+The four-row derivative, `astern_cms_r4`, is the block for the switch's
+lower-cost part. It is the frozen RTL at four rows, the smallest count that
+the requirements accept, with 16 macros, and its top module is still
+`astern_cms`. It has the base function, and ECO (a) and ECO (b) are not part
+of it. Everything at the boundary stays as in the base: the ports and their
+names, the spine's pin order on the north edge, the clocks, resets and scan
+pins on the west edge, the `func` and `shift` modes, 1.125 GHz, the latency of
+9 cycles and one packet per cycle. Every target of item 4 of the requirements
+holds for it, and its outline follows from 46% at about 1.5:1 on the four-row
+netlist, as the base's does. What it shows at its ports and registers is given
+in the Astern-CMS interface, Four-row derivative.
+
+Row count
+~~~~~~~~~
+
+The top's `NUM_ROWS` parameter defaults to `NUM_ROWS` of the package
+`cms_config_pkg`. The package in rtl/ holds 6, and the design files of the
+base, its revisions and the speed grade list it. The package in rtl/r4/ holds
+4, and the derivative's design file lists it instead. Every other source file
+is shared. The testbench instantiates `astern_cms` and overrides no parameter,
+and the sign-off command's design file can only choose files, so a package
+chosen by the file list sets the row count for every tool without a define.
+
+This is the only change of the RTL since the freeze. With it the base's
+synthesized netlist is byte-equal to that of release 1.2, and
+`make check-rows-equiv` checks the new RTL at six rows against the RTL of
+release 1.2 with the equivalence checker.
+
+At four rows `cms_min` forms two candidates in S8, the smaller window sum of
+rows 0 and 1 and that of rows 2 and 3, each in a register. S9 selects the
+smaller candidate as the estimate and compares both candidates with its copy
+of the threshold, and the packet is heavy when neither is below it. S8 and S9
+stay one register stage each, so the latency stays 9 cycles. The decoder maps
+only the hash words of rows 0 to 3.
+
+Size and outline
+~~~~~~~~~~~~~~~~
+
+The first synthesis at four rows, with the base's script, gives the figures
+below (run R024). The estimate from the five- and six-row syntheses was about
+21,000 cells and 4,020 um2 with scan flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Four rows
+     - Six rows, base
+   * - Cells at synthesis
+     - 20,273
+     - 30,452
+   * - Registers among them
+     - 6,295
+     - 9,096
+   * - Cell area with scan flops
+     - 3,920.6 um2
+     - 5,821.2 um2
+   * - Macros, area in the LEF
+     - 16, 4,494.3 um2
+     - 24, 6,741.5 um2
+
+The cells take 3,462.0 um2 before the scan swap. The core at 46% is
+(3,920.6 + 4,494.3) / 0.46 = 18,293 um2, or 165.65 x 110.43 um at 1.5:1. On
+the site grid of 0.054 x 0.27 um it is 3,075 sites by 408 rows, or
+166.05 x 110.16 um, at 46.00% and 1.507:1. The die keeps the base's margins of
+1.08 um west and east and 2.16 um south and north, and is 168.21 x 114.48 um,
+or 19,256.7 um2. The estimate before synthesis was a core of 166.6 x 111.1 um
+and a die of 168.8 x 115.4 um (19,480 um2).
+
+Floorplan
+~~~~~~~~~
+
+The macros form the base's tiles, four of them along the south edge in row
+order from west to east, each with the west column mirrored and the row's
+engine in the channel between the columns. With channels of 20.0 um a tile is
+36.72 um wide, and the tile pitch with the 2 um gaps is 38.72 um. The core
+would hold channels of up to 22.79 um. Each row's engine is fenced in its
+channel, where the engine's 218 um2 fill 16% of the fence's 1,362.5 um2. A
+tile is 68.16 um tall. The lower macros of its columns (banks 0 and 2) stand
+at y = 2.16 um, and the upper ones (banks 1 and 3) 34.56 um higher, at
+y = 36.72 um, which leaves 0.96 um between the two. The columns stand at the
+following x positions (lower-left corners):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 25 25 40
+
+   * - Row
+     - West column, FN (um)
+     - East column, N (um)
+     - Move by the macro rule
+   * - 0
+     - 7.668
+     - 36.018
+     - none
+   * - 1
+     - 46.224
+     - 74.574
+     - 3 sites west
+   * - 2
+     - 85.104
+     - 113.454
+     - none
+   * - 3
+     - 123.876
+     - 152.226
+     - 1 site east
+
+The base moves a column by one site when an M3 track crosses its pin edge
+together with an M5 track over the pins or in the 24 nm before the macro's M4
+supply stripes (Floorplan). At four rows the first detailed route left 1,496
+faults, most of them on M4, beside the west column of row 1 and the east
+column of row 3, where signal wires on M4 stood between the pins and the
+stripes (run R024). These two were the only columns of the 20 placed at four
+and six rows with an M5 track over the outer half of the pin edge, 6 and 8 nm
+inside the macro's side. The macro placement therefore also counts such a
+track as a blocked edge, and moves a whole tile by two or three sites when no
+shift of one site clears both of its columns. Row 1 moved 3 sites west and row
+3 one site east, and the route then ended with no fault. The base's twelve
+columns keep their places, and the rebuilt base database is byte-equal to that
+of release 1.2 (run R024). The tile row is 152.9 um long, 6.6 um from the west
+edge of the core and 6.5 um from its east edge.
+
+The north band above the tiles is 110.16 - 68.16 = 42.0 um deep. Its lower
+33.0 um holds each row's hash above its tile, in a band of 1,211.4 um2 that
+the hash's 609.9 um2 fill to 50%, as in the base. The top strip of 9.0 um
+under the pins holds the ingress and egress registers and the control. The
+decoder, registers, epoch manager, sweeper and minimum are neither fenced nor
+bound, and the placer puts them by their connections.
+
+The 184 bus pins sit in the middle 130 um of the 168.21 um north edge, from
+x = 19.1 um to x = 149.1 um, about 0.71 um apart where the base's are 0.82 um
+apart, in the base's order. The west pins are those of the base, 2 um apart
+around mid-height with the clocks in the middle.
+
+Congestion and placed timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The engines fill only 16% of their channels, so the channels could also take
+the control units, the minimum or the lower part of each hash if the north
+band congested. The choice was left to the congestion map and the placed
+timing. The map of the placement with the macro rule
+(doc/images/astern_cms_r4_congestion.png, made by `make r4-congestion-map`,
+run R024) shows the share of each global routing cell's free tracks that the
+wires take. The global route uses 23.29% of the tracks, with 6 tracks of
+overflow.
+
+.. image:: images/astern_cms_r4_congestion.png
+
+The fullest cells lie in the top strip between the hash bands and the pins,
+where the key fans out to the four hash bands and the results gather at the
+egress registers (up to 107% on M4), and over the outer macros of rows 0 and
+3 on M6 (133% over the west macro of row 0). No cell of the channels or the
+hash bands is over 100%. The floorplan is therefore kept. The channels hold
+only the engines, and the top strip, at 9 um, is the band to widen first if a
+later change crowds it.
+
+With the macro rule the placement meets setup at SS by +29.9 ps with ideal
+clocks before scan, and misses it by 6.3 ps on one endpoint once the scan
+flops are in (run R024). That is 0.7% of the period, within the 5% that
+placed timing may miss by before the clock tree is built. The floorplan check
+reads 47.7% after global placement of the kept layout (4,227.6 um2 of cells
+and 4,494.3 um2 of macros, run R026).
+
+Power, spare cells and scan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid has the base's layers, widths, pitches and vias, laid on the new
+outline, and each macro is taken at 1.5 mW. Each feed point again lies where
+an M9 strap crosses an M8 strap of its own net, 48 um from the next. VDD is
+fed at x = 12.08 + 48i um and y = 7.16 + 48j um for i = 0 to 3, and VSS at
+x = 39.08 + 48i um and y = 10.16 + 48j um for i = 0 to 2, with j = 0 to 2 for
+both. VDD thus has 12 points and VSS 9, since a fourth VSS column would fall
+at x = 183.08 um, beyond the die. The VDD array is centred on the die's width,
+VSS lies 27 um from VDD along the rows of points as in the base, and both
+rails have two rows of points over the tiles.
+
+Spare cells are placed as in the base, one set in each tile channel, one near
+the decoder and one near the sweeper, which gives 78 spare cells in six
+places. The scan ports and the base's eight chains stay, seven on `core_clk`
+and one on `ref_clk`, stitched in the same way. Six of the `core_clk` chains
+hold 898 flops and one 899, and the `ref_clk` chain 3 (run R026). The trace
+of a chain after the tree stops at its scan-out buffer, because the
+`ref_clk` chain, which ends on the tick toggle, was otherwise traced on
+through an inverter into the synchronizer's first stage (run R024). The
+base's tree is byte-equal with that change.
+
+Clock tree
+~~~~~~~~~~
+
+The clock tree has the base's structure, with the 32 clock gates of the macro
+ports on branches of their own and the base's aim and bounds, and the clock
+check holds the derivative to the base's window of 40 to 60 ps of macro clock
+lead at SS and at least 25 ps at FF.
+
+The derivative's tree reaches its flops 319.0 ps after the clock pin at SS
+on average (`make r4-check-clock`, run R026), where the base's reaches them
+at 273.3 ps (`make check-clock`, run R011).
+Of the nets of the upper tree only the root is early enough to feed a row's
+macro branch (run R025). Row 3, at the east end 95 um from the root's nearest
+load, took the root net through two repeaters. The trim then added two delay
+buffers of BUFx4, each of which takes about 15 ps of lead at SS but only 7 ps
+at FF, and stopped once the SS bound was met, so the clock check failed at FF
+with 23.5 ps of lead on row 3 (run R025). A row that ends short of its bounds
+with delay buffers now tries them in five sizes with every pair of row buffer
+and last repeater. Row 3 took BUFx6f in three delay buffers. The base's rows
+all meet their bounds without this step, and the base's tree database is
+byte-equal to that of release 1.2 (run R025).
+
+On the kept layout the macro clock pins lead the mean flop as follows
+(`make r4-check-clock`, run R026):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Row
+     - Lead at SS (ps)
+     - Lead at FF (ps)
+   * - 0
+     - 46.8 to 50.8
+     - 25.2 to 29.5
+   * - 1
+     - 54.2 to 57.2
+     - 32.0 to 34.5
+   * - 2
+     - 44.3 to 47.3
+     - 25.5 to 29.0
+   * - 3
+     - 53.6 to 56.6
+     - 25.3 to 28.7
+
+Row 0 keeps 0.2 ps above the floor at FF, and row 1 stays 2.8 ps inside the
+bound at SS. From the trim's estimate to extraction the lead of a row moves by
+up to 5 ps either way (rows 0 and 2 lose about 3 ps at FF, rows 1 and 3 gain 2
+to 4 ps), which the trim cannot see (run R026).
+
+Repair
+~~~~~~
+
+The base repairs setup and hold in one call with no setup margin, so its hold
+pass may delay a shared driver as long as the paths behind it keep zero
+slack. On the derivative's first routed layout this left +6.8 ps of hold at
+FF on an ingress port, and 9 of the worst setup paths of the 20 worst
+endpoints passed a hold buffer. All nine lay on the window sums, through
+buffers on `result_q` outputs ahead of the repeater that feeds the macros'
+write data, where only the macro pins need the delay (run R025).
+
+The derivative therefore repairs setup first and hold apart, after the tree
+and again before the global route's own repair. The hold pass keeps 60 ps of
+setup slack and has a hold margin of 15 ps, as the speed grade has (run
+R026). The base and the speed grade keep their repair. The setup repair
+leaves the window sums 78.5 ps of slack after the tree, above the hold pass's
+60 ps, so the hold pass may still delay a result bit ahead of its repeater.
+Eight of the 20 paths pass a hold buffer, and after routing each keeps 111 ps
+or more. A hold pass keeping 100 ps of setup slack, with a hold margin of
+20 ps, brought that count to 5 and hold at FF to +14.1 ps. It added 1,957
+hold buffers, however, and the macro clock lead of row 2 fell to 24.7 ps at
+FF, under the floor, so those margins were not kept (run R027).
+
+Sign-off
+~~~~~~~~
+
+The derivative's sign-off configuration, signoff/astern_cms_r4.toml, names its
+design file, its layout files and its feed points, and includes its locked
+limits, signoff/astern_cms_r4.limits.toml. These are the base's clocks, modes,
+port budgets, IR drop limit, top routing layer, macro power and goals of 1000
+results per 1000 cycles and a latency of at most 10 cycles, with two limits
+that differ. The cell ceiling is 51,400, twice the estimate of 25,700 placed
+cells, and the die area has a goal of at most 19,900 um2, about 2% above the
+estimate of 19,480 um2.
+
+The bench is the locked base bench, whose model takes the row count from the
+ID register. The base, its three revisions and the speed grade keep their
+settings, and the derivative's changes of the shared scripts leave the base's
+layout byte-equal to that of release 1.2 (runs R024 and R025).
+
+Results
+~~~~~~~
+
+The layout of run R026 is kept for the release, and a clean rebuild gives
+the same database. Its sign-off passes every check but the record of
+figures, which only a run with `--record` writes, and the project's own
+checks pass on it (run R026). The release runs are recorded in run R029.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Base, six rows
+     - Four-row derivative
+   * - Setup at SS
+     - +52.8 ps
+     - +111.4 ps
+   * - Hold at FF
+     - +9.8 ps
+     - +5.9 ps
+   * - Placed cells, hold buffers among them
+     - 36,412, 1,321
+     - 25,253, 1,572
+   * - Macro clock lead at SS and FF
+     - 47.9 to 57.4 ps, 27.1 to 32.3 ps
+     - 44.3 to 57.2 ps, 25.2 to 34.5 ps
+   * - Power on the bench workload at TT
+     - 95.5 mW
+     - 64.49 mW
+   * - IR drop, VDD and VSS
+     - 1.68%, 1.73%
+     - 1.26%, 1.31%
+
+The base's figures are those of run R011. The derivative's setup is +272.9 ps
+at TT and +326.5 ps at FF, and its hold +18.1 ps at TT and +31.2 ps at SS. The
+worst setup path runs from `g_row[1].u_row.result_q[0]` to the row's
+`sum_q[15]`, and the worst hold path from `ing_key[38]` into
+`u_ingress.key_q[38]`, after two hold buffers. Of the hold buffers, 403 lie on
+shift paths, 308 on macro inputs, 1 on an output and 860 elsewhere. Sign-off
+counts 20,263 cells, buffers and ties aside, far under the ceiling of 51,400,
+and the placed cells, with 4,416.3 um2, stay under the estimate of 25,700.
+The SLVT share is 2.78%. Of the 64.49 mW, 49.07 mW are the
+macros with the 1.5 mW a macro of the locked limits, and the power and the
+drop rest on the macro's typical view, so they are estimates. The routed
+layout has no fault, DRC finds none on the 41 of the die's 204 windows that
+the command draws, and LVS and the equivalence check pass.
+
+The bench passes its 15 items at four rows, with 1000 results per 1000
+cycles on the workload and a latency of 9 on every result. It catches 28 of
+30 mutants and 19 of 20 control mutants, and covers 241 of 241 lines and 83
+of 83 branches. The shift simulation passes every chain, and the chain check
+passes (run R026).
+
+The derivative keeps four weaknesses. The macro clock lead is 0.2 ps above
+the floor at FF and 2.8 ps inside the bound at SS, and the trim cannot see
+the shifts of up to 5 ps per row from its estimate to extraction. Hold at FF
+is +5.9 ps on an ingress port, of which flat timing at a top may take 4 to
+6 ps (Astern-CMS integration notes, Four-row derivative). One control mutant
+survives at four rows (Astern-CMS testbench, Open items). Eight of the 20
+worst setup paths pass a hold buffer, with 111 ps of slack or more.
