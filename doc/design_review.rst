@@ -313,3 +313,53 @@ synthesis before placement.
        compare (137.1 ps).
      - None.
      - Setup slack at SS on each ECO's routed database in its sign-off.
+
+Four-row derivative
+-------------------
+
+The four-row derivative (Astern-CMS design specification, Four-row
+derivative) was reviewed by reading, against the requirements and the
+measured base, for faults against the budgets. The outline, tile row, hash
+and control fill, pin pitch, feed points, IR drop, macro clock lead, chain
+lengths, die goal and latency were found sound with the figures of the plan.
+The two findings lie in the cell ceiling and the depth of the north band.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 20 9 25 20 20
+
+   * - Id
+     - Finding
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-18
+     - The cell ceiling was not twice the estimate.
+     - minor
+     - The estimate is 25,700 placed cells at four rows, so twice it is
+       51,400, and the limit read 52,000.
+     - The derivative's locked limits set the ceiling to 51,400.
+     - Sign-off's `size` check on the derivative's release run, which counts
+       20,263 cells, buffers and ties aside, against the 51,400 of the locked
+       limits, from which it allows up to 77,100 (run record R029).
+   * - DR-19
+     - The north band was counted too deep.
+     - minor
+     - A tile is 68.16 um tall, two macros of 33.6 um and the 0.96 um
+       between them, as in the base (135.0 - 68.16 = 66.8 um). The
+       derivative's band was counted from the 67.2 um of the macros alone.
+       At the estimated core height of 111.1 um it is 42.9 um deep, so hash
+       bands of 33.6 um at the base's fill and a top strip of 10 um overrun
+       it by 0.7 um.
+     - Hash bands of 33.0 um, which each row's hash of 609.9 um2 fills to
+       50%, and a top strip of 9.0 um, in the band of
+       110.16 - 68.16 = 42.0 um on the site grid.
+     - The derivative's floorplan check (`make r4-check-floorplan`: outline,
+       utilization, aspect, tile row and channels, a hash band for each row,
+       pins in the middle 130 um), and the congestion map of its placement
+       (run R024: 23.29% of tracks used, 6 tracks of overflow, no cell of the
+       channels or hash bands over 100%, the fullest in the top strip and
+       over the outer macros on M6). The check finds each hash band but does
+       not measure its depth or the top strip, which the congestion map
+       covers.
