@@ -18,7 +18,9 @@ grid and clock buffers are those of the base, so the outline, the pin table,
 the grid and the feed points below hold for every revision. The ID register
 is the same in all four, so the revision of an instance is known only from
 the views that it was built from. A speed grade of the base for 1.25 GHz is
-built from the same RTL on the same outline and pins (Speed grade below).
+built from the same RTL on the same outline and pins (Speed grade below). A
+four-row derivative of the same RTL, with 16 macros, has an outline, pins and
+grid of its own (Four-row derivative below).
 
 Outline
 -------
@@ -842,11 +844,221 @@ port (`make s1250-check-views`). The worst hold path at FF is a write data
 input of a macro at +9.3 ps, which leaves 3.3 to 5.3 ps for flat timing at
 the top (Hold margin for flat timing).
 
+Four-row derivative
+-------------------
+
+The four-row derivative, `astern_cms_r4`, is the frozen RTL at four rows for
+the switch's lower-cost part (Astern-CMS design specification, Four-row
+derivative). It has 16 macros, and its top module is still `astern_cms`. The
+ports and their names, the spine's order of the north pins, the order and
+layer of the west pins, the `func` and `shift` modes, the clocks and their
+periods, the resets' minimum lengths, the port budgets and the latency of 9
+cycles at one packet per cycle are those of the base, and the base's tables of
+clock periods, resets and port budgets hold for it. Neither revision is part
+of it, so `ing_mirror` is not read, and its ID register reads a row count of 4
+(Astern-CMS interface, Four-row derivative). What differs for the top is the
+outline and everything placed on it, the clock arrivals and the timing that
+the layout gives. The figures are those of run R026, whose layout is kept for
+the release.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The die runs from (0, 0) to (168.21, 114.48) um and the core from
+(1.08, 2.16) to (167.13, 112.32) um, with the base's margins. The core holds
+408 rows of 3,075 sites. The 16 macros stand along the south edge, and the
+LEF abstract blocks M1 to M9 over the whole die, as the base's does.
+
+The 184 north pins are on M5 at the die edge (y = 114.396 to 114.48 um) in
+the base's order, spread over the middle 130 um of the shorter edge. The 22
+west pins are on M4 in the base's order and 2 um apart, around mid-height of
+the 114.48 um die. The spans of the base's pin table therefore do not apply
+on either edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - Base
+     - Four-row derivative
+   * - North edge
+     - 204.39 um
+     - 168.21 um
+   * - Span of the bus pins
+     - middle 150 um
+     - middle 130 um
+   * - First pin, `ing_valid`
+     - x = 27.180 um
+     - x = 19.1 um
+   * - Last pin, `ing_key[95]`
+     - x = 177.180 um
+     - x = 149.1 um
+   * - Pin spacing
+     - 0.816 or 0.864 um
+     - 0.710 um on average
+   * - West pins
+     - 2 um apart around y = 69.66 um
+     - 2 um apart around y = 57.24 um
+
+The position of any other pin must be taken from the derivative's LEF
+abstract.
+
+Power grid
+~~~~~~~~~~
+
+The grid has the base's layers, widths and pitches (Power grid and routing
+over the block), laid on the derivative's outline, and the block's supply
+pins are again its M9 straps. Each feed point lies where an M9 strap crosses
+an M8 strap of its own net. A rail's points are every combination of its x
+and y values, 48 um apart, and the VSS array lies 27 um from the VDD array
+along the rows of points. VSS has only three columns, since a fourth would
+lie beyond the die.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 38 38
+
+   * - Rail
+     - Points
+     - Feed points x (um)
+     - Feed points y (um)
+   * - VDD
+     - 12
+     - 12.08, 60.08, 108.08, 156.08
+     - 7.16, 55.16, 103.16
+   * - VSS
+     - 9
+     - 39.08, 87.08, 135.08
+     - 10.16, 58.16, 106.16
+
+The drop given below holds only if the top feeds the block at these points
+or at more points of the same straps, and it is the block's share of the
+chip's budget per rail, as for the base.
+
+Clocks and port budgets
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's tree reaches its registers later than the base's. Sign-off
+puts the mean `core_clk` arrival at 316.0 ps at SS, 235.9 ps at TT and
+191.7 ps at FF, with 38.0 ps of skew and a clock slew of at most 42.7 ps at
+TT (run R026). The 32 macro clock pins lead the mean flop by 44.3 to 57.2 ps
+at SS and 25.2 to 34.5 ps at FF (`make r4-check-clock`), inside the window
+of 40 to 60 ps at SS and at least 25 ps at FF (Astern-CMS design
+specification, Clock tree). The port registers on `core_clk` lie within
+18.8 ps of the mean arrival at SS, under sign-off's bound of 44.4 ps.
+
+The budgets are the base's and count from the mean arrival at the registers
+(Port budgets). The derivative's integration SDC is the base's text with the
+arrivals that `make r4-views` measures on the derivative's layout:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 18 27 27
+
+   * - Corner
+     - `core_clk` early / late (ps)
+     - `ref_clk` early / late (ps)
+     - Ingress input delay max / min (ps)
+     - Egress output delay max / min (ps)
+   * - SS
+     - 292.3 / 345.7
+     - 28.9 / 35.1
+     - 745.7 / 292.3
+     - 62.7 / -345.7
+   * - TT
+     - 218.4 / 256.8
+     - 20.7 / 24.8
+     - 656.8 / 218.4
+     - 136.6 / -256.8
+   * - FF
+     - 177.6 / 207.7
+     - 15.9 / 18.8
+     - 607.7 / 177.6
+     - 177.4 / -207.7
+
+The midpoints of the `core_clk` figures, 319.0, 237.6 and 192.7 ps, lie 1.0
+to 3.0 ps after sign-off's mean arrivals, and they are the arrivals from
+which the SDC's port delays count. Against the base, a top's clock must
+reach its own port registers about 46 ps later at SS, 34 ps at TT and 27 ps
+at FF to meet the derivative's arrivals, or the top carries the difference
+in its budgets.
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Base
+     - Four-row derivative
+   * - Die
+     - 204.39 x 139.32 um
+     - 168.21 x 114.48 um
+   * - Core
+     - 202.23 x 135.0 um
+     - 166.05 x 110.16 um
+   * - `core_clk` period
+     - 888 ps (1.125 GHz)
+     - 888 ps (1.125 GHz)
+   * - Bound on the reset pins and the tick crossing
+     - 888 ps
+     - 888 ps
+   * - Ingress and egress budgets
+     - 400 ps in, 355 ps out
+     - 400 ps in, 355 ps out
+   * - Mean `core_clk` arrival at the registers under the integration SDC,
+       SS / TT / FF
+     - 273.3 / 203.7 / 165.7 ps
+     - 319.0 / 237.6 / 192.7 ps
+   * - Port registers from the mean arrival, SS
+     - within 9 ps
+     - within 18.8 ps
+   * - Macro clock pins ahead of the mean flop, SS / FF
+     - 47.9 to 57.4 / 27.1 to 32.3 ps
+     - 44.3 to 57.2 / 25.2 to 34.5 ps
+   * - Setup at SS, hold at FF (worst in the block)
+     - +52.8 ps, +9.8 ps
+     - +111.4 ps, +5.9 ps
+   * - Power on the bench workload at TT
+     - 95.5 mW
+     - 64.49 mW
+   * - Static IR drop, VDD / VSS
+     - 1.68% / 1.73% at 1.5 mW a macro
+     - 1.26% (8.83 mV) / 1.31% (9.18 mV) at 1.5 mW a macro
+
+Of the derivative's power, 49.07 mW are the 16 macros with the 1.5 mW a
+macro of the locked limits, and 3.02 mW the clock tree. The power and the
+drop rest on the macro's typical view and are estimates, as for the base.
+
+Six of the `core_clk` chains hold 898 flops and one 899, and the `ref_clk`
+chain 3 (run R026). As in the base, the parity of each chain must be taken
+from the chain trace of the derivative's routed netlist.
+
+Views and hold
+~~~~~~~~~~~~~~
+
+`make r4-views` writes the derivative's views into build/views/r4 under the
+base's file names, with the base's 206 signal pins in the LEF abstract. On
+the layout of run R026 they come within 1.15 ps of flat timing of the block
+at every port (`make r4-check-views`).
+
+The worst hold path of the block at FF is the ingress port `ing_key[38]` into
+`u_ingress.key_q[38]`, at +5.9 ps. Under the views the worst hold at a port
+is +6.5 ps, at `ing_key[39]` at FF. Flat timing at a top may read a block's
+hold 4 to 6 ps worse (Hold margin for flat timing), which leaves -0.1 to
++1.9 ps on that path, where the base leaves 3.8 to 5.8 ps. A top must
+therefore time the hold of the ingress ports at FF in flat timing with the
+derivative's netlist and SPEF, and not from the Liberty views alone.
+
 Rebuilding
 ----------
 
 The base layout is run R011's, built from commit 7199aed, and the ECO
-revisions start from its routed database.
+revisions start from its routed database. The four-row derivative's layout is
+run R026's, built from commit ad167e2.
 
 .. list-table::
    :header-rows: 1
@@ -871,6 +1083,9 @@ revisions start from its routed database.
    * - Speed grade at 1.25 GHz
      - `make s1250-gds`
      - signoff/astern_cms_s1250.toml
+   * - Four-row derivative
+     - `make r4-gds`
+     - signoff/astern_cms_r4.toml
 
 `make gds` rebuilds the routed base layout from the committed files and runs
 a stage again only when one of its inputs has changed. Each ECO target
@@ -886,6 +1101,13 @@ revision. The speed grade is the base flow with its own settings
 the base runs for it with the prefix `s1250-`: `make s1250-views` writes its
 views into build/views/s1250, and `make s1250-check-views` compares them with
 flat timing.
+The four-row derivative has its own design file (design_r4.json), settings
+(flow/r4/config.mk) and build folder (build/r4), and its sign-off
+configuration, signoff/astern_cms_r4.toml, includes its own locked limits.
+Every target of the base runs for it with the prefix `r4-`: `make r4-gds`
+builds its layout, `make r4-views` writes its views into build/views/r4, and
+`make r4-check-views` compares them with flat timing. `make signoff` also
+rebuilds the derivative, signs it off and writes its views.
 
 The metal-only revision rewires spare cells of the base (eco/a/metal) and
 changes no cell. Against the base GDS it changes the masks of M1 to M5 and
