@@ -69,7 +69,9 @@ byte-equal.
      - 0
 
 The placed timing with the macro rule is 0.7% of the period short, inside
-the 5% that the specification allows before the tree. The congestion map of
+the 5% that the specification allows before the tree. The placed layout is
+pictured in doc/images/astern_cms_r4_placed.png (`make r4-place`, drawn by
+flow/image.tcl). The congestion map of
 that placement (doc/images/astern_cms_r4_congestion.png, made by
 `make r4-congestion-map`) shows the share of each global routing cell's free
 tracks that the wires take. The fullest cells lie in the top strip between
