@@ -62,6 +62,21 @@ astern_cms_eco_b,setup_slack_ns,0.052766
 astern_cms_eco_b,synth_cells,30350
 astern_cms_eco_b,timed_endpoints,40894
 astern_cms_eco_b,wire_length_um,488212
+astern_cms_r4,bench_latency_cycles,9
+astern_cms_r4,bench_pkts_per_kcycle,1000
+astern_cms_r4,cell_area_um2,4416.33
+astern_cms_r4,core_area_um2,18292.1
+astern_cms_r4,die_area_um2,19256.7
+astern_cms_r4,excepted_endpoints,20
+astern_cms_r4,exceptions,10
+astern_cms_r4,hold_slack_ns,0.005943
+astern_cms_r4,max_delays_ns,0.888
+astern_cms_r4,period_ns,0.888
+astern_cms_r4,power_mw,64.4854
+astern_cms_r4,setup_slack_ns,0.111416
+astern_cms_r4,synth_cells,20273
+astern_cms_r4,timed_endpoints,28238
+astern_cms_r4,wire_length_um,358512
 astern_cms_s1250,bench_latency_cycles,9
 astern_cms_s1250,bench_pkts_per_kcycle,1000
 astern_cms_s1250,cell_area_um2,6437.35
