@@ -343,6 +343,18 @@ or macros.
      - not counted
      - not counted
      - r027_four_row_hold_margins
+   * - R029
+     - 24e76ab, base, three revisions, speed grade and four-row derivative
+     - clean rebuild, full sign-off and release runs of the six
+       configurations
+     - +52.8 (base), +35.7 (speed grade), +111.4 (derivative)
+     - 0
+     - +5.9 (FF, derivative)
+     - not run
+     - 0
+     - 25,253 to 37,083
+     - 4,416.3 to 6,437.3
+     - r029_release
 
 From R005 on, timing is sign-off's on the extracted layout and DRC is the
 count of markers of sign-off's routing check; cells and area are sign-off's
