@@ -1,7 +1,8 @@
 module cms_regs
   import cms_pkg::*;
 #(
-  parameter int NUM_ROWS = 5
+  parameter int NUM_ROWS = 5,
+  parameter bit GATE_MATRIX_DATA = cms_config_pkg::GATE_MATRIX_DATA
 ) (
   input  logic                                clk,
   input  logic                                rst_n,
@@ -46,7 +47,15 @@ module cms_regs
   assign hash_write = write_packet & hash_hit;
   assign hash_row = address[7:5] - 3'd1;
   assign hash_word = address[4:0];
-  assign hash_data = write_data;
+
+  // The matrix words' D pins follow the write data, which is also the key of every packet, so the low-power
+  // configuration holds their branch at zero except on a matrix write. The hash keys and the other registers
+  // keep the ungated data.
+  if (GATE_MATRIX_DATA) begin : g_matrix_data_gated
+    assign hash_data = write_data & {DATA_BITS{hash_write}};
+  end else begin : g_matrix_data
+    assign hash_data = write_data;
+  end
 
   // configuration words
   cms_clock_gate u_epoch_len_gate (
