@@ -336,6 +336,62 @@ check-hold-on-setup-fault:
 	grep -q "FLW-0125.* worst setup paths pass a hold buffer, more than 0" $(HOLD_FAULT_DIR)/bound.log
 	@echo "the report failed on another layout's parasitics, a missing layout and a bound of 0, as it must"
 
+# power of a signed-off layout by class of cell and by unit, from sign-off's table of instance power and the netlist
+# that it timed, added up to sign-off's figures, with the write-data cone of the hash matrix words. POWER_TABLE,
+# POWER_FIGURES and POWER_NETLIST point it at another build.
+POWER_NAME := $(basename $(notdir $(SIGNOFF_CONFIG)))
+POWER_TABLE ?= build/signoff/$(POWER_NAME)/power/instances.tsv
+POWER_FIGURES ?= build/signoff/$(POWER_NAME)/report.json
+POWER_NETLIST ?= build/signoff/$(POWER_NAME)/layout/final.v
+POWER_DIR ?= build/power/$(POWER_NAME)
+.PHONY: power-report power-report-fault
+power-report:
+	mkdir -p $(POWER_DIR)
+	python3 scripts/power_report.py $(POWER_TABLE) $(POWER_FIGURES) $(POWER_NETLIST) --config $(SIGNOFF_CONFIG) --cone \
+		--rst $(POWER_DIR)/power.rst --json $(POWER_DIR)/power.json > $(POWER_DIR)/power.txt \
+		|| (cat $(POWER_DIR)/power.txt; exit 1)
+	cat $(POWER_DIR)/power.txt
+
+# the report must fail on a missing, an empty and a cut table, a row of five columns, a word for a number, a row
+# short of the netlist, a missing report or power figure, and a total 0.02 mW off sign-off's
+POWER_FAULT_DIR := $(POWER_DIR)/faults
+POWER_FAULT = ! $(MAKE) --no-print-directory power-report POWER_DIR=$(POWER_FAULT_DIR)/$(1) $(2) \
+	> $(POWER_FAULT_DIR)/$(1).log 2>&1
+power-report-fault:
+	mkdir -p $(POWER_FAULT_DIR)
+	$(call POWER_FAULT,missing,POWER_TABLE=$(POWER_FAULT_DIR)/missing.tsv)
+	grep -q "^FAIL: .*missing.tsv does not exist" $(POWER_FAULT_DIR)/missing.log
+	: > $(POWER_FAULT_DIR)/zero.tsv
+	$(call POWER_FAULT,zero,POWER_TABLE=$(POWER_FAULT_DIR)/zero.tsv)
+	grep -q "^FAIL: .*zero.tsv is empty" $(POWER_FAULT_DIR)/zero.log
+	$(call POWER_FAULT,empty,POWER_TABLE=tests/cases/power_empty.tsv)
+	grep -q "^FAIL: tests/cases/power_empty.tsv holds no instance" $(POWER_FAULT_DIR)/empty.log
+	$(call POWER_FAULT,cut,POWER_TABLE=tests/cases/power_cut.tsv)
+	grep -q "^FAIL: tests/cases/power_cut.tsv: the last line is cut short" $(POWER_FAULT_DIR)/cut.log
+	head -c 3000000 $(POWER_TABLE) > $(POWER_FAULT_DIR)/cut.tsv
+	$(call POWER_FAULT,cut_real,POWER_TABLE=$(POWER_FAULT_DIR)/cut.tsv)
+	grep -q "^FAIL: .*cut.tsv: the last line is cut short" $(POWER_FAULT_DIR)/cut_real.log
+	$(call POWER_FAULT,columns,POWER_TABLE=tests/cases/power_columns.tsv)
+	grep -q "^FAIL: tests/cases/power_columns.tsv line 3: 5 columns, not 6" $(POWER_FAULT_DIR)/columns.log
+	$(call POWER_FAULT,not_number,POWER_TABLE=tests/cases/power_not_number.tsv)
+	grep -q "^FAIL: tests/cases/power_not_number.tsv line 3: '.*' is not a number" $(POWER_FAULT_DIR)/not_number.log
+	sed '$$d' $(POWER_TABLE) > $(POWER_FAULT_DIR)/short.tsv
+	$(call POWER_FAULT,short,POWER_TABLE=$(POWER_FAULT_DIR)/short.tsv)
+	grep -q "^FAIL: .*short.tsv and .* are not of one layout: 1 netlist instances are not in the table" \
+		$(POWER_FAULT_DIR)/short.log
+	$(call POWER_FAULT,no_report,POWER_FIGURES=$(POWER_FAULT_DIR)/missing.json)
+	grep -q "^FAIL: .*missing.json does not exist" $(POWER_FAULT_DIR)/no_report.log
+	$(call POWER_FAULT,no_figure,POWER_FIGURES=tests/cases/power_no_figure.json)
+	grep -q "^FAIL: tests/cases/power_no_figure.json has no figure power_mw" $(POWER_FAULT_DIR)/no_figure.log
+	python3 -c "import json, sys; report = json.load(open(sys.argv[1])); report['figures']['power_mw'] += 0.02; \
+		json.dump(report, open(sys.argv[2], 'w'))" $(POWER_FIGURES) $(POWER_FAULT_DIR)/off.json
+	$(call POWER_FAULT,off,POWER_FIGURES=$(POWER_FAULT_DIR)/off.json)
+	grep -q "^FAIL: power_mw: all classes add up to .* (-0.020, more than 0.01 mW)" $(POWER_FAULT_DIR)/off.log
+	test ! -e $(POWER_FAULT_DIR)/off/power.rst
+	rm -f $(POWER_FAULT_DIR)/zero.tsv $(POWER_FAULT_DIR)/cut.tsv $(POWER_FAULT_DIR)/short.tsv $(POWER_FAULT_DIR)/off.json
+	@echo "the power report failed on a missing, an empty and a cut table, a row of five columns, a word for a number,"
+	@echo "a row short of the netlist, a missing report and power figure, and a total 0.02 mW off, as it must"
+
 # four-row derivative
 # The derivative is the frozen RTL at four rows, set by its own configuration package, on an outline, floorplan
 # and grid of its own. Every target runs for it with the prefix r4-, for instance make r4-gds or make r4-check-clock.
