@@ -336,6 +336,38 @@ check-hold-on-setup-fault:
 	grep -q "FLW-0125.* worst setup paths pass a hold buffer, more than 0" $(HOLD_FAULT_DIR)/bound.log
 	@echo "the report failed on another layout's parasitics, a missing layout and a bound of 0, as it must"
 
+# core_clk tree of a routed layout: insertion delay at SS and FF on the parasitics that its own sign-off extracted,
+# cells from the port to each flop, clock buffers by size, upper tree and leaves, and clock gates
+TREE_NAME := $(basename $(notdir $(SIGNOFF_CONFIG)))
+TREE_ODB ?= $(FINAL_ODB)
+TREE_PARASITICS ?= build/signoff/$(TREE_NAME)/parasitics
+TREE_DIR ?= build/clock_trees/$(TREE_NAME)
+tree_corner = TREE_ODB=$(TREE_ODB) TREE_SPEF=$(TREE_PARASITICS)/$(1).spef FUNC_SDC=$(FUNC_SDC) CORNER=$(1) \
+	LIB_FILES="$(call corner_libs,$(1))" $(LAYOUT_SHELL) -threads 4 -exit flow/report_clock_tree.tcl \
+	> $(TREE_DIR)/$(1).log 2>&1 || (tail -5 $(TREE_DIR)/$(1).log; exit 1)
+.PHONY: report-clock-tree report-clock-tree-fault
+report-clock-tree:
+	mkdir -p $(TREE_DIR)
+	$(call tree_corner,SS)
+	$(call tree_corner,FF)
+	grep -h -E "^(TREE|INSERTION|LEVEL|TOP)" $(TREE_DIR)/SS.log $(TREE_DIR)/FF.log > $(TREE_DIR)/clock_tree.rpt
+	grep -q "^INSERTION SS" $(TREE_DIR)/clock_tree.rpt
+	grep -q "^INSERTION FF" $(TREE_DIR)/clock_tree.rpt
+	cat $(TREE_DIR)/clock_tree.rpt
+
+# the report must fail on missing parasitics and on those of another layout
+TREE_FAULT_DIR := $(TREE_DIR)/faults
+TREE_FAULT_PARASITICS ?= build/signoff/$(if $(filter astern_cms,$(TREE_NAME)),astern_cms_s1250,astern_cms)/parasitics
+report-clock-tree-fault:
+	mkdir -p $(TREE_FAULT_DIR)
+	! $(MAKE) --no-print-directory report-clock-tree TREE_PARASITICS=$(TREE_FAULT_DIR)/missing \
+		TREE_DIR=$(TREE_FAULT_DIR)/missing > $(TREE_FAULT_DIR)/missing.log 2>&1
+	grep -q "FLW-0140.*missing/SS.spef does not exist" $(TREE_FAULT_DIR)/missing/SS.log
+	! $(MAKE) --no-print-directory report-clock-tree TREE_PARASITICS=$(TREE_FAULT_PARASITICS) \
+		TREE_DIR=$(TREE_FAULT_DIR)/other > $(TREE_FAULT_DIR)/other.log 2>&1
+	grep -q "FLW-0142.* drivers are partly annotated" $(TREE_FAULT_DIR)/other/SS.log
+	@echo "the clock tree report failed on missing parasitics and on another layout's, as it must"
+
 # power of a signed-off layout by class of cell and by unit, from sign-off's table of instance power and the netlist
 # that it timed, added up to sign-off's figures, with the write-data cone of the hash matrix words. POWER_TABLE,
 # POWER_FIGURES and POWER_NETLIST point it at another build.
