@@ -107,3 +107,61 @@ is over 100%, so the floorplan is kept: the channels keep only the engines,
 and the top strip, at 9 um, is the band to widen first if a later change
 crowds it. The map reads M4 about 2% low beside the macros' pin edges, where
 the pins of unrouted nets count as blocked tracks.
+
+The placement went on to the clock tree with these 6 tracks of overflow,
+although the flow's global route stops on overflow. Each of the six is one
+wire more than the tracks that the router leaves free after its 25% layer
+adjustment, in one routing cell, and the router reports that every one of
+them still has free tracks. Its global route then ends without an error: a
+global route of a copy of the placed database, run without accepting
+congestion, ended normally with the same 6 tracks (2 on M6, 3 on M4 and 1 on
+M2). The placement report routes with congestion accepted and prints the
+figure only, so no step stopped on it. The cells are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place (um)
+     - Layer
+     - Wires on free tracks
+     - Nets
+   * - 15.4 to 16.0, 61.6 to 62.1
+     - M6
+     - 4 on 3
+     - three write-mask ties of the row 0 west macro (bank 1), a read
+       address repeater of row 0
+   * - 15.4 to 16.0, 62.7 to 63.3
+     - M6
+     - 7 on 6
+     - six write-mask ties of the same macro, a hash index bit of row 0
+   * - 119.7 to 120.3, 103.2 to 104.3 (two cells)
+     - M4
+     - 6 on 5, 7 on 6
+     - readback of the matrix words of rows 2 and 3 into the egress data
+       register, matrix write data, a key bit
+   * - 119.7 to 120.3, 109.4 to 110.0
+     - M4
+     - 7 on 6
+     - a key bit and a key repeater of 31 loads, the egress scan enable,
+       readback
+   * - 82.1 to 82.7, 107.7 to 108.3
+     - M2
+     - 7 on 6
+     - egress data, matrix word write enables, key repeaters
+
+Over the row 0 west macro the 64 ties of its write-mask pins stand in the
+margin west of it (x = 5.0 to 6.8 um), on the side away from its pins, so
+each tie's wire crosses the macro on M6 to the pin edge that faces the
+channel (net87 to wmask_in[22] runs on M6 from x = 7.6 to 16.1 um in the
+routed layout). Of the 1,024 mask ties, 350 stand in the two margins outside
+the tile row. Why the placement puts them there was not followed up. The
+other four cells lie in the top strip and at the top of row 2's hash band,
+where the key's fan-out, the matrix write data and the readback into the
+egress register cross the band from east to west. After the tree the flow's
+own global route ended with 11 and then 6 such tracks in R024's routed runs,
+and with 17, and 5 after the last repair, in the derivative's layout (run
+R026). All had free tracks, and detailed routing ended without a fault each
+time. The placed database of the release build is R024's: its inputs are
+those of commit 3ab1562 but for flow/r4/config.mk, whose later lines set
+only the repair margins and the tree and routing hooks (run R026), and its
+placement report repeats R024's, line for line.
