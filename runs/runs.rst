@@ -355,6 +355,18 @@ or macros.
      - 25,253 to 37,083
      - 4,416.3 to 6,437.3
      - r029_release
+   * - R030
+     - 24e76ab layouts of the base, the speed grade and the four-row
+       derivative
+     - clock trees measured on sign-off's parasitics, no new layout
+     - as R029
+     - as R029
+     - as R029
+     - not run
+     - as R029
+     - as R029
+     - as R029
+     - r030_clock_trees
 
 From R005 on, timing is sign-off's on the extracted layout and DRC is the
 count of markers of sign-off's routing check; cells and area are sign-off's
@@ -366,7 +378,8 @@ repair. The ECO runs route only the changed nets, with no global route of the
 whole block.
 
 R028 is not a run of the flow either: it records the GDS merge that runs
-only when its inputs change (runs/r028_gds_merge.rst). R015, R016 and R019 are not runs of the flow: R019 records the directed case
+only when its inputs change (runs/r028_gds_merge.rst). Nor is R030, which
+measures the clock trees of the released layouts (runs/r030_clock_trees.rst). R015, R016 and R019 are not runs of the flow: R019 records the directed case
 of DR-14 in the ECO (b) bench (runs/r019_dr14_overrun_alias.rst), R015 the revisions' benches
 at the release bars (runs/r015_revision_benches.rst), and R016 the
 comparison of each corner's timing view with flat timing of the block
