@@ -94,8 +94,41 @@ place: $(PLACED_DEF) $(PLACED_IMAGE) place-report
 	cat $(FLOW_DIR)/place/timing_summary.rpt
 
 FLOORPLAN_SETTINGS ?= flow/config.mk
+# the DEF whose outline, macro places, grid, rows and tracks a level must keep, empty for a floorplan of its own
+FLOORPLAN_REFERENCE ?=
 check-floorplan: $(PLACED_DEF)
-	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --settings $(FLOORPLAN_SETTINGS) --lef $(CELL_LEFS)
+	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --settings $(FLOORPLAN_SETTINGS) --lef $(CELL_LEFS) \
+		$(if $(FLOORPLAN_REFERENCE),--reference $(FLOORPLAN_REFERENCE))
+
+# the comparison must fail on a macro moved by one site (54 units) and on a VDD stripe moved by one M5 track
+# (48 units), and pass on the unchanged DEF and on one with a fill wire added to the grid
+FLOORPLAN_FAULT_DIR := $(FLOW_DIR)/place/reference_fault
+floorplan_against_reference = python3 scripts/check_floorplan.py --def $(FLOORPLAN_FAULT_DIR)/$(1).def \
+	--settings $(FLOORPLAN_SETTINGS) --lef $(CELL_LEFS) --reference $(or $(FLOORPLAN_REFERENCE),$(PLACED_DEF)) \
+	> $(FLOORPLAN_FAULT_DIR)/$(1).log 2>&1
+.PHONY: check-floorplan-reference-fault
+check-floorplan-reference-fault: $(PLACED_DEF)
+	mkdir -p $(FLOORPLAN_FAULT_DIR)
+	ln -sf $(abspath $(PLACED_DEF)) $(FLOORPLAN_FAULT_DIR)/unchanged.def
+	$(call floorplan_against_reference,unchanged)
+	grep -q "^FLOORPLAN CHECK PASS" $(FLOORPLAN_FAULT_DIR)/unchanged.log
+	awk '!added && $$1 == "NEW" { print "      NEW M3 34 + SHAPE FILLWIRE ( 1000 1000 ) ( 2000 1000 )"; added = 1 } 1' \
+		$(PLACED_DEF) > $(FLOORPLAN_FAULT_DIR)/fill_wire.def
+	$(call floorplan_against_reference,fill_wire)
+	grep -q "fill shapes left out 1 here" $(FLOORPLAN_FAULT_DIR)/fill_wire.log
+	awk '$$2 == "g_row\\[0\\].u_row.g_bank\\[0\\].u_bank.u_macro" { sub(/\( [0-9]+ /, "( " ($$7 + 54) " ") } 1' \
+		$(PLACED_DEF) > $(FLOORPLAN_FAULT_DIR)/macro_moved.def
+	! $(call floorplan_against_reference,macro_moved)
+	grep -q "^FAIL: macro g_row\[0\]\.u_row\.g_bank\[0\]\.u_bank\.u_macro is .*, the reference's is " \
+		$(FLOORPLAN_FAULT_DIR)/macro_moved.log
+	awk '!moved && $$1 == "NEW" && $$2 == "M5" && $$3 > 0 && $$6 == "STRIPE" { gsub("\\( " $$8 " ", "( " ($$8 + 48) " "); moved = 1 } 1' \
+		$(PLACED_DEF) > $(FLOORPLAN_FAULT_DIR)/stripe_moved.def
+	! $(call floorplan_against_reference,stripe_moved)
+	grep -q "^FAIL: grid VDD: M5 120 + SHAPE STRIPE .* is not in the reference$$" $(FLOORPLAN_FAULT_DIR)/stripe_moved.log
+	grep -q "^FAIL: grid VDD: the reference's M5 120 + SHAPE STRIPE .* is missing$$" $(FLOORPLAN_FAULT_DIR)/stripe_moved.log
+	rm -f $(FLOORPLAN_FAULT_DIR)/*.def
+	@echo "the comparison with the reference failed on a macro moved by one site and a grid stripe moved by one track,"
+	@echo "and passed on the unchanged DEF and on one with a fill wire, as it must"
 
 check-place: check-place-run
 

@@ -4,6 +4,7 @@ import argparse
 import os
 import re
 import sys
+from collections import Counter
 
 ASPECT = (1.40, 1.60)
 UTILIZATION = (44.0, 50.0)
@@ -15,6 +16,16 @@ TILE_GAP_UM = (1.5, 3.0)
 CLOCK_FROM_MIDDLE_UM = 5.0
 SIGNAL_LAYERS = [f"M{i}" for i in range(1, 8)]
 MACRO = "fakeregfile_128x64"
+# Fill wires are left out of the grid, since fill adds them after the grid is built, and so are a wire's status
+# word and the net's connections, which hold no metal. The grid generator's own DRCFILL patches are kept, and the
+# router adds no special wiring in this flow.
+GRID_NETS = ("VDD", "VSS")
+FILL_SHAPES = ("FILLWIRE", "FILLWIREOPC")
+WIRE_STATUS = ("ROUTED", "FIXED", "COVER", "SHIELD")
+DEF_SECTIONS = ("PROPERTYDEFINITIONS", "VIAS", "STYLES", "NONDEFAULTRULES", "REGIONS", "COMPONENTS", "PINS",
+                "PINPROPERTIES", "BLOCKAGES", "SLOTS", "FILLS", "SPECIALNETS", "NETS", "SCANCHAINS", "GROUPS")
+FRAME_SECTIONS = ("VIAS", "COMPONENTS", "SPECIALNETS")
+LISTED_DIFFERENCES = 5
 
 
 def read_settings(path, settings=None):
@@ -45,6 +56,258 @@ def read_lef_sizes(paths):
                 elif words[:1] == ["END"] and words[1:2] == [macro]:
                     macro = None
     return sizes
+
+
+def read_lef_blocks(paths):
+    blocks = set()
+    for path in paths:
+        macro = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if words[:1] == ["MACRO"]:
+                    macro = words[1]
+                elif macro and words[:2] == ["CLASS", "BLOCK"]:
+                    blocks.add(macro)
+    return blocks
+
+
+def resolve_points(tokens):
+    """Routing points with every '*' replaced by the coordinate of the point before."""
+    resolved = []
+    previous = None
+    index = 0
+    while index < len(tokens):
+        if tokens[index] != "(":
+            resolved.append(tokens[index])
+            index += 1
+            continue
+        close = tokens.index(")", index)
+        point = tokens[index + 1:close]
+        if previous is not None:
+            point = [previous[axis] if value == "*" and axis < 2 else value for axis, value in enumerate(point)]
+        if "*" in point[:2]:
+            raise ValueError(f"a point {' '.join(tokens[index:close + 1])} without one before it")
+        previous = point
+        resolved += ["("] + point + [")"]
+        index = close + 1
+    return resolved
+
+
+def grid_items(tokens):
+    """The shapes and vias of one special net, the net's other attributes, and the number of fill shapes."""
+    items = set()
+    attributes = set()
+    fill = 0
+    index = 2
+    while index < len(tokens) and tokens[index] == "(":
+        index = tokens.index(")", index) + 1
+    current = None
+    wiring = False
+
+    def finish():
+        nonlocal fill
+        if current is None:
+            return
+        if any(word == "SHAPE" and shape in FILL_SHAPES for word, shape in zip(current, current[1:])):
+            fill += 1
+        elif current[0] == "attribute":
+            attributes.add(" ".join(current[1:]))
+        else:
+            items.add(" ".join(resolve_points(current)))
+
+    while index < len(tokens):
+        token = tokens[index]
+        keyword = tokens[index + 1] if token == "+" and index + 1 < len(tokens) else None
+        if keyword in WIRE_STATUS:
+            finish()
+            current = [keyword] if keyword == "SHIELD" else []
+            wiring = True
+            index += 2
+        elif keyword in ("SHAPE", "STYLE", "MASK") and current is not None and current[:1] != ["attribute"]:
+            current += ["+", keyword]
+            index += 2
+        elif keyword in ("RECT", "POLYGON", "VIA"):
+            finish()
+            current = [keyword]
+            wiring = False
+            index += 2
+        elif keyword is not None:
+            finish()
+            current = ["attribute", keyword]
+            wiring = False
+            index += 2
+        elif token == "NEW" and wiring:
+            finish()
+            current = []
+            index += 1
+        elif current is None:
+            raise ValueError(f"special net {tokens[1]}: unparsed word {token}")
+        else:
+            current.append(token)
+            index += 1
+    finish()
+    return items, attributes, fill
+
+
+def read_frame(path, blocks):
+    """Units, die, rows, tracks, via definitions, block instances and the grid of a DEF, read as a stream."""
+    frame = {"units": None, "die": None, "rows": Counter(), "tracks": Counter(), "vias": {}, "macros": {},
+             "grid": {}, "attributes": {}, "fill": 0, "end": False}
+    section = None
+    statement = []
+
+    def take(words):
+        first = words[0]
+        if section is None:
+            if first == "UNITS":
+                frame["units"] = int(words[3])
+            elif first == "DIEAREA":
+                frame["die"] = " ".join(words[1:])
+            elif first == "ROW":
+                frame["rows"][" ".join(words[1:])] += 1
+            elif first == "TRACKS":
+                frame["tracks"][" ".join(words[1:])] += 1
+            return
+        if first != "-" or len(words) < 3:
+            raise ValueError(f"unparsed statement in {section}: {' '.join(words[:8])}")
+        if section == "VIAS":
+            frame["vias"][words[1]] = " ".join(words[2:])
+        elif section == "COMPONENTS" and words[2] in blocks:
+            status, location, halo = None, None, ""
+            for index, word in enumerate(words[:-1]):
+                if words[index - 1] != "+":
+                    continue
+                if word in ("PLACED", "FIXED", "COVER"):
+                    status = word
+                    location = (int(words[index + 2]), int(words[index + 3]), words[index + 5])
+                elif word == "UNPLACED":
+                    status = word
+                elif word == "HALO":
+                    end = words.index("+", index) if "+" in words[index:] else len(words)
+                    halo = " ".join(words[index + 1:end])
+            frame["macros"][words[1].replace("\\", "")] = (words[2], status, location, halo)
+        elif section == "SPECIALNETS" and words[1] in GRID_NETS:
+            items, attributes, fill = grid_items(words)
+            frame["grid"][words[1]] = items
+            frame["attributes"][words[1]] = attributes
+            frame["fill"] += fill
+
+    try:
+        with open(path) as handle:
+            for line in handle:
+                if section and section not in FRAME_SECTIONS:
+                    if line.startswith("END ") and line.split()[1:2] == [section]:
+                        section = None
+                    continue
+                words = line.split()
+                if not words:
+                    continue
+                if not statement:
+                    if section is None and words[0] in DEF_SECTIONS:
+                        section = words[0]
+                        continue
+                    if words[0] == "END":
+                        if words[1:2] == ["DESIGN"] and section is None:
+                            frame["end"] = True
+                            break
+                        if words[1:2] != [section]:
+                            raise ValueError(f"unexpected {' '.join(words)} in {section or 'the header'}")
+                        section = None
+                        continue
+                if ";" not in words:
+                    statement += words
+                    continue
+                for word in words:
+                    if word == ";":
+                        try:
+                            if statement:
+                                take(statement)
+                        except (IndexError, ValueError):
+                            raise ValueError(f"unparsed statement {' '.join(statement[:8])}") from None
+                        statement = []
+                    else:
+                        statement.append(word)
+        if statement or section or not frame["end"]:
+            raise ValueError(f"ends inside {section or 'a statement'}, before END DESIGN")
+    except ValueError as error:
+        raise ValueError(f"{path}: {error}") from None
+    return frame
+
+
+def compare_frames(frame, reference, path, reference_path):
+    findings = []
+
+    def listed(label, differences):
+        findings.extend(differences[:LISTED_DIFFERENCES])
+        if len(differences) > LISTED_DIFFERENCES:
+            findings.append(f"{label}: {len(differences)} differences in all, the first {LISTED_DIFFERENCES} above")
+
+    # things the comparison cannot do without
+    if frame["units"] != reference["units"]:
+        findings.append(f"{path} has {frame['units']} units a micron, the reference {reference['units']}")
+        return findings
+    for net in GRID_NETS:
+        if not reference["grid"].get(net):
+            findings.append(f"the reference {reference_path} has no grid wiring of {net}")
+    if not reference["macros"]:
+        findings.append(f"the reference {reference_path} has no block instance")
+    if findings:
+        return findings
+
+    # outline
+    units = frame["units"]
+    if frame["die"] != reference["die"]:
+        findings.append(f"die area {frame['die']}, the reference's is {reference['die']}")
+
+    # macro places
+    def place(record):
+        master, status, location, halo = record
+        where = f" at ( {location[0] / units:.3f} {location[1] / units:.3f} ) {location[2]}" if location else ""
+        return f"{master} {status}{where}" + (f" halo {halo}" if halo else "")
+
+    differences = []
+    for name in sorted(set(frame["macros"]) | set(reference["macros"])):
+        record, expected = frame["macros"].get(name), reference["macros"].get(name)
+        if expected is None:
+            differences.append(f"macro {name} ({place(record)}) is not in the reference")
+        elif record is None:
+            differences.append(f"macro {name} ({place(expected)}) of the reference is missing")
+        elif record != expected:
+            differences.append(f"macro {name} is {place(record)}, the reference's is {place(expected)}")
+        elif record[1] != "FIXED":
+            differences.append(f"macro {name} is {record[1]}, not FIXED")
+    listed("macros", differences)
+
+    # grid wiring and the vias that it uses
+    for net in GRID_NETS:
+        shapes, expected = frame["grid"].get(net, set()), reference["grid"][net]
+        differences = [f"grid {net}: {item} is not in the reference" for item in sorted(shapes - expected)]
+        differences += [f"grid {net}: the reference's {item} is missing" for item in sorted(expected - shapes)]
+        if frame["attributes"].get(net) != reference["attributes"].get(net):
+            differences.append(f"grid {net}: attributes {sorted(frame['attributes'].get(net, []))}, "
+                               f"the reference's {sorted(reference['attributes'][net])}")
+        listed(f"grid {net}", differences)
+    words = {word for net in GRID_NETS for item in frame["grid"].get(net, set()) | reference["grid"][net]
+             for word in item.split()}
+    differences = []
+    for via in sorted(words & (set(frame["vias"]) | set(reference["vias"]))):
+        if via not in frame["vias"]:
+            differences.append(f"grid via {via} of the reference is not defined")
+        elif via not in reference["vias"]:
+            differences.append(f"grid via {via} is not defined in the reference")
+        elif frame["vias"][via] != reference["vias"][via]:
+            differences.append(f"grid via {via} is {frame['vias'][via]}, the reference's {reference['vias'][via]}")
+    listed("grid vias", differences)
+
+    # rows and tracks
+    for label, key in (("row", "rows"), ("tracks", "tracks")):
+        extra = frame[key] - reference[key]
+        missing = reference[key] - frame[key]
+        differences = [f"{label} {line} is not in the reference" for line in sorted(extra)]
+        differences += [f"the reference's {label} {line} is missing" for line in sorted(missing)]
+        listed(key, differences)
+    return findings
 
 
 def read_def(path):
@@ -117,6 +380,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEF files, for areas")
+    parser.add_argument("--reference", help="DEF whose outline, macro places, grid, rows and tracks this one must keep")
     args = parser.parse_args()
 
     findings = []
@@ -257,6 +521,21 @@ def main():
 
     print(f"core {width:.3f} x {height:.3f} um, aspect {aspect:.3f}, utilization {utilization:.2f}% "
           f"(cells {cell_area:.1f} um2, macros {macro_area:.1f} um2), {scan_flops} scan flops, {len(north)} north pins")
+
+    # the reference's outline, macro places, grid, rows and tracks
+    if args.reference:
+        blocks = read_lef_blocks(args.lef)
+        try:
+            frame = read_frame(args.def_file, blocks)
+            reference = read_frame(args.reference, blocks)
+        except (OSError, ValueError) as error:
+            findings.append(f"reference comparison: {error}")
+        else:
+            findings += compare_frames(frame, reference, args.def_file, args.reference)
+            print(f"reference {args.reference}: {len(reference['macros'])} macros, grid of "
+                  + " and ".join(f"{len(reference['grid'].get(net, ()))} {net}" for net in GRID_NETS)
+                  + f" shapes and vias, {sum(reference['rows'].values())} rows, {sum(reference['tracks'].values())} "
+                  f"tracks, die {reference['die']}, fill shapes left out {frame['fill']} here and {reference['fill']} in the reference")
     for text in findings:
         print(f"FAIL: {text}")
     print("FLOORPLAN CHECK FAIL" if findings else "FLOORPLAN CHECK PASS")
