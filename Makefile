@@ -465,3 +465,13 @@ R4_VARIABLES := FLOW_DIR=build/r4 FLOW_CONFIG=flow/r4/config.mk FLOORPLAN_SETTIN
 	SCAN_NETLIST=build/r4/final/astern_cms.v SIM_DIR=build/tb/r4
 r4-%:
 	$(MAKE) --no-print-directory $(R4_VARIABLES) $*
+
+# low-power implementation
+# The level is the base function at six rows with the matrix write data gated, set by its own configuration package,
+# on the base's outline, pins, macro places and grid. Every target runs for it with the prefix lp-, for instance
+# make lp-gds or make lp-check-clock.
+LP_VARIABLES := FLOW_DIR=build/lp FLOW_CONFIG=flow/lp/config.mk FLOORPLAN_SETTINGS=flow/lp/config.mk \
+	DESIGN_FILE=design_lp.json SIGNOFF_CONFIG=signoff/astern_cms_lp.toml SCAN_DIR=build/scan/lp VIEWS_DIR=build/views/lp \
+	SCAN_NETLIST=build/lp/final/astern_cms.v SIM_DIR=build/tb/lp FLOORPLAN_REFERENCE=build/flow/place/astern_cms.def
+lp-%:
+	$(MAKE) --no-print-directory $(LP_VARIABLES) $*
