@@ -85,6 +85,30 @@ foreach inst [$block getInsts] {
   lappend taps [list $net $slow $fast $x $y]
 }
 
+# driver ends of the tree's nets
+# Where the tree's root net runs from the clock pin to the middle of the band, an outer row is far from every
+# load on it but near its driver. With MACRO_CLOCK_DRIVER_TAPS set, each net's driver is a tap point too, at the
+# arrival of the net's earliest load.
+if {[info exists ::env(MACRO_CLOCK_DRIVER_TAPS)] && $::env(MACRO_CLOCK_DRIVER_TAPS)} {
+  set earliest {}
+  foreach candidate $taps {
+    lassign $candidate net slow fast
+    set name [$net getName]
+    if {![dict exists $earliest $name] || $slow < [lindex [dict get $earliest $name] 1]} {
+      dict set earliest $name [list $net $slow $fast]
+    }
+  }
+  dict for {name entry} $earliest {
+    lassign $entry net slow fast
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend taps [list $net $slow $fast $x $y]
+      }
+    }
+  }
+}
+
 # mean arrival of a row's macro clock pins at SS and FF, and each pin's
 proc measure {gates} {
   set slow_times [lmap gate $gates { rise_arrival [macro_clock_pin $gate] WC }]
@@ -269,6 +293,41 @@ for {set round 1} {$round <= 2} {incr round} {
       $row_group($row) addInst $delay_inst
       lappend delay_insts($row) $delay_inst
       incr delays($row)
+    }
+
+    # Rows share taps, so a delay buffer of the first round may be one too many in the second, where it leaves the
+    # FF floor short. With MACRO_CLOCK_DELAY_RELEASE set, the last one is taken out again when every pair then
+    # comes nearer the bounds.
+    if {[info exists ::env(MACRO_CLOCK_DELAY_RELEASE)] && $::env(MACRO_CLOCK_DELAY_RELEASE) && $round == 2 \
+        && [lindex $score 0] > 0.0 && $delays($row) > 0} {
+      set delay_inst [lindex $delay_insts($row) end]
+      set delay_output [[$delay_inst findITerm Y] getNet]
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect [[$delay_inst findITerm A] getNet]
+      set released {}
+      foreach buffer_size $buffer_sizes {
+        $buffer swapMaster [[ord::get_db] findMaster $buffer_size]
+        foreach repeater_size $repeater_sizes {
+          $last swapMaster [[ord::get_db] findMaster $repeater_size]
+          set released_score [pair_score $row]
+          if {$released eq {} || [compare_rank [lrange $released_score 0 1] [lrange [lindex $released 0] 0 1]] < 0} {
+            set released [list $released_score $buffer_size $repeater_size]
+          }
+        }
+      }
+      if {[compare_rank [lrange [lindex $released 0] 0 1] [lrange $score 0 1]] < 0} {
+        lassign $released score buffer_size repeater_size
+        odb::dbInst_destroy $delay_inst
+        odb::dbNet_destroy $delay_output
+        set delay_insts($row) [lrange $delay_insts($row) 0 end-1]
+        incr delays($row) -1
+        utl::info FLW 58 [format "row %d: one delay buffer taken out, %.1f ps short of the bounds" $row [lindex $score 0]]
+      } else {
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect $delay_output
+      }
+      $buffer swapMaster [[ord::get_db] findMaster $buffer_size]
+      $last swapMaster [[ord::get_db] findMaster $repeater_size]
     }
 
     # A delay buffer moves the lead by about 15 ps at SS but only 7 at FF, so a row whose delay buffers leave the

@@ -20,8 +20,8 @@ foreach port [[ord::get_db_block] getBTerms] {
 
 # bank clock gates off the tree
 # The gates that clock the macros are joined to the register tree after it is built, at a net early enough for
-# the macro clock pins to lead the flops (cts_post.tcl). Each drives one 25 fF macro clock pin, so it is the
-# strongest gate, with no buffer behind it.
+# the macro clock pins to lead the flops (cts_post.tcl). Each drives one 25 fF macro clock pin with no buffer
+# behind it, so it is the strongest gate unless BANK_GATE_CELL names another.
 set ::bank_gates {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[regexp {u_bank\.u_(read|write)_gate\.u_icg$} [$inst getName]]} {
@@ -32,7 +32,11 @@ set macros [llength [lsearch -all -inline [lmap inst [[ord::get_db_block] getIns
 if {[llength $::bank_gates] != 2 * $macros} {
   utl::error FLW 50 "[llength $::bank_gates] bank clock gates found, [expr {2 * $macros}] expected"
 }
-set strong_gate [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_L]
+set gate_cell ICGx8DC_ASAP7_75t_L
+if {[info exists ::env(BANK_GATE_CELL)] && $::env(BANK_GATE_CELL) ne ""} {
+  set gate_cell $::env(BANK_GATE_CELL)
+}
+set strong_gate [[ord::get_db] findMaster $gate_cell]
 foreach gate $::bank_gates {
   [$gate findITerm CLK] disconnect
   $gate swapMaster $strong_gate
