@@ -311,6 +311,28 @@ check-scan-final: $(FINAL_ODB)
 	grep -q "FAIL: chains on core_clk hold .* more than 0 apart" $(FLOW_DIR)/final/fault_scan.log
 	@echo "the chain check failed with no spread allowed, as it must"
 
+# Row 2 reading bank 0 in every cycle that its index selects it, the control mutant that survives in the four-row
+# derivative's draw, changes no sum and no write of the row in functional mode. The proof compares the changed row
+# with the RTL's under any inputs from a common start, with the words that the macros return left free, and must
+# fail on a row that never reads bank 0.
+BANK_READS_PROOF_DIR := build/formal/bank_reads
+BANK_READS_PROOF_SOURCES := rtl/cms_pkg.sv rtl/cms_clock_gate.sv rtl/cms_bank.sv rtl/cms_row.sv \
+	$(wildcard tb/formal/*.sv) tb/formal/bank_reads.sby
+.PHONY: check-bank-reads-proof
+check-bank-reads-proof:
+	rm -rf $(BANK_READS_PROOF_DIR)
+	mkdir -p $(BANK_READS_PROOF_DIR)
+	cp $(BANK_READS_PROOF_SOURCES) $(BANK_READS_PROOF_DIR)/
+	for change in held_on held_off; do \
+		sed -e 's/^module cms_row$$/module cms_row_mutated/' -f tests/cases/bank_read_$$change.sed rtl/cms_row.sv \
+			> $(BANK_READS_PROOF_DIR)/cms_row_$$change.sv || exit 1; \
+	done
+	cd $(BANK_READS_PROOF_DIR) && sby -f bank_reads.sby held_off > held_off.log 2>&1; test $$? = 2
+	grep "summary:   failed assertion cms_row_miter\." $(BANK_READS_PROOF_DIR)/held_off.log
+	cd $(BANK_READS_PROOF_DIR) && sby -f bank_reads.sby held_on > held_on.log 2>&1 || (tail -20 held_on.log; exit 1)
+	grep -E "summary: (Elapsed clock|successful proof)" $(BANK_READS_PROOF_DIR)/held_on.log
+	grep -q "summary: successful proof by k-induction" $(BANK_READS_PROOF_DIR)/held_on.log
+
 # 1.25 GHz speed grade
 # The grade is the base's RTL, outline, pins and scripts at a core clock of 800 ps, with its own flow settings and
 # build folder. Every target runs for it with the prefix s1250-, for instance make s1250-gds or make s1250-check-clock.
