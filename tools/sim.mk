@@ -78,3 +78,50 @@ sim-fault-cases: $(SIM_CELLS)
 	! python3 model/cms_model.py $(SIM_FAULT_DIR)/changed.trace > $(SIM_FAULT_DIR)/changed.model
 	grep -q "^MISMATCH .*estimate=" $(SIM_FAULT_DIR)/changed.model
 	@echo "sim-random, sim-xcheck and model-check failed on their bad inputs, as they must"
+
+# every row's bank read enables against its operation, in each run of the design file
+BANK_READS_DIR = $(SIM_DIR)/bank_reads
+BANK_READS_CHECK := tb/cms_bank_read_check.sv
+BANK_READS_RUNS = $(shell python3 -c "import json; print(' '.join(entry.replace('+', '').replace(' ', ',') \
+	for entry in json.load(open('$(DESIGN_FILE)'))['bench']['plusargs']))")
+BANK_READS_ROWS = $(shell sed -n 's/.*NUM_ROWS = \([0-9]*\);.*/\1/p' $(filter %cms_config_pkg.sv,$(RTL_FILES)))
+
+# The check reports each row's count at the end, after the bench's last line, so a run passes on exit 0,
+# BENCH PASS and a count without a wrong enable from every row.
+BANK_READS_JUDGE = if [ $$status -eq 0 ] && grep -qx "BENCH PASS" $(1) && ! grep -q -E "BENCH FAIL|unknown value" $(1) \
+	&& [ "$$(grep -c '^bank reads: .* checked [1-9][0-9]* cycles, 0 wrong$$' $(1))" = "$(BANK_READS_ROWS)" ]; \
+	then echo "pass $(1): $(BANK_READS_ROWS) rows"; else echo "FAIL $(1): $$(grep -m 1 -E '^ERROR|BENCH FAIL' $(1))"; false; fi
+
+.PHONY: check-bank-reads check-bank-reads-fault
+check-bank-reads: $(SIM_CELLS)
+	@mkdir -p $(BANK_READS_DIR)
+	@test -n "$(BANK_READS_RUNS)" && test -n "$(BANK_READS_ROWS)"
+	@failed=0; for run in $(BANK_READS_RUNS); do \
+		log=$(BANK_READS_DIR)/$$run.log; \
+		$(POPPY) sim $(SIM_OPTIONS) $(SIM_SOURCES) $(BANK_READS_CHECK) $$(echo +$$run | sed 's/,/ +/g') $(SIM_PERIOD) \
+			> $$log 2>&1; status=$$?; \
+		$(call BANK_READS_JUDGE,$$log) || failed=1; \
+	done; exit $$failed
+
+# a copy of the RTL whose row 2 reads bank 0 whenever its index selects it, sign-off's surviving control mutant
+# of the four-row derivative, must fail in row 2 and in no other row
+BANK_READS_MUTATED = $(BANK_READS_DIR)/mutated
+BANK_READS_FAULT_RUN := test=registers
+check-bank-reads-fault: $(SIM_CELLS)
+	rm -rf $(BANK_READS_MUTATED)
+	mkdir -p $(BANK_READS_MUTATED)
+	cp -r rtl $(BANK_READS_MUTATED)/
+	sed -i -f tests/cases/bank_read_held_on.sed $(BANK_READS_MUTATED)/rtl/cms_row.sv
+	sed -i -f tests/cases/bank_read_row_number.sed $(BANK_READS_MUTATED)/rtl/astern_cms.sv
+	test "$$(diff -r rtl $(BANK_READS_MUTATED)/rtl | grep -c '^[<>]')" = 8
+	! $(POPPY) sim $(SIM_OPTIONS) $(SIM_CELLS) rtl/models/fakeregfile_128x64.sv \
+		$(addprefix $(BANK_READS_MUTATED)/,$(RTL_FILES)) $(SIM_BENCH) $(BANK_READS_CHECK) \
+		$$(echo +$(BANK_READS_FAULT_RUN) | sed 's/,/ +/g') $(SIM_PERIOD) > $(BANK_READS_DIR)/fault.log 2>&1
+	grep -q "^ERROR: .*bank reads: .*\.g_row\[2\]\.u_row\.u_bank_read_check enables banks" $(BANK_READS_DIR)/fault.log
+	grep -q "^bank reads: .*\.g_row\[2\]\.u_row\.u_bank_read_check checked [1-9][0-9]* cycles, [1-9][0-9]* wrong$$" \
+		$(BANK_READS_DIR)/fault.log
+	test "$$(grep -c '^bank reads: .* checked [1-9][0-9]* cycles, 0 wrong$$' $(BANK_READS_DIR)/fault.log)" \
+		= "$$(( $(BANK_READS_ROWS) - 1 ))"
+	grep "^bank reads: .*g_row\[2\]" $(BANK_READS_DIR)/fault.log
+	@echo "the bank read check failed in row 2 alone on a copy whose row 2 reads bank 0 in idle cycles and clears,"
+	@echo "as it must"
