@@ -37,6 +37,9 @@ STEPS = {
         # the derivative's bench, mutants and coverage at four rows beside the revisions' layouts
         ("eco-layout-r4-bench", [
             "make --no-print-directory eco-a eco-b eco-check-a eco-check-b eco-patch-faults",
+            # the bank read check at six and four rows with its fault runs, and the proof of the held read enable
+            "make --no-print-directory check-bank-reads check-bank-reads-fault r4-check-bank-reads"
+            " r4-check-bank-reads-fault check-bank-reads-proof",
             "signoff run signoff/astern_cms_r4.toml -j 4 --only design,bench,mutants,coverage --out build/ci/r4"]),
         ("eco-metal", "make --no-print-directory eco-a-metal eco-check-a-metal eco-a-metal-faults"
                       " eco-eqcheck-a-metal-fault"),
