@@ -79,6 +79,91 @@ sim-fault-cases: $(SIM_CELLS)
 	grep -q "^MISMATCH .*estimate=" $(SIM_FAULT_DIR)/changed.model
 	@echo "sim-random, sim-xcheck and model-check failed on their bad inputs, as they must"
 
+# power of a layout stage at TT on the bench workload, simulated on the stage's netlist without timing
+# The dump holds the block's nets alone (tb/net_dump.sv), since -vcd adds every cell's own signals, which made
+# the workload's dump ten times larger and its reading some forty times longer for the same table.
+STAGE_POWER_LAYOUT = $(FLOW_DIR)/$(STAGE)
+STAGE_POWER_DIR = $(STAGE_POWER_LAYOUT)/power
+STAGE_POWER_VCD = $(STAGE_POWER_DIR)/workload.vcd
+STAGE_POWER_TEST ?= workload
+STAGE_POWER_MIN_SHARE ?= 90
+STAGE_POWER_OPTIONS := --timescale 1ps/1ps -nospecify --top astern_cms_tb --top net_dump -Irtl -Itb --threads 4 \
+	--build-threads 4
+STAGE_POWER_KIT := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+STAGE_POWER_MODEL := rtl/models/fakeregfile_128x64.sv
+STAGE_POWER_ODB_CHECK = test -f $(STAGE_POWER_LAYOUT)/astern_cms.odb \
+	|| { echo "FAIL: $(STAGE_POWER_LAYOUT)/astern_cms.odb does not exist"; exit 1; }
+
+.PHONY: stage-power stage-power-sim stage-power-table stage-power-fault
+stage-power:
+	@$(STAGE_POWER_ODB_CHECK)
+	@$(MAKE) --no-print-directory stage-power-sim
+	@$(MAKE) --no-print-directory stage-power-table
+
+stage-power-sim:
+	@$(STAGE_POWER_ODB_CHECK)
+	@mkdir -p $(STAGE_POWER_DIR)
+	@rm -f $(STAGE_POWER_VCD)
+	python3 scripts/sim_cells.py $(STAGE_POWER_LAYOUT)/astern_cms.v --kit $(STAGE_POWER_KIT) \
+		--model $(STAGE_POWER_MODEL) --cells $(STAGE_POWER_DIR)/cells.v
+	@log=$(STAGE_POWER_DIR)/workload.log; start=$$(date +%s); \
+	$(POPPY) sim $(STAGE_POWER_OPTIONS) $(STAGE_POWER_DIR)/cells.v $(STAGE_POWER_MODEL) \
+		$(STAGE_POWER_LAYOUT)/astern_cms.v $(SIM_BENCH) tb/net_dump.sv +test=$(STAGE_POWER_TEST) $(SIM_PERIOD) \
+		+dump=$(STAGE_POWER_VCD) > $$log 2>&1; status=$$?; \
+	echo "gate-level run of $(STAGE_POWER_TEST) on $(STAGE_POWER_LAYOUT)/astern_cms.v: $$(( $$(date +%s) - start )) s," \
+		"exit $$status"; \
+	grep -E "^(FIGURE|NOTE $(STAGE_POWER_TEST))" $$log; \
+	[ $$status -eq 0 ] || { echo "FAIL $$log: the simulator exited with $$status"; exit 1; }; \
+	$(call SIM_JUDGE,$$log)
+
+# The estimate is written in the form of sign-off's report.json, so that the class report adds the table up to the
+# layout tool's own totals by group. The class report takes a netlist without tap cells, as the routed one is
+# written, so they are taken out of a netlist before the routing.
+stage-power-table:
+	@$(STAGE_POWER_ODB_CHECK)
+	@test -s $(STAGE_POWER_VCD) || { echo "FAIL: the dump $(STAGE_POWER_VCD) does not exist or is empty"; exit 1; }
+	@mkdir -p $(STAGE_POWER_DIR)
+	@cd $(STAGE_POWER_DIR) && rm -f instances.tsv groups.json power.json power.txt logic.v classes.txt classes.rst classes.json
+	@echo "dump $(STAGE_POWER_VCD), $$(stat -c %s $(STAGE_POWER_VCD)) bytes, last time step" \
+		"$$(tail -c 1000000 $(STAGE_POWER_VCD) | grep -a '^#' | tail -n 1)"
+	@log=$(STAGE_POWER_DIR)/power.log; start=$$(date +%s); \
+	POWER_ODB=$(STAGE_POWER_LAYOUT)/astern_cms.odb POWER_VCD=$(STAGE_POWER_VCD) POWER_SCOPE=astern_cms_tb/dut \
+		POWER_TABLE=$(STAGE_POWER_DIR)/instances.tsv POWER_GROUPS=$(STAGE_POWER_DIR)/groups.json \
+		MIN_CLOCK_PIN_SHARE=$(STAGE_POWER_MIN_SHARE) FUNC_SDC=$(FUNC_SDC) LIB_FILES="$(call corner_libs,TT)" \
+		CLOCK_TREE_BUILT=$(if $(filter scan place,$(STAGE)),0,1) \
+		$(LAYOUT_SHELL) -threads 4 -exit flow/stage_power.tcl > $$log 2>&1; status=$$?; \
+	echo "power of $(STAGE_POWER_LAYOUT)/astern_cms.odb: $$(( $$(date +%s) - start )) s"; \
+	grep -E "^ANNOTATED|ERROR" $$log; \
+	[ $$status -eq 0 ] || { echo "FAIL $$log: exit $$status"; exit 1; }
+	@python3 scripts/stage_power.py $(STAGE_POWER_DIR)/instances.tsv $(STAGE_POWER_DIR)/groups.json \
+		--config $(SIGNOFF_CONFIG) --stage $(STAGE_POWER_LAYOUT) --report $(STAGE_POWER_DIR)/power.json \
+		> $(STAGE_POWER_DIR)/power.txt; status=$$?; cat $(STAGE_POWER_DIR)/power.txt; exit $$status
+	@grep -vE '^\s*(TAPCELL|FILLER|DECAP)\w* \S+ \(\);$$' $(STAGE_POWER_LAYOUT)/astern_cms.v > $(STAGE_POWER_DIR)/logic.v
+	@python3 scripts/power_report.py $(STAGE_POWER_DIR)/instances.tsv $(STAGE_POWER_DIR)/power.json \
+		$(STAGE_POWER_DIR)/logic.v --config $(SIGNOFF_CONFIG) --rst $(STAGE_POWER_DIR)/classes.rst \
+		--json $(STAGE_POWER_DIR)/classes.json > $(STAGE_POWER_DIR)/classes.txt; status=$$?; \
+	cat $(STAGE_POWER_DIR)/classes.txt; exit $$status
+
+# each step must fail on its bad input: a missing database, a bench that fails, a missing dump, and a dump of
+# the block's ports alone
+STAGE_POWER_FAULT_DIR = $(FLOW_DIR)/$(STAGE)/power_faults
+STAGE_POWER_FAULT = ! $(MAKE) --no-print-directory $(1) $(2) > $(STAGE_POWER_FAULT_DIR)/$(3).log 2>&1
+stage-power-fault:
+	@$(STAGE_POWER_ODB_CHECK)
+	mkdir -p $(STAGE_POWER_FAULT_DIR)
+	$(call STAGE_POWER_FAULT,stage-power,STAGE=no_such_stage,database)
+	grep -q "^FAIL: .*no_such_stage/astern_cms.odb does not exist" $(STAGE_POWER_FAULT_DIR)/database.log
+	$(call STAGE_POWER_FAULT,stage-power-sim,STAGE_POWER_TEST=no_such_test \
+		STAGE_POWER_DIR=$(STAGE_POWER_FAULT_DIR)/bench,bench)
+	grep -q "^FAIL .*unknown test no_such_test" $(STAGE_POWER_FAULT_DIR)/bench.log
+	$(call STAGE_POWER_FAULT,stage-power-table,STAGE_POWER_VCD=$(STAGE_POWER_FAULT_DIR)/missing.vcd,dump)
+	grep -q "^FAIL: the dump .*missing.vcd does not exist" $(STAGE_POWER_FAULT_DIR)/dump.log
+	$(call STAGE_POWER_FAULT,stage-power-table,STAGE_POWER_VCD=tests/cases/stage_power_ports.vcd \
+		STAGE_POWER_DIR=$(STAGE_POWER_FAULT_DIR)/ports,ports)
+	grep -q "FLW-0151.* annotates 0.0% of the register clock pins, under 90%" $(STAGE_POWER_FAULT_DIR)/ports.log
+	@echo "the stage power failed on a missing database, a failing bench, a missing dump and a dump of the"
+	@echo "ports alone, as it must"
+
 # every row's bank read enables against its operation, in each run of the design file
 BANK_READS_DIR = $(SIM_DIR)/bank_reads
 BANK_READS_CHECK := tb/cms_bank_read_check.sv
