@@ -367,6 +367,18 @@ or macros.
      - as R029
      - as R029
      - r030_clock_trees
+   * - R032
+     - 7c20b40, RTL of the base and the four-row derivative
+     - bank read check in every bench run and proof of the held read
+       enable, no layout
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - r032_bank_read_enable
 
 From R005 on, timing is sign-off's on the extracted layout and DRC is the
 count of markers of sign-off's routing check; cells and area are sign-off's
@@ -384,4 +396,7 @@ of DR-14 in the ECO (b) bench (runs/r019_dr14_overrun_alias.rst), R015 the revis
 at the release bars (runs/r015_revision_benches.rst), and R016 the
 comparison of each corner's timing view with flat timing of the block
 (runs/r016_integration_timing.rst). The metal-only run R017 routes its
-changed nets alone, and its cells are the base's, spares included.
+changed nets alone, and its cells are the base's, spares included. R032 is not
+a run of the flow either: it proves the derivative's surviving control
+mutant unobservable and adds a check that catches it
+(runs/r032_bank_read_enable.rst).
