@@ -43,9 +43,15 @@ STEPS = {
             "signoff run signoff/astern_cms_r4.toml -j 4 --only design,bench,mutants,coverage --out build/ci/r4"]),
         ("eco-metal", "make --no-print-directory eco-a-metal eco-check-a-metal eco-a-metal-faults"
                       " eco-eqcheck-a-metal-fault"),
+        # the low-power level's layout with its floorplan, placement, chain and SLVT checks, equivalence and early
+        # sign-off, beside its bench, mutants and coverage
+        ("lp", [
+            "make --no-print-directory lp-gds lp-congestion-map lp-check-floorplan lp-check-floorplan-reference-fault"
+            " lp-check-place lp-check-scan-final lp-check-slvt lp-check-bank-reads lp-eqcheck lp-early",
+            "signoff run signoff/astern_cms_lp.toml -j 4 --only design,bench,mutants,coverage --out build/ci/lp"]),
     ],
     "signoff": [
-        ("layout", "make --no-print-directory gds s1250-gds r4-gds"),
+        ("layout", "make --no-print-directory gds s1250-gds r4-gds lp-gds"),
         ("eco-layout", "make --no-print-directory eco-a eco-b eco-check-a eco-check-b eco-a-metal eco-check-a-metal"),
         # the five sign-off runs side by side, three jobs each
         ("signoff", ["signoff run signoff/astern_cms.toml -j 3 --record --out build/signoff/astern_cms",
@@ -54,8 +60,9 @@ STEPS = {
                      "signoff run signoff/astern_cms_eco_a_metal.toml -j 3 --record"
                      " --out build/signoff/astern_cms_eco_a_metal",
                      "signoff run signoff/astern_cms_s1250.toml -j 3 --record --out build/signoff/astern_cms_s1250"]),
-        # the derivative on its own, beside no other sign-off run
-        ("signoff-r4", "signoff run signoff/astern_cms_r4.toml -j 8 --record --out build/signoff/astern_cms_r4"),
+        # the derivative and the low-power level side by side, beside no other sign-off run
+        ("signoff-r4-lp", ["signoff run signoff/astern_cms_r4.toml -j 6 --record --out build/signoff/astern_cms_r4",
+                           "signoff run signoff/astern_cms_lp.toml -j 6 --record --out build/signoff/astern_cms_lp"]),
         ("scan-chains", "make --no-print-directory check-scan-final"),
         ("scan-shift", "make --no-print-directory check-scan-shift"
                        " SCAN_NETLIST=build/flow/final/astern_cms.v SCAN_DIR=build/scan/final"),
@@ -73,6 +80,15 @@ STEPS = {
                           " r4-check-floorplan r4-check-slvt r4-check-clock r4-eqcheck r4-congestion-map"
                           " r4-report-hold-on-setup r4-check-hold-on-setup-fault"),
         ("r4-views", "make --no-print-directory r4-views r4-check-views r4-check-views-fault"),
+        ("lp-own-checks", "make --no-print-directory lp-check-scan-final lp-check-scan-shift lp-sim-xcheck"
+                          " lp-check-floorplan lp-check-floorplan-reference-fault lp-check-slvt lp-check-clock"
+                          " lp-eqcheck"),
+        # power by class and unit and the clock trees of the base, the speed grade, the derivative and the low-power
+        # level, with the low-power level's estimate at the tree stage
+        ("power", "make --no-print-directory power-report s1250-power-report r4-power-report lp-power-report"
+                  " power-report-fault report-clock-tree s1250-report-clock-tree r4-report-clock-tree"
+                  " lp-report-clock-tree lp-stage-power STAGE=cts"),
+        ("lp-views", "make --no-print-directory lp-views lp-check-views lp-check-views-fault"),
         ("eco-views", " && ".join(
             f"make --no-print-directory views check-views VIEWS_LAYOUT_DIR=build/eco/{name}/layout"
             f" VIEWS_DIR=build/views/eco_{name}{untimed}" for name, untimed in (
