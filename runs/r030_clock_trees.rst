@@ -35,77 +35,103 @@ and `make r4-report-clock-tree-fault` saw the first two:
      - Base
      - Speed grade
      - Four-row derivative
+     - Low-power level (run R034)
    * - Flop clock pins on `core_clk`
      - 9,107
      - 9,107
      - 6,302
+     - 9,107
    * - Insertion delay at SS, mean (range)
      - 270.7 ps (254.8 to 286.0)
      - 290.2 ps (271.3 to 318.4)
      - 316.0 ps (298.3 to 336.3)
+     - 280.6 ps (264.4 to 304.9)
    * - Of the mean at SS, in cells and in wires
      - 220.6 and 50.1 ps
      - 228.7 and 61.5 ps
      - 247.2 and 68.8 ps
+     - 220.8 and 59.8 ps
    * - Insertion delay at FF, mean (range)
      - 164.8 ps (152.5 to 175.5)
      - 179.6 ps (167.6 to 195.7)
      - 191.7 ps (179.5 to 206.5)
+     - 172.1 ps (159.5 to 189.3)
    * - Cells from the port to a flop, min, max, typical
      - 7, 8, 8
      - 7, 8, 7
+     - 6, 8, 7
      - 6, 8, 7
    * - Flops behind a clock gate
      - 6,710
      - 6,710
      - 4,631
+     - 6,710
    * - Clock buffers
      - 773
      - 770
      - 628
+     - 684
    * - Upper tree by size (BUFx)
      - 313: x4 45, x6f 100, x8 19, x10 4, x12f 144, x16f 1
      - 317: x4 67, x6f 126, x8 7, x10 9, x12f 108
      - 216: x3 1, x4 19, x6f 66, x8 7, x10 2, x12f 120, x16f 1
+     - 260: x4 67, x6f 79, x8 7, x10 3, x12f 100, x16f 4
    * - Leaves by size (BUFx)
      - 460: x4 9, x6f 213, x8 74, x12f 164
      - 453: x4 37, x6f 249, x8 18, x12f 149
      - 412: x4 142, x6f 163, x8 18, x12f 89
+     - 424: x4 38, x6f 206, x8 13, x12f 167
    * - Clock gates
      - 250: 202 ICGx1, 48 ICGx8DC
      - 250: 202 ICGx1, 48 ICGx8DC
      - 174: 142 ICGx1, 32 ICGx8DC
+     - 250: 202 ICGx1, 48 ICGx4
    * - Clock buffer power, `ref_clk`'s buffer included
      - 3.911 mW (774)
      - 4.181 mW (771)
      - 2.698 mW (629)
+     - 3.552 mW (685)
    * - Of it the upper tree
      - 1.817 mW
      - 1.968 mW
      - 1.236 mW
+     - 1.585 mW
    * - Clock gate power, of it ICGx8DC
      - 0.459 mW, 0.295 mW
      - 0.513 mW, 0.331 mW
      - 0.326 mW, 0.204 mW
+     - 0.385 mW, ICGx4 0.216 mW
    * - Clock power, buffers and gates
      - 4.370 mW
      - 4.694 mW
      - 3.024 mW
+     - 3.937 mW
    * - Clock pin slew at TT (sign-off)
      - 46.8 ps
      - 41.3 ps
      - 42.7 ps
+     - 48.0 ps
    * - Macro clock lead at SS and at FF (make check-clock, run R029)
      - 47.9 to 57.4 ps, 27.1 to 32.3 ps
      - 51.8 to 56.7 ps, 29.3 to 33.2 ps
      - 44.3 to 57.2 ps, 25.2 to 34.5 ps
+     - 47.7 to 54.2 ps, 28.0 to 43.0 ps (run R034)
    * - Hold at FF (sign-off)
      - +9.8 ps
      - +9.3 ps
      - +5.9 ps
+     - +10.7 ps
 
 The clock power of each level agrees with sign-off's clock figure to the
 microwatt, and it is 0.48 uW a flop in the base and in the derivative alike.
+
+The low-power level's column was measured later, with `make
+lp-report-clock-tree` on the layout of run R034 and its own sign-off
+parasitics. Its tree builder put the first branch at x = 102 um, so that the
+root net runs 115 um from the clock pin where the base's runs 78 um, and the
+flops are clocked 9.9 ps later at SS. It has 89 fewer buffers than the base,
+53 of them in the upper tree, and its clock power is 0.43 mW lower, 0.08 mW
+of it in the bank gates (ICGx4 in place of ICGx8DC, run R034).
 
 Cause of the derivative's longer insertion
 ------------------------------------------

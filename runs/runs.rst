@@ -379,6 +379,40 @@ or macros.
      - not run
      - not run
      - r032_bank_read_enable
+   * - R033
+     - 69928b3 with the trim's tap options of 5e12553, low-power level
+     - GDS, sign-off of power, slack, clocks and goals
+     - +59.7 (first layout), +70.1 (taps)
+     - 0
+     - +9.7, +9.3 (FF)
+     - 23, 4
+     - not run
+     - 36,418, 36,349
+     - 6,379.8, 6,366.6
+     - r033_low_power_first_layout
+   * - R034
+     - 5e12553, low-power level, ICGx4 bank gates and hold margin 12 ps
+     - GDS, full sign-off
+     - +44.2
+     - 0
+     - +10.7 (FF)
+     - 12
+     - 0
+     - 36,379
+     - 6,349.5
+     - r034_low_power_clock_gates
+   * - R035
+     - 5e12553 with placement settings or the gate in each row, low-power
+       level
+     - placement; GDS and sign-off of power for the gate in each row
+     - +18.3 to +58.2 at placement; +48.9 (gate in each row)
+     - 0
+     - +11.0 (FF, gate in each row)
+     - 4 to 12 at placement; 0 at placement for the gate in each row
+     - not run
+     - 36,941 (gate in each row)
+     - not measured
+     - r035_low_power_placed_overflow
 
 From R005 on, timing is sign-off's on the extracted layout and DRC is the
 count of markers of sign-off's routing check; cells and area are sign-off's
