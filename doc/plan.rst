@@ -1029,3 +1029,206 @@ is +5.9 ps on an ingress port, of which flat timing at a top may take 4 to
 6 ps (Astern-CMS integration notes, Four-row derivative). One control mutant
 survives at four rows (Astern-CMS testbench, Open items). Eight of the 20
 worst setup paths pass a hold buffer, with 111 ps of slack or more.
+
+Low-power implementation
+------------------------
+
+The switch carries 16 instances of the block, so its power is paid 16 times.
+The low-power implementation, `astern_cms_lp`, is the base function at six
+rows and 1.125 GHz, with every target of item 4 of the requirements, on the
+base's outline, pins, pin order, macro places and power grid, so that it fits
+the base's slot in the switch. Its top module is still `astern_cms`. Its goal
+is at most 92.0 mW on sign-off's power figure for the whole workload run of
+the bench, 3.5 mW under the base's 95.5 mW, with hold of at least 9 ps at FF,
+the margin that the base keeps for flat timing at a top. Nothing changes at
+the ports or in the register map (Astern-CMS interface). The base, its three
+revisions, the speed grade and the four-row derivative are built as before.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+`make power-report` splits sign-off's instance power of a layout by class and
+by unit and adds the classes up to sign-off's figures, and fails on a
+missing, empty or cut table or a total that does not add up. On the base's
+layout (run R011, signed off again in R029) it gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Class
+     - Cells
+     - mW
+   * - macros, Liberty power
+     - 24
+     - 37.61
+   * - macros, 1.5 mW each added by sign-off
+     -
+     - 36.00
+   * - flops
+     - 9,112
+     - 9.42
+   * - of them engine flops (`cms_row`)
+     - 1,980
+     - 3.61
+   * - of them hash pipeline and partial sums
+     - 1,188
+     - 3.22
+   * - of them matrix words
+     - 5,184
+     - 1.68
+   * - clock buffers
+     - 774
+     - 3.91
+   * - clock gates
+     - 250
+     - 0.46
+   * - repair buffers
+     - 2,372
+     - 2.40
+   * - hold buffers
+     - 1,321
+     - 0.64
+   * - other logic
+     - 20,899
+     - 5.06
+   * - total
+     -
+     - 95.49
+
+The macros' share is set by the function, so power is recovered in the
+logic's 21.9 mW. The matrix words are written only by register packets and
+their clocks are gated off almost always, yet their data is bits 63:32 of the
+key register, which every packet changes. Their D pins take 1.68 mW, and the
+438 cells of their data's fan-out take 1.30 mW, 1.02 mW of it in the 319
+that feed only the words (`make power-report`, write-data cone).
+
+Matrix write data
+~~~~~~~~~~~~~~~~~
+
+`cms_regs` holds the words' branch of the write data (`hash_data`) at zero
+except on a matrix write, by the matrix write strobe `hash_write`. The same
+key bits are also a third of every flow key and the data of `EPOCH_LEN`,
+`THRESHOLD` and the write echo that loads the threshold copy in S9, so only
+the branch behind the split is gated. Gating the source would stop the hash
+keys of rows 3 to 5 and, gating the register data, flag every packet heavy
+after a threshold write. Each word still loads its reset value during a core
+reset, since the reset selects that value after the gate. With the clock gate
+read as an enable, each word's next state is unchanged: a word loads only on
+a write to it, when the gate passes the data.
+
+The change is set by `GATE_MATRIX_DATA` of the configuration package, 1 in
+rtl/lp and 0 in the base's and the derivative's packages, whose synthesized
+netlists stay byte-equal to those of release 1.3. `make check-lp-equiv`
+proves the low-power RTL equal to the base RTL register by register, with
+clock gates read as enables, and `make check-lp-equiv-fault` sees the proof
+fail on a copy that also gates the threshold's data, at the threshold
+register alone. The locked bench runs on the low-power RTL unchanged, at
+the base period with the base's runs and plusargs.
+
+Layout
+~~~~~~
+
+The level has its own settings (flow/lp/config.mk), build folder and make
+targets with the prefix `lp-`, and shares the base's scripts. Its synthesis,
+placement, scan chains, clock tree, routing, fill and GDS are its own, on the
+base's floorplan, macro places, pins and grid, which the floorplan check
+compares with the base's placed DEF.
+
+The first layout of the gated RTL through the base's settings drew 92.30 mW
+and failed the clock check on rows 0 and 5 (run R033). Its tree builder put
+the first branch in the middle of the band, so that the root net runs 100 um
+east from the clock pin, and the trim, which took the root net's loads as its
+tap points, ran row 0's macro clock back west through three repeaters. The
+trim now also takes a net's driver as a tap point, and its second round may
+take out a delay buffer of the first round when every pair of sizes then
+comes nearer the bounds (`MACRO_CLOCK_DRIVER_TAPS` and
+`MACRO_CLOCK_DELAY_RELEASE`, unset for the other configurations). This gave
+92.11 mW, with 337 fewer hold buffers on the macro inputs.
+
+The bank gates then take ICGx4 in place of ICGx8DC (`BANK_GATE_CELL`). Each
+drives one 25 fF macro clock pin, which the smaller gate drives within the
+clock slew limit at less than half the internal power. Hold at FF then came
+out at +8.95 ps on a shift path, so the hold repair aims 12 ps beyond each
+end in place of 10 ps (run R034). Smaller leaf slews, slack given to power
+in placement and repair, and the layout tool's power recovery were tried and
+not kept: the first cost power through slower edges and skew, the second
+cost setup, and the third resized nothing with both corners loaded
+(run R034). Hold repair is not a lever, and the base's hold margin is kept.
+
+The placement of this level leaves 12 tracks of global-route overflow, one
+track over on each of 12 gcell edges in the strip under the pins, where the
+base leaves 3. Synthesis reaches the gated words through a network of their
+own, which adds 36,600 um of wire across the strip. Lower density, cell
+padding and a partial placement blockage over the strip did not remove it,
+and gating the data in each row's `cms_hash` removed it but spread the words'
+flops, doubled the clock buffers and missed the power goal by 0.23 mW (run
+R035). The central gate is kept, and the routed layout has no DRC or routing
+fault, but the placement gate is not held, and the miss is listed as pending.
+
+Power at the tree stage is estimated by `make lp-stage-power STAGE=cts`,
+which runs the workload on the stage's netlist and reads its activity at TT
+on placement parasitics. On the base's routed layout it reads 0.38 mW above
+sign-off's figure, almost all of it in switching power.
+
+Results
+~~~~~~~
+
+The layout of run R034 is kept for the release. Its sign-off passes every
+check and goal, and the own checks pass on it (run R034):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Base
+     - Low-power level
+   * - Power on the bench workload at TT
+     - 95.49 mW
+     - 91.88 mW
+   * - of it flops, matrix words among them
+     - 9.42 mW, 1.68 mW
+     - 7.86 mW, 0.03 mW
+   * - of it clock buffers and gates
+     - 4.37 mW
+     - 3.94 mW
+   * - of it repair and hold buffers
+     - 3.04 mW
+     - 1.77 mW
+   * - of it other logic
+     - 5.06 mW
+     - 4.70 mW
+   * - Setup at SS, TT and FF
+     - +52.8, +295.9, +346.5 ps
+     - +44.2, +276.7, +327.7 ps
+   * - Hold at FF, TT and SS
+     - +9.8, +16.1, +25.0 ps
+     - +10.7, +19.2, +31.7 ps
+   * - Placed cells, hold buffers among them
+     - 36,412, 1,321
+     - 36,379, 1,071
+   * - Macro clock lead at SS and FF
+     - 47.9 to 57.4 ps, 27.1 to 32.3 ps
+     - 47.7 to 54.2 ps, 28.0 to 43.0 ps
+   * - SLVT share
+     - 2.02%
+     - 1.02%
+   * - IR drop, VDD and VSS
+     - 1.68%, 1.73%
+     - 1.66%, 1.70%
+
+The level draws 3.61 mW less than the base, 3.19 mW of it from the gate
+(run R033's first layout) and 0.42 mW from the layout. The macros with the
+1.5 mW a macro of the locked limits take 73.60 mW of it, and the power and
+the drop rest on the macro's typical view, so they are estimates. The worst
+setup path runs from `g_row[5].u_row.result_q[30]` through a hold buffer to
+the row's `sum_q[16]`, the pattern of the derivative's run R025, and the
+worst hold path is a shift path between two leaves of the tree. The bench
+passes its 15 items with 1000 results per 1000 cycles and a latency of 9,
+catches 28 of 30 mutants and 20 of 20 control mutants, and covers every line
+and branch.
+
+The level keeps three weaknesses. It meets the power goal by 0.12 mW. Its
+placement leaves 12 tracks of global-route overflow (run R035). The worst
+setup path passes a hold buffer, 8.6 ps less setup slack than the base keeps.
