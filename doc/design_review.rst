@@ -363,3 +363,111 @@ The two findings lie in the cell ceiling and the depth of the north band.
        over the outer macros on M6). The check finds each hash band but does
        not measure its depth or the top strip, which the congestion map
        covers.
+
+Low-power implementation
+------------------------
+
+The low-power implementation (Astern-CMS design specification, Low-power
+implementation) changes the RTL, so it was reviewed once by reading, against
+the requirements, the RTL and sign-off's instance power table of the base
+layout, for faults against the budgets and at limits, errors and mode
+changes. DR-1 holds for it as for the base: `make lp-check-clock` puts its
+48 macro clock pins 47.7 to 54.2 ps ahead of the mean flop at SS and 28.0 to
+43.0 ps at FF (run R034).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 20 9 25 20 20
+
+   * - Id
+     - Finding
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-20
+     - Isolating the write data at its source breaks the hash and the other
+       registers.
+     - serious
+     - `s0_key[63:32]` is also a third of every flow key, so holding it still
+       except on register writes makes each row's index ignore key bits 63:32.
+       Gating `write_data` in `cms_regs` with the matrix strobe also zeroes
+       EPOCH_LEN, THRESHOLD and the write echo, so after a THRESHOLD write
+       every packet is flagged heavy, and an EPOCH_LEN write of 0 advances the
+       epoch on every tick.
+     - Only the matrix branch (`hash_data`) is gated, by the matrix write
+       strobe `hash_write`, behind the split, and the reset value is loaded
+       after the gate. The level's configuration package sets
+       `GATE_MATRIX_DATA`, which the base's and the derivative's leave at 0.
+     - The locked bench on the low-power RTL and on its synthesized and routed
+       netlists, in sign-off's bench and gate simulation (run R034: all 11
+       runs pass on each). The equivalence proof with a faulty copy that
+       gates the threshold's data by the matrix strobe, which `make
+       check-lp-equiv-fault` must see rejected at the threshold register
+       (run R031).
+   * - DR-21
+     - The power budget did not close.
+     - serious
+     - The words' cone is 438 cells, but 119 of them (0.29 mW) also feed the
+       hash keys of rows 3 to 5 and the threshold, so isolation recovers about
+       2.7 mW, not 3.0. The shift paths' hold buffers draw 0.03 mW and the
+       logic's leakage 0.04 mW, so the layout levers that the specification
+       named left most of the 3.5 mW unaccounted.
+     - The budget is restated: about 2.7 mW from isolation and at least
+       0.8 mW from the clock tree (upper tree 1.33 mW, leaf buffers) and drive
+       strengths (263 SDFHx2 at 0.82 mW, 48 ICGx8DC at 0.30 mW).
+     - Power by class and unit at the tree stage (`make lp-stage-power
+       STAGE=cts`) and after routing (`make lp-power-report`) in runs R033 and
+       R034, against the base's. The gate took 3.19 mW, 1.65 mW of it from
+       the words and 1.15 mW from the repair buffers of their data (run R033).
+       The macro clock taps (run R033) and the ICGx4 bank gates (run R034)
+       took 0.42 mW more, to 91.88 mW.
+   * - DR-22
+     - Fewer hold buffers would spend the hold margin kept for the chip top.
+     - serious
+     - Hold at FF is +9.8 ps in the base, kept for a top's flat timing, which
+       reads it 4 to 6 ps worse. Run R021 with 989 hold buffers left +4.9 ps.
+       The shift-path buffers that the specification named draw 0.03 mW, and
+       a tree with fewer levels raises skew along the chains.
+     - Hold repair is not a lever. The base's hold margin is kept, with a
+       locked goal of at least 9 ps of hold.
+     - Sign-off's hold goal at FF in both modes: +10.7 ps in run R034, with
+       hold repaired to a margin of 12 ps, since 10 ps left +8.95 ps.
+   * - DR-23
+     - The power goal was not tied to the workload.
+     - serious
+     - The goal locked only `power_mw`. A window (`from_ns`, `to_ns`) or
+       another run named in the level's own configuration would meet 92.0 mW
+       with no recovery.
+     - The workload run is locked, and a goal holds its length at 30,000 ns or
+       more (the base's is 30,136 ns). The design file keeps the base's runs
+       and plusargs.
+     - Sign-off's goals on the level's release run (run R036): `workload_ns`
+       of at least 30,000 and `power_mw` of at most 92.0. Run R034 gave
+       30,136 ns and 91.88 mW.
+   * - DR-24
+     - The equivalence proof rested on a wrong reason.
+     - serious
+     - With clock gates read as enables, each word's next state
+       (enable ? D : Q) is unchanged by the gate, so a register-paired proof
+       decides the change. An output proof in one direction would not show
+       that the two designs are equal.
+     - The proof is register by register, with clock gates read as enables,
+       and the faulty copy must be rejected.
+     - `make check-lp-equiv` and `make check-lp-equiv-fault`, in CI and in
+       `make signoff` (run R031).
+   * - DR-25
+     - Small figures were off, and the frozen table had a gap.
+     - minor
+     - The other logic is 22,608 cells, not 27,200. A port's gated clock
+       pulse is two edges, so the macros see about 3.8 edges a row and cycle.
+       The `[frozen]` table of the sign-off configuration has no item for
+       macro places or the grid.
+     - Figures corrected. The project's floorplan check compares the macro
+       places and the grid with the base's.
+     - `make lp-check-floorplan`, which compares the placed DEF with the
+       base's (`FLOORPLAN_REFERENCE`): macros by name, master, place,
+       orientation and status, the VDD and VSS wiring, rows, tracks and die
+       area. It found no difference in run R034, and the release run R036
+       repeats it. `make lp-check-floorplan-reference-fault` sees it fail on
+       a macro moved by one site and a grid stripe moved by one track.

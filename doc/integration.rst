@@ -20,7 +20,8 @@ is the same in all four, so the revision of an instance is known only from
 the views that it was built from. A speed grade of the base for 1.25 GHz is
 built from the same RTL on the same outline and pins (Speed grade below). A
 four-row derivative of the same RTL, with 16 macros, has an outline, pins and
-grid of its own (Four-row derivative below).
+grid of its own (Four-row derivative below). A low-power implementation takes
+the base's slot with a layout of its own (Low-power implementation below).
 
 Outline
 -------
@@ -1053,12 +1054,140 @@ hold 4 to 6 ps worse (Hold margin for flat timing), which leaves -0.1 to
 therefore time the hold of the ingress ports at FF in flat timing with the
 derivative's netlist and SPEF, and not from the Liberty views alone.
 
+Low-power implementation
+------------------------
+
+The low-power implementation, `astern_cms_lp`, is the base function at six
+rows and 1.125 GHz with less power in the logic, for the switch's 16
+instances (Astern-CMS design specification, Low-power implementation). Its
+top module is still `astern_cms`. It takes the base's slot in the chip's
+floorplan. The ports, pin shapes, pin order, outline, macro places and power
+grid with its feed points are the base's, and so are the clocks and their
+periods, the resets' minimum lengths, the port budgets and the latency, so
+the base's tables of the outline, pins, clock periods, resets, port budgets
+and grid hold for it. The register map and the ID word
+(0x434D5306) are the base's too, so a low-power instance is known only from
+the views that it was built from (Astern-CMS interface, Low-power
+implementation). Its one RTL change holds the matrix words' write data at
+zero between matrix writes. What differs for the top is the clock arrival of
+its own tree and the timing and power that its layout gives. The figures are
+those of run R034, whose layout, built from commit 5e12553, is kept for the
+release.
+
+The level's tree reaches its registers a little later than the base's,
+because its first branch lies in the middle of the band and the root net is
+longer (run R030). Sign-off puts the mean `core_clk` arrival at 280.5 ps at
+SS, 210.3 ps at TT and 172.0 ps at FF, with 40.7 ps of skew and a clock slew
+of at most 48.0 ps at TT. The clock check (`make lp-check-clock`) measures
+265.5 to 307.0 ps at SS (mean 282.4 ps), 197.5 to 231.2 ps at TT and 160.3
+to 189.6 ps at FF. The `ref_clk` registers are clocked 35.2 ps after the pin
+at SS, 24.7 ps at TT and 18.8 ps at FF. The 197 port registers on `core_clk`
+lie within 15.8 ps of the mean arrival at SS, under sign-off's bound of
+44.4 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Base
+     - Low-power implementation
+   * - Mean `core_clk` arrival at the registers, SS / TT / FF
+     - 273.3 / 203.7 / 165.7 ps
+     - 282.4 / 211.2 / 172.5 ps
+   * - Port registers from the mean arrival, SS
+     - within 9 ps
+     - within 15.8 ps
+   * - Macro clock pins ahead of the mean flop, SS / FF
+     - 47.9 to 57.4 / 27.1 to 32.3 ps
+     - 47.7 to 54.2 / 28.0 to 43.0 ps
+   * - Setup at SS, TT and FF (worst in the block)
+     - +52.8, +295.9, +346.5 ps
+     - +44.2, +276.7, +327.7 ps
+   * - Hold at FF, TT and SS (worst in the block)
+     - +9.8, +16.1, +25.0 ps
+     - +10.7, +19.2, +31.7 ps
+   * - Power on the bench workload at TT
+     - 95.5 mW
+     - 91.88 mW
+   * - Static IR drop, VDD / VSS
+     - 1.68% / 1.73% at 1.5 mW a macro
+     - 1.66% (11.6 mV) / 1.70% (11.9 mV) at 1.5 mW a macro
+   * - SLVT share of cells
+     - 2.02%
+     - 1.02%
+   * - Placed cells, hold buffers among them
+     - 36,412, 1,321
+     - 36,379, 1,071
+
+Setup and hold are the worst over both modes. Of the level's power, 73.60 mW
+are the 24 macros with the 1.5 mW a macro of the locked limits, and 18.28 mW
+the logic: 7.86 mW in the flops, 3.94 mW in the clock buffers and gates,
+1.77 mW in the repair and hold buffers and 4.70 mW in the other logic
+(`make lp-power-report`). The 5,184 matrix-word flops draw 0.035 mW, where
+the base's draw 1.68 mW. Leakage is 3.13 mW, almost all of it the macros'.
+The power and the drop rest on the macro's typical view and are estimates,
+as for the base.
+
+The chains have the base's lengths (run R034). As in the base, the parity of
+each chain must be taken from the chain trace of the level's routed netlist.
+
+The level's integration SDC is the base's text with the arrivals that
+`make lp-views` measures on the level's layout:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 18 27 27
+
+   * - Corner
+     - `core_clk` early / late (ps)
+     - `ref_clk` early / late (ps)
+     - Ingress input delay max / min (ps)
+     - Egress output delay max / min (ps)
+   * - SS
+     - 257.0 / 307.7
+     - 32.2 / 38.8
+     - 707.7 / 257.0
+     - 98.0 / -307.7
+   * - TT
+     - 193.0 / 229.5
+     - 22.8 / 27.0
+     - 629.5 / 193.0
+     - 162.0 / -229.5
+   * - FF
+     - 158.2 / 186.8
+     - 17.4 / 20.4
+     - 586.8 / 158.2
+     - 196.8 / -186.8
+
+The midpoints of the `core_clk` figures lie within 0.1 ps of the clock
+check's mean arrivals, and they are the arrivals from which the SDC's port
+delays count. Against the base, a top's clock must reach its own port
+registers 9.1 ps later at SS, 7.5 ps at TT and 6.8 ps at FF to meet the
+level's arrivals, or the top carries the difference in its budgets.
+
+`make lp-views` writes the level's views into build/views/lp under the base's
+file names, with the base's 206 signal pins in the LEF abstract. On the
+layout of run R034 they come within 0.82 ps of flat timing of the block at
+every port at SS, TT and FF (`make lp-check-views`). Under the views the
+worst hold at a port is +15.8 ps, at `egr_rdata[20]` at FF.
+
+The worst hold path of the block at FF is a shift connection between two
+matrix-word flops of row 4's hash (`g_row[4].u_hash.g_word[23].word_q[9]`
+into the scan input of `g_row[4].u_hash.g_word[22].word_q[8]`), at +10.7 ps
+in both modes, which functional mode times too, as in the base. The level
+repairs hold with a margin of 12 ps where the base uses 10 ps, because with
+its smaller bank gates 10 ps left +8.95 ps after extraction (run R034).
+Flat timing at a top may read it 4 to 6 ps worse (Hold margin for flat
+timing), which leaves 4.7 to 6.7 ps, where the base leaves 3.8 to 5.8 ps.
+
 Rebuilding
 ----------
 
 The base layout is run R011's, built from commit 7199aed, and the ECO
 revisions start from its routed database. The four-row derivative's layout is
-run R026's, built from commit ad167e2.
+run R026's, built from commit ad167e2, and the low-power implementation's is
+run R034's, built from commit 5e12553.
 
 .. list-table::
    :header-rows: 1
@@ -1086,6 +1215,9 @@ run R026's, built from commit ad167e2.
    * - Four-row derivative
      - `make r4-gds`
      - signoff/astern_cms_r4.toml
+   * - Low-power implementation
+     - `make lp-gds`
+     - signoff/astern_cms_lp.toml
 
 `make gds` rebuilds the routed base layout from the committed files and runs
 a stage again only when one of its inputs has changed. Each ECO target
@@ -1108,6 +1240,17 @@ Every target of the base runs for it with the prefix `r4-`: `make r4-gds`
 builds its layout, `make r4-views` writes its views into build/views/r4, and
 `make r4-check-views` compares them with flat timing. `make signoff` also
 rebuilds the derivative, signs it off and writes its views.
+The low-power implementation has its own design file (design_lp.json),
+whose configuration package (rtl/lp) sets `GATE_MATRIX_DATA`, settings
+(flow/lp/config.mk) and build folder (build/lp). Its sign-off
+configuration, signoff/astern_cms_lp.toml, includes its own locked limits
+and holds the ports, pin shapes, pin order and outline of the base's routed
+DEF frozen. Every target of the base runs for it with the prefix `lp-`:
+`make lp-gds` builds its layout, `make lp-views` writes its views into
+build/views/lp, and `make lp-check-views` compares them with flat timing.
+`make lp-check-floorplan` compares its macro places, grid, rows and tracks
+with the base's placed DEF. `make signoff` also rebuilds the level, signs it
+off and writes its views.
 
 The metal-only revision rewires spare cells of the base (eco/a/metal) and
 changes no cell. Against the base GDS it changes the masks of M1 to M5 and

@@ -811,3 +811,18 @@ A write to an address of row 4 or 5 still returns its write data in
 9 cycles after its sampling edge, like any other register packet. Software
 that reads the row count from ID and programs only rows 0 to `NUM_ROWS` - 1
 runs unchanged on both blocks.
+
+Low-power implementation
+------------------------
+
+The low-power implementation is the base at six rows with less power in its
+logic. It changes nothing at the ports or in the register map, the ID word
+(0x434D5306) and every reset value included, and everything that the
+sections before Revisions state holds for it unchanged. Neither revision is
+part of it, so `ing_mirror` is not read, and STATUS bit 0 is reserved. Its
+one RTL change holds the matrix words' write data at zero except on a matrix
+write. Each word still loads the same value on the same edge as in the base,
+so the HASH words read back as before. The timing at the ports differs from
+the base's only in the clock arrival of the level's own tree, which the
+integration notes give for each corner (Astern-CMS integration notes,
+Low-power implementation).
