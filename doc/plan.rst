@@ -1224,7 +1224,7 @@ The level draws 3.61 mW less than the base, 3.19 mW of it from the gate
 the drop rest on the macro's typical view, so they are estimates. The worst
 setup path runs from `g_row[5].u_row.result_q[30]` through a hold buffer to
 the row's `sum_q[16]`, the pattern of the derivative's run R025, and the
-worst hold path is a shift path between two leaves of the tree. The bench
+worst hold path is a shift path between two matrix words of row 4. The bench
 passes its 15 items with 1000 results per 1000 cycles and a latency of 9,
 catches 28 of 30 mutants and 20 of 20 control mutants, and covers every line
 and branch.

@@ -260,6 +260,23 @@ proc pair_score {row} {
   # bounds first, then the aim
   list [expr {max(0.0, $slow_excess, $fast_shortfall)}] [expr {abs($error)}] $slow_excess
 }
+# best pair of row buffer and last repeater sizes, as score and sizes
+proc best_pair {row buffer last} {
+  upvar 1 gates gates mean_flop mean_flop aim aim slow_bound slow_bound fast_floor fast_floor \
+    buffer_sizes buffer_sizes repeater_sizes repeater_sizes
+  set best {}
+  foreach buffer_size $buffer_sizes {
+    $buffer swapMaster [[ord::get_db] findMaster $buffer_size]
+    foreach repeater_size $repeater_sizes {
+      $last swapMaster [[ord::get_db] findMaster $repeater_size]
+      set score [pair_score $row]
+      if {$best eq {} || [compare_rank [lrange $score 0 1] [lrange [lindex $best 0] 0 1]] < 0} {
+        set best [list $score $buffer_size $repeater_size]
+      }
+    }
+  }
+  return $best
+}
 for {set round 1} {$round <= 2} {incr round} {
   estimate_parasitics -placement
   foreach scene {WC BC} {
@@ -271,18 +288,7 @@ for {set round 1} {$round <= 2} {incr round} {
     set buffer [$block findInst clkbuf_macro_row$row]
     set last [lindex $::chain($row) end]
     while {1} {
-      set best {}
-      foreach buffer_size $buffer_sizes {
-        $buffer swapMaster [[ord::get_db] findMaster $buffer_size]
-        foreach repeater_size $repeater_sizes {
-          $last swapMaster [[ord::get_db] findMaster $repeater_size]
-          set score [pair_score $row]
-          if {$best eq {} || [compare_rank [lrange $score 0 1] [lrange [lindex $best 0] 0 1]] < 0} {
-            set best [list $score $buffer_size $repeater_size]
-          }
-        }
-      }
-      lassign $best score buffer_size repeater_size
+      lassign [best_pair $row $buffer $last] score buffer_size repeater_size
       $buffer swapMaster [[ord::get_db] findMaster $buffer_size]
       $last swapMaster [[ord::get_db] findMaster $repeater_size]
       if {[lindex $score 2] <= 0.0 || $delays($row) >= 3} { break }
@@ -304,17 +310,7 @@ for {set round 1} {$round <= 2} {incr round} {
       set delay_output [[$delay_inst findITerm Y] getNet]
       [$buffer findITerm A] disconnect
       [$buffer findITerm A] connect [[$delay_inst findITerm A] getNet]
-      set released {}
-      foreach buffer_size $buffer_sizes {
-        $buffer swapMaster [[ord::get_db] findMaster $buffer_size]
-        foreach repeater_size $repeater_sizes {
-          $last swapMaster [[ord::get_db] findMaster $repeater_size]
-          set released_score [pair_score $row]
-          if {$released eq {} || [compare_rank [lrange $released_score 0 1] [lrange [lindex $released 0] 0 1]] < 0} {
-            set released [list $released_score $buffer_size $repeater_size]
-          }
-        }
-      }
+      set released [best_pair $row $buffer $last]
       if {[compare_rank [lrange [lindex $released 0] 0 1] [lrange $score 0 1]] < 0} {
         lassign $released score buffer_size repeater_size
         odb::dbInst_destroy $delay_inst
