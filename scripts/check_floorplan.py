@@ -42,8 +42,10 @@ def read_settings(path, settings=None):
     return settings
 
 
-def read_lef_sizes(paths):
+def read_lef(paths):
+    """Area of every macro in the LEF files, and the names of those of class BLOCK."""
     sizes = {}
+    blocks = set()
     for path in paths:
         macro = None
         with open(path) as handle:
@@ -53,23 +55,11 @@ def read_lef_sizes(paths):
                     macro = words[1]
                 elif macro and words[:1] == ["SIZE"]:
                     sizes[macro] = float(words[1]) * float(words[3])
-                elif words[:1] == ["END"] and words[1:2] == [macro]:
-                    macro = None
-    return sizes
-
-
-def read_lef_blocks(paths):
-    blocks = set()
-    for path in paths:
-        macro = None
-        with open(path) as handle:
-            for line in handle:
-                words = line.split()
-                if words[:1] == ["MACRO"]:
-                    macro = words[1]
                 elif macro and words[:2] == ["CLASS", "BLOCK"]:
                     blocks.add(macro)
-    return blocks
+                elif words[:1] == ["END"] and words[1:2] == [macro]:
+                    macro = None
+    return sizes, blocks
 
 
 def resolve_points(tokens):
@@ -385,7 +375,7 @@ def main():
 
     findings = []
     settings = read_settings(args.settings)
-    sizes = read_lef_sizes(args.lef)
+    sizes, blocks = read_lef(args.lef)
     design = read_def(args.def_file)
 
     def check(condition, text):
@@ -524,7 +514,6 @@ def main():
 
     # the reference's outline, macro places, grid, rows and tracks
     if args.reference:
-        blocks = read_lef_blocks(args.lef)
         try:
             frame = read_frame(args.def_file, blocks)
             reference = read_frame(args.reference, blocks)

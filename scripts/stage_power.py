@@ -5,16 +5,13 @@ import argparse
 import json
 import math
 import sys
-import tomllib
 from pathlib import Path
+
+from power_report import Failure, read_macro_power
 
 COLUMNS = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
 GROUPS = ["Sequential", "Combinational", "Clock", "Macro", "Total"]
 PARTS = ["internal", "switching", "leakage", "total"]
-
-
-class Failure(Exception):
-    pass
 
 
 def read_table(path):
@@ -54,24 +51,6 @@ def read_groups(path):
         raise Failure(f"{path} holds no power of the groups {', '.join(GROUPS)} ({error})") from None
 
 
-def read_macro_power(config):
-    """The mW a macro that sign-off adds, by macro cell, from the configuration and the files that it includes."""
-    macro_mw = {}
-    pending = [Path(config)]
-    while pending:
-        path = pending.pop()
-        if not path.is_file():
-            raise Failure(f"{path} does not exist")
-        with open(path, "rb") as handle:
-            settings = tomllib.load(handle)
-        included = settings.get("include", [])
-        pending.extend(Path(name) for name in ([included] if isinstance(included, str) else included))
-        macro_mw.update(settings.get("power", {}).get("macro_mw", {}))
-    if not macro_mw:
-        raise Failure(f"{config} gives no power.macro_mw")
-    return macro_mw
-
-
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("table", help="instance power table of the stage")
@@ -89,6 +68,9 @@ def main():
         macro_mw = read_macro_power(args.config)
     except Failure as failure:
         print(f"FAIL: {failure}")
+        return 1
+    if not macro_mw:
+        print(f"FAIL: {args.config} gives no power.macro_mw")
         return 1
 
     sums = {"logic": [0, 0.0, 0.0, 0.0, 0.0], "macros": [0, 0.0, 0.0, 0.0, 0.0]}

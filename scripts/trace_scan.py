@@ -68,12 +68,38 @@ def kit_name(master):
     return VT_SUFFIX.sub("_ASAP7_75t_R", master)
 
 
-def main():
+def write_cells(path, instances, modules, primitives, model_paths):
+    """Writes the models of the cells in use, each Vt a renamed copy of the RVT cell, unless a cell has no model.
+    Returns the cells in use, those that have a model of their own, and those that have none."""
+    own_models = set()
+    for model in model_paths:
+        own_models.update(re.findall(r"^\s*module\s+(\w+)", Path(model).read_text(), re.M))
+    masters = sorted({cell for cell, _ in instances.values()})
+    missing = [cell for cell in masters if kit_name(cell) not in modules and cell not in own_models]
+    if missing:
+        return masters, own_models, missing
+
+    with open(path, "w") as out:
+        for text in primitives.values():
+            out.write(text + "\n\n")
+        for cell in masters:
+            if cell not in own_models:
+                out.write(re.sub(r"^module\s+\w+", f"module {cell}", modules[kit_name(cell)][0], count=1) + "\n\n")
+    return masters, own_models, missing
+
+
+def cell_arguments():
+    """Arguments for the netlist, the kit, the macros' own models and the cell models that are written."""
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
     parser.add_argument("--kit", required=True, type=Path, help="folder of the kit's Verilog cell models")
     parser.add_argument("--model", action="append", default=[], help="a model of a macro, read by the simulator")
     parser.add_argument("--cells", required=True, help="models of the netlist's cells, written")
+    return parser
+
+
+def main():
+    parser = cell_arguments()
     parser.add_argument("--chains", required=True, help="plusargs of the traced chains, written")
     args = parser.parse_args()
 
@@ -84,23 +110,10 @@ def main():
         print(f"FAIL: {len(unread)} statements of the netlist not understood, the first: {' '.join(unread[0].split())[:160]}")
         return 1
 
-    # models of the cells in use, each Vt a renamed copy of the RVT cell
-    own_models = set()
-    for path in args.model:
-        own_models.update(re.findall(r"^\s*module\s+(\w+)", Path(path).read_text(), re.M))
-    masters = sorted({cell for cell, _ in instances.values()})
-    missing = [cell for cell in masters if kit_name(cell) not in modules and cell not in own_models]
+    _, own_models, missing = write_cells(args.cells, instances, modules, primitives, args.model)
     if missing:
         print(f"FAIL: no simulation model for {', '.join(missing)}")
         return 1
-    with open(args.cells, "w") as out:
-        for text in primitives.values():
-            out.write(text + "\n\n")
-        for cell in masters:
-            if cell in own_models:
-                continue
-            block = modules[kit_name(cell)][0]
-            out.write(re.sub(r"^module\s+\w+", f"module {cell}", block, count=1) + "\n\n")
 
     def outputs(cell):
         if cell in own_models:
