@@ -18,7 +18,8 @@ STEPS = {
         ("sim-xcheck", "make --no-print-directory sim-xcheck"),
         ("sim-faults", "make --no-print-directory sim-fault-cases"),
         ("flow", "make --no-print-directory ci-flow"),
-        ("rows-equiv", "make --no-print-directory check-rows-equiv check-rows-equiv-fault"),
+        ("rows-equiv", "make --no-print-directory check-rows-equiv check-rows-equiv-fault check-lp-equiv"
+                       " check-lp-equiv-fault"),
         ("scan-chains", "make --no-print-directory check-scan-final"),
         ("scan-shift", "make --no-print-directory check-scan-shift check-scan-shift-fault"
                        " SCAN_NETLIST=build/flow/final/astern_cms.v SCAN_DIR=build/scan/final"),
@@ -72,7 +73,8 @@ STEPS = {
         ("clock", "make --no-print-directory check-clock"),
         ("views", "make --no-print-directory views check-views check-views-fault"),
         ("eco-own-checks", "make --no-print-directory eco-own-a eco-own-b eco-own-a-metal"),
-        ("eco-equiv", "make --no-print-directory eco-equiv-a eco-equiv-b check-rows-equiv"),
+        ("eco-equiv", "make --no-print-directory eco-equiv-a eco-equiv-b check-rows-equiv check-lp-equiv"
+                      " check-lp-equiv-fault"),
         ("s1250-own-checks", "make --no-print-directory s1250-check-scan-final s1250-check-scan-shift s1250-sim-xcheck"
                              " s1250-check-floorplan s1250-check-slvt s1250-check-clock s1250-eqcheck"),
         ("s1250-views", "make --no-print-directory s1250-views s1250-check-views s1250-check-views-fault"),
