@@ -12,7 +12,9 @@ leaves 9 cycles later.
 The block is one flat level, `astern_cms`, built in ASAP7 at 1.125 GHz
 (888 ps) with six rows of four SRAM macros. A derivative of the same RTL at
 four rows, `astern_cms_r4`, has 16 macros on an outline of its own (Four-row
-derivative). What is seen at the ports and registers is specified in the
+derivative), and a low-power implementation, `astern_cms_lp`, keeps the base's
+outline, pins and macro places with less power in the logic (Low-power
+implementation). What is seen at the ports and registers is specified in the
 interface document (Astern-CMS interface). This document gives the function,
 the pipeline, the clocking and resets, the floorplan and the budgets behind
 it.
