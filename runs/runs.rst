@@ -367,6 +367,17 @@ or macros.
      - as R029
      - as R029
      - r030_clock_trees
+   * - R031
+     - 23a9b7a, RTL of the base, the revisions and the low-power level
+     - equivalence, no layout
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - not run
+     - r031_equivalence_budgets
    * - R032
      - 7c20b40, RTL of the base and the four-row derivative
      - bank read check in every bench run and proof of the held read
@@ -433,4 +444,6 @@ comparison of each corner's timing view with flat timing of the block
 changed nets alone, and its cells are the base's, spares included. R032 is not
 a run of the flow either: it proves the derivative's surviving control
 mutant unobservable and adds a check that catches it
-(runs/r032_bank_read_enable.rst).
+(runs/r032_bank_read_enable.rst). Nor is R031, which records the equivalence
+checker's budgets and the proof of the low-power RTL against the frozen RTL
+(runs/r031_equivalence_budgets.rst).
