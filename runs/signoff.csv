@@ -62,6 +62,21 @@ astern_cms_eco_b,setup_slack_ns,0.052766
 astern_cms_eco_b,synth_cells,30350
 astern_cms_eco_b,timed_endpoints,40894
 astern_cms_eco_b,wire_length_um,488212
+astern_cms_lp,bench_latency_cycles,9
+astern_cms_lp,bench_pkts_per_kcycle,1000
+astern_cms_lp,cell_area_um2,6349.55
+astern_cms_lp,core_area_um2,27301
+astern_cms_lp,die_area_um2,28475.6
+astern_cms_lp,excepted_endpoints,20
+astern_cms_lp,exceptions,10
+astern_cms_lp,hold_slack_ns,0.010707
+astern_cms_lp,max_delays_ns,0.888
+astern_cms_lp,period_ns,0.888
+astern_cms_lp,power_mw,91.8815
+astern_cms_lp,setup_slack_ns,0.044223
+astern_cms_lp,synth_cells,30405
+astern_cms_lp,timed_endpoints,40874
+astern_cms_lp,wire_length_um,506014
 astern_cms_r4,bench_latency_cycles,9
 astern_cms_r4,bench_pkts_per_kcycle,1000
 astern_cms_r4,cell_area_um2,4416.33
