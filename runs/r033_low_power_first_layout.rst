@@ -1,5 +1,5 @@
 R033 Low-power level: gated matrix write data and the macro clock taps
-=====================================================================
+======================================================================
 
 The base spends 1.68 mW in the D pins of the 5,184 matrix-word flops and
 about 1.0 mW in the cells that feed only them, because their write data is

@@ -1,5 +1,5 @@
 R034 Low-power level: bank gates sized to their loads, and the hold margin
-=========================================================================
+==========================================================================
 
 The layout of run R033 drew 92.11 mW, 0.11 mW over the goal. Of the layout's
 own levers, the plan names the clock tree, the drive strengths and the
