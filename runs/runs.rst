@@ -424,6 +424,20 @@ or macros.
      - 36,941 (gate in each row)
      - not measured
      - r035_low_power_placed_overflow
+   * - R036
+     - 804342d, base, three revisions, speed grade, four-row derivative and
+       low-power level
+     - clean rebuild, full sign-off and release runs of the seven
+       configurations
+     - +52.8 (base), +35.7 (speed grade), +111.4 (derivative), +44.2
+       (low-power)
+     - 0
+     - +5.9 (FF, derivative), +10.7 (FF, low-power)
+     - 12 (low-power)
+     - 0
+     - 25,253 to 37,083
+     - 4,416.3 to 6,437.3
+     - r036_release
 
 From R005 on, timing is sign-off's on the extracted layout and DRC is the
 count of markers of sign-off's routing check; cells and area are sign-off's
@@ -447,3 +461,6 @@ mutant unobservable and adds a check that catches it
 (runs/r032_bank_read_enable.rst). Nor is R031, which records the equivalence
 checker's budgets and the proof of the low-power RTL against the frozen RTL
 (runs/r031_equivalence_budgets.rst).
+R033 and R035 ran sign-off's power, slack, clocks and goals checks alone on
+layouts built in folders of their own, and R035's placement trials went no
+further than placement.
