@@ -1,4 +1,4 @@
-# functional ECOs on the routed base database, one folder for each revision in eco/
+# functional ECOs on a routed database, one folder for each revision in eco/
 # Included by the Makefile after tools/tools.mk, which gives GATESYN, LAYPNR, EQCHECK, ORFS_RESULTS and the
 # libraries. Run as, for instance, make eco-a (layout, GDS and timing), eco-check-a (scan, equivalence).
 ECO_REVISIONS := $(notdir $(wildcard eco/*))
@@ -11,20 +11,69 @@ ECO_SPARE_REACH := 20
 ECO_ORFS_WORK := $(CURDIR)/$(ECO_BUILD)/orfs
 ECO_FAULT_DIR := $(ECO_BUILD)/faults
 
+# the stepping of the low-power part
+# Revision lp_b is ECO (b) on the routed low-power database, with the patches of revision b, and lp_ab is ECO (a) on
+# the routed database of lp_b, with patches of its own against the patched copy of lp_b.
+LP_ECO_RESULTS := build/lp/orfs/results/asap7/astern_cms/base
+ECO_DESIGN_lp_b := design_lp.json
+ECO_PATCHES_lp_b := eco/b
+ECO_START_ODB_lp_b := $(LP_ECO_RESULTS)/5_route.odb
+ECO_START_SPEF_lp_b := $(LP_ECO_RESULTS)/6_final.spef
+ECO_START_NETLIST_lp_b := build/lp/final/astern_cms.v
+ECO_START_lp_b := build/lp/final/astern_cms.odb
+ECO_DESIGN_lp_ab := design_lp.json
+ECO_ORIGIN_lp_ab := $(ECO_BUILD)/lp_b
+ECO_START_ODB_lp_ab := $(ECO_BUILD)/lp_b/layout/astern_cms.odb
+ECO_START_SPEF_lp_ab := $(ECO_BUILD)/lp_b/layout/astern_cms.spef
+ECO_START_NETLIST_lp_ab := $(ECO_BUILD)/lp_b/layout/astern_cms.v
+ECO_START_lp_ab := $(ECO_BUILD)/lp_b/layout/astern_cms.odb
+
+# Both stages aim hold at 12 ps, as the low-power level does, on the changed paths alone, and fail under 10 ps after
+# extraction. Their new flops keep the chains within the scan check's spread, and the first stage moves the hold
+# buffers off the setup paths within 30 ps of the worst.
+ECO_HOLD_MARGIN_lp_b := 12
+ECO_HOLD_FLOOR_lp_b := 10
+ECO_REPAIR_SCOPE_lp_b := changed
+ECO_SCAN_SPREAD_lp_b := 6
+ECO_HOLD_MOVE_WINDOW_lp_b := 30
+ECO_HOLD_MARGIN_lp_ab := 12
+ECO_HOLD_FLOOR_lp_ab := 10
+ECO_REPAIR_SCOPE_lp_ab := changed
+ECO_SCAN_SPREAD_lp_ab := 6
+
+# a revision's own setting, or the base's: $(1) revision, $(2) setting, $(3) the base's value
+eco_setting = $(if $(ECO_$(2)_$(1)),$(ECO_$(2)_$(1)),$(3))
+eco_patches = $(call eco_setting,$(1),PATCHES,eco/$(1))
+eco_start_odb = $(call eco_setting,$(1),START_ODB,$(ECO_BASE_ODB))
+eco_start_spef = $(call eco_setting,$(1),START_SPEF,$(ECO_BASE_SPEF))
+eco_start_netlist = $(call eco_setting,$(1),START_NETLIST,$(ECO_BASE_NETLIST))
+eco_start = $(call eco_setting,$(1),START,$(FINAL_ODB))
+eco_design = $(call eco_setting,$(1),DESIGN,$(DESIGN_FILE))
+eco_rtl = $(addprefix $(ECO_BUILD)/$(1)/src/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(call eco_design,$(1))'))['files']))"))
+
+# the low-power database, brought up to date by its own make
+ifneq ($(FLOW_DIR),build/lp)
+build/lp/final/astern_cms.odb: FORCE
+	$(MAKE) --no-print-directory $(LP_VARIABLES) build/lp/final/astern_cms.odb
+endif
+
 ECO_TARGETS := $(foreach step,eco eco-src eco-gds eco-report eco-scan eco-eqcheck eco-check,$(addprefix $(step)-,$(ECO_REVISIONS)))
 .PHONY: $(ECO_TARGETS)
 .PRECIOUS: $(ECO_BUILD)/%/src.stamp $(ECO_BUILD)/%/synth_inputs.sha256 $(ECO_BUILD)/%/synth/astern_cms.v $(ECO_BUILD)/%/patch.tcl \
 	$(ECO_BUILD)/%/layout/astern_cms.odb $(ECO_BUILD)/%/layout/astern_cms.gds
 
 # patched copy of the RTL, the testbench and the model
-ECO_SOURCES := rtl tb model tests design.json
+# A revision with an origin starts from the origin's patched copy.
+ECO_SOURCES := rtl tb model tests design.json design_lp.json
 .SECONDEXPANSION:
-$(ECO_BUILD)/%/src.stamp: $$(wildcard eco/$$*/*.patch) $(RTL_FILES) $(wildcard tb/* model/* tests/*.py)
+$(ECO_BUILD)/%/src.stamp: $$(wildcard $$(call eco_patches,$$*)/*.patch) $$(if $$(ECO_ORIGIN_$$*),$$(ECO_ORIGIN_$$*)/src.stamp) \
+		$(wildcard rtl/*.sv rtl/*/*.sv tb/* model/* tests/*.py)
 	rm -rf $(ECO_BUILD)/$*/src
 	mkdir -p $(ECO_BUILD)/$*/src
-	cp -r $(ECO_SOURCES) $(ECO_BUILD)/$*/src/
+	$(if $(ECO_ORIGIN_$*),cp -r $(ECO_ORIGIN_$*)/src/. $(ECO_BUILD)/$*/src/,cp -r $(ECO_SOURCES) $(ECO_BUILD)/$*/src/)
 	for part in rtl model tb; do \
-		if [ -f eco/$*/$$part.patch ]; then patch -s -p1 -d $(ECO_BUILD)/$*/src < eco/$*/$$part.patch || exit 1; fi; \
+		patches=$(call eco_patches,$*); \
+		if [ -f $$patches/$$part.patch ]; then patch -s --no-backup-if-mismatch -p1 -d $(ECO_BUILD)/$*/src < $$patches/$$part.patch || exit 1; fi; \
 	done
 	touch $@
 
@@ -34,19 +83,19 @@ $(addprefix eco-src-,$(ECO_REVISIONS)): eco-src-%: $(ECO_BUILD)/%/src.stamp ;
 # It runs again only when the content of the patched RTL, the script or the constraints changed, so that a change
 # of a revision's bench patch alone leaves its netlist and layout as they are.
 $(ECO_BUILD)/%/synth_inputs.sha256: $(ECO_BUILD)/%/src.stamp FORCE
-	@$(STAGE_INPUTS) $@ tools/synth.tcl $(FUNC_SDC) $(SDC_PROCEDURES) $(addprefix $(ECO_BUILD)/$*/src/,$(RTL_FILES)) \
+	@$(STAGE_INPUTS) $@ tools/synth.tcl $(FUNC_SDC) $(SDC_PROCEDURES) $(call eco_rtl,$*) \
 		--value "dont_use=$(DONT_USE_CELLS)" --value "tool=$$($(GATESYN) --version)"
 
 $(ECO_BUILD)/%/synth/astern_cms.v: $(ECO_BUILD)/%/synth_inputs.sha256
 	rm -rf $(ECO_BUILD)/$*/synth
 	mkdir -p $(ECO_BUILD)/$*/synth
 	DONT_USE_CELLS="$(DONT_USE_CELLS)" $(GATESYN) tools/synth.tcl $(ECO_BUILD)/$*/synth $(FUNC_SDC) \
-		$(addprefix $(ECO_BUILD)/$*/src/,$(RTL_FILES)) > $(ECO_BUILD)/$*/synth/synth.log 2>&1 \
+		$(call eco_rtl,$*) > $(ECO_BUILD)/$*/synth/synth.log 2>&1 \
 		|| (tail -30 $(ECO_BUILD)/$*/synth/synth.log; exit 1)
 
 # patch as odb commands, from the routed netlist and the new one
-$(ECO_BUILD)/%/patch.tcl: $(ECO_BUILD)/%/synth/astern_cms.v $(FINAL_ODB) scripts/eco_patch.py
-	python3 scripts/eco_patch.py --base $(ECO_BASE_NETLIST) --new $(ECO_BUILD)/$*/synth/astern_cms.v \
+$(ECO_BUILD)/%/patch.tcl: $(ECO_BUILD)/%/synth/astern_cms.v $$(call eco_start,$$*) scripts/eco_patch.py
+	python3 scripts/eco_patch.py --base $(call eco_start_netlist,$*) --new $(ECO_BUILD)/$*/synth/astern_cms.v \
 		--liberty $(LAYOUT_LIBS) --tcl $@ --report $(ECO_BUILD)/$*/patch.rpt --prefix eco_$*_ --leave-out spare_
 
 # layout: patch, placement, clock leaves, scan, repair, routing, fill, views
@@ -54,14 +103,16 @@ $(ECO_BUILD)/%/patch.tcl: $(ECO_BUILD)/%/synth/astern_cms.v $(FINAL_ODB) scripts
 ECO_SETUP_REPAIR_OPTIONS := -skip_cell_moves
 ECO_HOLD_REPAIR_OPTIONS := -skip_cell_moves -hold_missed_only
 # one run of the layout stage: $(1) revision, $(2) output folder, $(3) cell budget
-ECO_LAYOUT = ECO_DIR=$(2) ECO_START_ODB=$(ECO_BASE_ODB) ECO_PATCH=$(ECO_BUILD)/$(1)/patch.tcl \
-	BASE_PARASITICS=$(ECO_BASE_SPEF) FUNC_SDC=$(FUNC_SDC) ECO_CELL_BUDGET=$(3) ECO_SPARE_REACH=$(ECO_SPARE_REACH) \
-	ECO_SETUP_MARGIN=20 HOLD_SLACK_MARGIN=10 MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
+ECO_LAYOUT = ECO_DIR=$(2) ECO_START_ODB=$(call eco_start_odb,$(1)) ECO_PATCH=$(ECO_BUILD)/$(1)/patch.tcl \
+	BASE_PARASITICS=$(call eco_start_spef,$(1)) FUNC_SDC=$(FUNC_SDC) ECO_CELL_BUDGET=$(3) ECO_SPARE_REACH=$(ECO_SPARE_REACH) \
+	ECO_SETUP_MARGIN=20 HOLD_SLACK_MARGIN=$(call eco_setting,$(1),HOLD_MARGIN,10) \
+	ECO_HOLD_FLOOR=$(call eco_setting,$(1),HOLD_FLOOR,0) ECO_REPAIR_SCOPE=$(ECO_REPAIR_SCOPE_$(1)) \
+	ECO_SCAN_SPREAD=$(ECO_SCAN_SPREAD_$(1)) ECO_HOLD_MOVE_WINDOW=$(ECO_HOLD_MOVE_WINDOW_$(1)) MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
 	SLOW_LIB_FILES="$(call corner_libs,SS)" FAST_LIB_FILES="$(call corner_libs,FF)" DONT_USE_CELLS="$(DONT_USE_CELLS)" \
 	ECO_SETUP_REPAIR_OPTIONS="$(ECO_SETUP_REPAIR_OPTIONS)" ECO_HOLD_REPAIR_OPTIONS="$(ECO_HOLD_REPAIR_OPTIONS)" \
 	$(LAYPNR) -threads 8 -exit flow/eco.tcl > $(2)/eco.log 2>&1
 
-$(ECO_BUILD)/%/layout/astern_cms.odb: $(ECO_BUILD)/%/patch.tcl $(FINAL_ODB) flow/eco.tcl flow/scan_trace.tcl
+$(ECO_BUILD)/%/layout/astern_cms.odb: $(ECO_BUILD)/%/patch.tcl $$(call eco_start,$$*) flow/eco.tcl flow/scan_trace.tcl
 	rm -rf $(ECO_BUILD)/$*/layout
 	mkdir -p $(ECO_BUILD)/$*/layout
 	$(call ECO_LAYOUT,$*,$(ECO_BUILD)/$*/layout,$(ECO_CELL_BUDGET)) \
@@ -119,7 +170,7 @@ $(addprefix eco-eqcheck-,$(ECO_REVISIONS)): eco-eqcheck-%: $(ECO_BUILD)/%/layout
 	mkdir -p $(ECO_BUILD)/$*/eqcheck/in
 	$(GATESYN) ref --top astern_cms $(addprefix --lib ,$(LAYOUT_LIBS)) --remove-port scan_out \
 		--findings $(ECO_BUILD)/$*/eqcheck/in/findings.txt -o $(ECO_BUILD)/$*/eqcheck/in/astern_cms.ref.v \
-		$(addprefix $(ECO_BUILD)/$*/src/,$(RTL_FILES)) > $(ECO_BUILD)/$*/eqcheck/ref.log 2>&1 \
+		$(call eco_rtl,$*) > $(ECO_BUILD)/$*/eqcheck/ref.log 2>&1 \
 		|| (tail -20 $(ECO_BUILD)/$*/eqcheck/ref.log; exit 1)
 	perl -0pe 's/,\s*scan_out\);/);/; s/\n output \[7:0\] scan_out;/\n wire [7:0] scan_out;/' \
 		$(ECO_BUILD)/$*/layout/astern_cms.v > $(ECO_BUILD)/$*/eqcheck/in/astern_cms.placed.v
