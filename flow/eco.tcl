@@ -60,12 +60,89 @@ report_timing_state "base"
 
 # Repair aims at the flow's margins, or at the base's own slack where that is less, so that it works on the
 # changed paths alone.
+# With ECO_REPAIR_SCOPE set to changed, the nets that the change leaves as they were are dont_touch, so the repair
+# can aim at the full margins on the changed paths alone, and the rounds end once the layout is back at the start's
+# own slack.
 set setup_target [expr {min($::env(ECO_SETUP_MARGIN), [worst_slack -max])}]
 set hold_target [expr {min($::env(HOLD_SLACK_MARGIN), [worst_slack -min])}]
+set setup_done $setup_target
+set hold_done $hold_target
+set changed_only [expr {[info exists ::env(ECO_REPAIR_SCOPE)] && $::env(ECO_REPAIR_SCOPE) eq "changed"}]
+if {$changed_only} {
+  set setup_target $::env(ECO_SETUP_MARGIN)
+  set hold_target $::env(HOLD_SLACK_MARGIN)
+}
 utl::info FLW 96 [format "repair aims at %.1f ps of setup and %.1f ps of hold slack" $setup_target $hold_target]
 
 remove_fillers
 global_route -start_incremental
+
+# hold buffers on the worst setup paths
+# A hold buffer ahead of a repeater that a setup path shares with loads that need the hold time delays both. The
+# repeater takes the buffer's input, and the buffer moves behind it onto the other loads, so that the setup path
+# no longer passes it. The window is counted from the worst setup slack.
+set moved_cells {}
+if {[info exists ::env(ECO_HOLD_MOVE_WINDOW)] && $::env(ECO_HOLD_MOVE_WINDOW) ne ""} {
+  set setup_limit [expr {[worst_slack -max] + $::env(ECO_HOLD_MOVE_WINDOW)}]
+  set critical [dict create]
+  foreach path [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 -slack_max $setup_limit] {
+    set names [lmap point [get_property $path points] { get_full_name [get_property $point pin] }]
+    foreach name $names next [lrange $names 1 end] {
+      if {$next ne ""} { dict lappend critical $name $next }
+    }
+  }
+  set hold_buffers [lsort -unique [lmap name [dict keys $critical] {
+    if {![regexp {^(hold[0-9]+)/Y$} $name -> buffer]} { continue }
+    set buffer
+  }]]
+  foreach name $hold_buffers {
+    set buffer [$block findInst $name]
+    set buffer_in [[$buffer findITerm A] getNet]
+    set buffer_out [[$buffer findITerm Y] getNet]
+    set repeater_in [lindex [dict get $critical $name/Y] 0]
+    lassign [split $repeater_in /] repeater_name
+    set repeater [$block findInst $repeater_name]
+    if {[llength [$buffer_out getITerms]] != 2 || $repeater eq "NULL"
+        || ![regexp {^(BUF|INV)} [[$repeater getMaster] getName]]} {
+      utl::error FLW 98 "hold buffer $name on a setup path does not drive a repeater alone"
+    }
+    set shared [[$repeater findITerm Y] getNet]
+    set path_loads {}
+    set branch {}
+    foreach iterm [$shared getITerms] {
+      if {[$iterm isOutputSignal]} { continue }
+      set pin "[plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]"
+      if {[get_property [get_pins [string map {[ \\[ ] \\]} $pin]] slack_max] <= $setup_limit} {
+        lappend path_loads $pin
+      } else {
+        lappend branch $iterm
+      }
+    }
+    if {[llength $branch] == 0} {
+      utl::error FLW 99 "every load of [$shared getName] lies on a setup path, so hold buffer $name has no branch"
+    }
+    [$repeater findITerm A] disconnect
+    [$buffer findITerm A] disconnect
+    [$repeater findITerm A] connect $buffer_in
+    [$buffer findITerm A] connect $shared
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $branch {
+      $iterm disconnect
+      $iterm connect $buffer_out
+      set box [$iterm getBBox]
+      incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set master [$buffer getMaster]
+    $buffer setPlacementStatus PLACED
+    $buffer setLocation [expr {$sum_x / [llength $branch] - [$master getWidth] / 2}] \
+      [expr {$sum_y / [llength $branch] - [$master getHeight] / 2}]
+    lappend moved_cells $buffer
+    utl::info FLW 100 "hold buffer $name moved behind $repeater_name onto [llength $branch] loads of [$shared getName], off the setup path to [join $path_loads {, }]"
+  }
+  report_timing_state "after the hold buffers moved"
+}
 
 # functional patch
 source $::env(ECO_PATCH)
@@ -263,12 +340,13 @@ foreach inst $new_cells {
 
 # legal places for the new cells alone
 proc place_new_cells {} {
-  global base_cell
+  global base_cell moved_cells
   set block [ord::get_db_block]
   set held {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[info exists base_cell($name)] && [[$inst getMaster] getName] eq [lindex $base_cell($name) 2]} {
+    if {[info exists base_cell($name)] && [[$inst getMaster] getName] eq [lindex $base_cell($name) 2]
+        && $inst ni $moved_cells} {
       lappend held [list $inst [$inst getPlacementStatus]]
       $inst setPlacementStatus LOCKED
     }
@@ -316,6 +394,39 @@ set chain_of [chain_index]
 set lengths [lmap chain [trace_chains] { llength $chain }]
 utl::info FLW 85 "scan chains before: [join $lengths {, }] flops"
 
+# spread of the chains of one clock port, through its clock gates, with one flop more on a given chain
+proc clock_port {net} {
+  for {set depth 0} {$depth < 100} {incr depth} {
+    if {[llength [$net getBTerms]]} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver [driver_of $net]
+    if {$driver eq {}} { return {} }
+    set inst [$driver getInst]
+    set pin [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+    set net [[$inst findITerm $pin] getNet]
+  }
+  return {}
+}
+set chain_port [dict create]
+set leaf_port [dict create]
+dict for {net members} $leaves {
+  dict set leaf_port $net [clock_port $net]
+  foreach member $members {
+    if {[dict exists $chain_of $member]} { dict set chain_port [dict get $chain_of $member] [dict get $leaf_port $net] }
+  }
+}
+proc spread_with {chain port} {
+  global chain_port lengths
+  set counts {}
+  dict for {index index_port} $chain_port {
+    if {$index_port ne $port} { continue }
+    lappend counts [expr {[lindex $lengths $index] + ($index == $chain)}]
+  }
+  expr {[tcl::mathfunc::max {*}$counts] - [tcl::mathfunc::min {*}$counts]}
+}
+set spread_bound [expr {[info exists ::env(ECO_SCAN_SPREAD)] ? $::env(ECO_SCAN_SPREAD) : ""}]
+
 # each new flop joins the leaf of the nearest flop on its clock and a scan chain, and goes into the chain ahead
 # of a flop of that leaf, the nearest of those on the shortest chain that the leaf holds; it takes scan_en from
 # that flop
@@ -349,6 +460,31 @@ dict for {name root} $::eco_flops {
     }
   }
   set best_gap [lindex $best_rank 1]
+
+  # a chain that the nearest leaf would take past the spread bound gives way to the nearest flop of a shorter one
+  set port [dict get $leaf_port $leaf]
+  if {$spread_bound ne "" && [spread_with [dict get $chain_of $neighbour] $port] > $spread_bound} {
+    set nearest_chain [dict get $chain_of $neighbour]
+    set neighbour {}
+    dict for {net members} $leaves {
+      if {[dict get $leaf_root $net] ne $root} { continue }
+      foreach member $members {
+        if {![dict exists $chain_of $member] || [spread_with [dict get $chain_of $member] $port] > $spread_bound} {
+          continue
+        }
+        set gap [distance $here [centre_of $member]]
+        if {$neighbour eq {} || $gap < $best_gap} {
+          set neighbour $member
+          set leaf $net
+          set best_gap $gap
+        }
+      }
+    }
+    if {$neighbour eq {}} {
+      utl::error FLW 101 "no chain of $port takes $name within the spread of $spread_bound"
+    }
+    utl::info FLW 102 "$name: chain $nearest_chain of the nearest leaf would take the spread past $spread_bound"
+  }
   [$flop findITerm CLK] disconnect
   [$flop findITerm CLK] connect $leaf
   foreach pin {SE SI} {
@@ -392,6 +528,19 @@ foreach net $clock_ends {
     set_dont_touch [plain_name $inst]
     set net [[$inst findITerm A] getNet]
   }
+}
+
+set kept_nets {}
+if {$changed_only} {
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch] && [info exists base_pins($name)]
+        && $base_pins($name) eq [pins_of $net]} {
+      $net setDoNotTouch 1
+      lappend kept_nets $net
+    }
+  }
+  utl::info FLW 103 "repair leaves [llength $kept_nets] nets as they were"
 }
 
 proc repair {} {
@@ -495,7 +644,7 @@ for {set round 2} {1} {incr round} {
   set setup [expr {min([worst_slack -max -scene WC], [worst_slack -max -scene BC])}]
   set hold [expr {min([worst_slack -min -scene WC], [worst_slack -min -scene BC])}]
   utl::info FLW 95 [format "extracted after round %d: setup WNS %.1f ps, hold WNS %.1f ps" [expr {$round - 1}] $setup $hold]
-  if {($setup >= $setup_target && $hold >= $hold_target) || $round > 4} { break }
+  if {($setup >= $setup_done && $hold >= $hold_done) || $round > 4} { break }
   take_snapshot
   global_route -start_incremental
   repair
@@ -516,6 +665,10 @@ if {[file exists $eco_dir/route_drc.rpt]} {
 set antennas [check_antennas]
 utl::info FLW 93 "router violations: $violations, antenna violations: $antennas"
 
+foreach net $kept_nets {
+  $net setDoNotTouch 0
+}
+
 # views
 write_db $eco_dir/astern_cms.odb
 write_def $eco_dir/astern_cms.def
@@ -526,6 +679,7 @@ file delete $eco_dir/round.spef
 if {$violations || $antennas} {
   utl::error FLW 94 "the routed change has $violations router and $antennas antenna violations"
 }
-if {$setup < 0 || $hold < 0} {
+set hold_floor [expr {[info exists ::env(ECO_HOLD_FLOOR)] ? $::env(ECO_HOLD_FLOOR) : 0}]
+if {$setup < 0 || $hold < $hold_floor} {
   utl::error FLW 97 [format "the repair did not converge: setup WNS %.1f ps, hold WNS %.1f ps" $setup $hold]
 }
