@@ -214,22 +214,29 @@ check-clock: $(CLOCK_ODB)
 $(addprefix eco-own-,$(ECO_REVISIONS)): eco-own-%: $(ECO_BUILD)/%/layout/astern_cms.odb
 	$(MAKE) --no-print-directory check-scan-shift SCAN_NETLIST=$(ECO_BUILD)/$*/layout/astern_cms.v \
 		SCAN_DIR=$(ECO_BUILD)/$*/scan
-	$(MAKE) --no-print-directory sim-xcheck RTL_FILES="$(addprefix $(ECO_BUILD)/$*/src/,$(RTL_FILES))" \
+	$(MAKE) --no-print-directory sim-xcheck RTL_FILES="$(call eco_rtl,$*)" \
 		SIM_BENCH="$(addprefix $(ECO_BUILD)/$*/src/,tb/cms_tb_pkg.sv tb/astern_cms_tb.sv)" SIM_DIR=$(ECO_BUILD)/$*/sim
-	python3 scripts/check_floorplan.py --def $(ECO_BUILD)/$*/layout/astern_cms.def --settings $(FLOORPLAN_SETTINGS) \
-		--lef $(CELL_LEFS)
+	python3 scripts/check_floorplan.py --def $(ECO_BUILD)/$*/layout/astern_cms.def \
+		--settings $(call eco_setting,$*,FLOORPLAN_SETTINGS,$(FLOORPLAN_SETTINGS)) --lef $(CELL_LEFS) \
+		$(if $(ECO_FLOORPLAN_REFERENCE_$*),--reference $(ECO_FLOORPLAN_REFERENCE_$*))
 	python3 scripts/cell_report.py $(ECO_BUILD)/$*/layout/astern_cms.v $(LAYOUT_LIBS) --max-slvt-pct $(SLVT_LIMIT)
 	$(MAKE) --no-print-directory check-clock CLOCK_ODB=$(ECO_BUILD)/$*/layout/astern_cms.odb \
 		CLOCK_PARASITICS=$(ECO_BUILD)/$*/layout/astern_cms.spef CLOCK_DIR=$(ECO_BUILD)/$*/clock
+	$(if $(ECO_BANK_READS_$*),$(MAKE) --no-print-directory check-bank-reads DESIGN_FILE=eco/$*/design.json \
+		SIM_BENCH="$(addprefix $(ECO_BUILD)/$*/src/,tb/cms_tb_pkg.sv tb/astern_cms_tb.sv)" SIM_DIR=$(ECO_BUILD)/$*/sim)
 
 # continuous integration: model tests, bench, mutants, coverage, simulator checks and the flow to GDS
-.PHONY: ci signoff
+.PHONY: ci signoff release
 ci:
 	python3 scripts/ci.py ci
 
 # the layout from committed files, the sign-off command and the project's own checks
 signoff:
 	python3 scripts/ci.py signoff
+
+# the release bars of every configuration against the record that make signoff wrote
+release:
+	python3 scripts/ci.py release
 
 # SLVT share of the final netlist, the specification's limit being 25%
 SLVT_LIMIT := 25
@@ -497,3 +504,56 @@ LP_VARIABLES := FLOW_DIR=build/lp FLOW_CONFIG=flow/lp/config.mk FLOORPLAN_SETTIN
 	SCAN_NETLIST=build/lp/final/astern_cms.v SIM_DIR=build/tb/lp FLOORPLAN_REFERENCE=build/flow/place/astern_cms.def
 lp-%:
 	$(MAKE) --no-print-directory $(LP_VARIABLES) $*
+
+# stepping of the low-power part
+# Each stage is a revision in eco/ on a routed database, built and checked by eco-lp_b, eco-check-lp_b and
+# eco-own-lp_b (eco-lp_ab and so on for the second stage). The targets of a routed layout run for a stage with the
+# prefix lp-eco-b- or lp-eco-ab-, for instance make lp-eco-b-views or make lp-eco-ab-power-report.
+ECO_FLOORPLAN_SETTINGS_lp_b := flow/lp/config.mk
+ECO_FLOORPLAN_REFERENCE_lp_b := build/flow/place/astern_cms.def
+ECO_BANK_READS_lp_b := 1
+ECO_FLOORPLAN_SETTINGS_lp_ab := flow/lp/config.mk
+ECO_FLOORPLAN_REFERENCE_lp_ab := build/flow/place/astern_cms.def
+ECO_BANK_READS_lp_ab := 1
+lp_eco_variables = $(LP_VARIABLES) DESIGN_FILE=eco/$(1)/design.json SIGNOFF_CONFIG=signoff/astern_cms_$(2).toml \
+	SCAN_NETLIST=build/eco/$(1)/layout/astern_cms.v SCAN_DIR=build/eco/$(1)/scan SIM_DIR=build/eco/$(1)/sim \
+	SIM_BENCH="build/eco/$(1)/src/tb/cms_tb_pkg.sv build/eco/$(1)/src/tb/astern_cms_tb.sv" \
+	VIEWS_LAYOUT_DIR=build/eco/$(1)/layout VIEWS_DIR=build/views/$(2) CLOCK_ODB=build/eco/$(1)/layout/astern_cms.odb \
+	CLOCK_PARASITICS=build/eco/$(1)/layout/astern_cms.spef CLOCK_DIR=build/eco/$(1)/clock \
+	TREE_ODB=build/eco/$(1)/layout/astern_cms.odb PATHS_ODB=build/eco/$(1)/layout/astern_cms.odb \
+	PATHS_SPEF=build/signoff/astern_cms_$(2)/parasitics/SS.spef PATHS_DIR=build/eco/$(1)/paths
+lp-eco-b-%:
+	$(MAKE) --no-print-directory $(call lp_eco_variables,lp_b,lp_eco_b) $*
+
+lp-eco-ab-%:
+	$(MAKE) --no-print-directory $(call lp_eco_variables,lp_ab,lp_eco_ab) $*
+
+# cells that each stage added, resized or moved, against its start and, for the second stage, against the low-power
+# level, each at most 300, with a picture of the second stage's layout with those cells highlighted
+ECO_CELLS = python3 scripts/eco_cells.py
+ECO_CELLS_MAX := 300
+.PHONY: eco-cells-lp_b eco-cells-lp_ab eco-cells-fault eco-image-lp_ab
+eco-cells-lp_b: build/eco/lp_b/layout/astern_cms.odb
+	$(ECO_CELLS) build/lp/final/astern_cms.def build/eco/lp_b/layout/astern_cms.def --max $(ECO_CELLS_MAX) \
+		--list build/eco/lp_b/layout/changed_cells.txt
+
+eco-cells-lp_ab: build/eco/lp_ab/layout/astern_cms.odb
+	$(ECO_CELLS) build/eco/lp_b/layout/astern_cms.def build/eco/lp_ab/layout/astern_cms.def --max $(ECO_CELLS_MAX)
+	$(ECO_CELLS) build/lp/final/astern_cms.def build/eco/lp_ab/layout/astern_cms.def --max $(ECO_CELLS_MAX) \
+		--list build/eco/lp_ab/layout/changed_cells.txt
+
+# the count must fail on a bound that the stages pass and on a DEF cut short
+eco-cells-fault: build/eco/lp_ab/layout/astern_cms.odb
+	mkdir -p $(ECO_FAULT_DIR)
+	! $(ECO_CELLS) build/lp/final/astern_cms.def build/eco/lp_ab/layout/astern_cms.def --max 47 > $(ECO_FAULT_DIR)/cells_bound.log
+	grep -q "^FAIL: [0-9]* cells added, resized or moved, more than 47" $(ECO_FAULT_DIR)/cells_bound.log
+	sed '/^END COMPONENTS/,$$d' build/eco/lp_ab/layout/astern_cms.def > $(ECO_FAULT_DIR)/cut.def
+	! $(ECO_CELLS) build/lp/final/astern_cms.def $(ECO_FAULT_DIR)/cut.def > $(ECO_FAULT_DIR)/cells_cut.log
+	grep -q "^FAIL: .*cut.def has no complete COMPONENTS section" $(ECO_FAULT_DIR)/cells_cut.log
+	rm -f $(ECO_FAULT_DIR)/cut.def
+	@echo "the cell count failed on a bound under the stages' count and on a DEF cut short, as it must"
+
+eco-image-lp_ab: eco-cells-lp_ab eco-gds-lp_ab
+	python3 scripts/mark_cells.py build/eco/lp_ab/layout/astern_cms.gds build/eco/lp_ab/layout/astern_cms.def \
+		build/eco/lp_ab/layout/changed_cells.txt build/eco/lp_ab/layout/changed.png \
+		--layers $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp

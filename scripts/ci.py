@@ -54,6 +54,9 @@ STEPS = {
     "signoff": [
         ("layout", "make --no-print-directory gds s1250-gds r4-gds lp-gds"),
         ("eco-layout", "make --no-print-directory eco-a eco-b eco-check-a eco-check-b eco-a-metal eco-check-a-metal"),
+        # both stages of the low-power stepping, their cell counts against the low-power level and the picture
+        ("lp-eco-layout", "make --no-print-directory eco-lp_b eco-lp_ab eco-check-lp_b eco-check-lp_ab eco-cells-lp_b"
+                          " eco-cells-lp_ab eco-cells-fault eco-image-lp_ab"),
         # the five sign-off runs side by side, three jobs each
         ("signoff", ["signoff run signoff/astern_cms.toml -j 3 --record --out build/signoff/astern_cms",
                      "signoff run signoff/astern_cms_eco_a.toml -j 3 --record --out build/signoff/astern_cms_eco_a",
@@ -61,9 +64,13 @@ STEPS = {
                      "signoff run signoff/astern_cms_eco_a_metal.toml -j 3 --record"
                      " --out build/signoff/astern_cms_eco_a_metal",
                      "signoff run signoff/astern_cms_s1250.toml -j 3 --record --out build/signoff/astern_cms_s1250"]),
-        # the derivative and the low-power level side by side, beside no other sign-off run
-        ("signoff-r4-lp", ["signoff run signoff/astern_cms_r4.toml -j 6 --record --out build/signoff/astern_cms_r4",
-                           "signoff run signoff/astern_cms_lp.toml -j 6 --record --out build/signoff/astern_cms_lp"]),
+        # the derivative, the low-power level and both stages of its stepping side by side, beside no other run
+        ("signoff-r4-lp", ["signoff run signoff/astern_cms_r4.toml -j 4 --record --out build/signoff/astern_cms_r4",
+                           "signoff run signoff/astern_cms_lp.toml -j 4 --record --out build/signoff/astern_cms_lp",
+                           "signoff run signoff/astern_cms_lp_eco_b.toml -j 4 --record"
+                           " --out build/signoff/astern_cms_lp_eco_b",
+                           "signoff run signoff/astern_cms_lp_eco_ab.toml -j 4 --record"
+                           " --out build/signoff/astern_cms_lp_eco_ab"]),
         ("scan-chains", "make --no-print-directory check-scan-final"),
         ("scan-shift", "make --no-print-directory check-scan-shift"
                        " SCAN_NETLIST=build/flow/final/astern_cms.v SCAN_DIR=build/scan/final"),
@@ -91,12 +98,45 @@ STEPS = {
                   " power-report-fault report-clock-tree s1250-report-clock-tree r4-report-clock-tree"
                   " lp-report-clock-tree lp-stage-power STAGE=cts"),
         ("lp-views", "make --no-print-directory lp-views lp-check-views lp-check-views-fault"),
+        # the stepping's own checks, power, clock trees, hold buffers on the worst setup paths and views
+        ("lp-eco-own-checks", "make --no-print-directory eco-own-lp_b eco-own-lp_ab"),
+        ("lp-eco-reports", "make --no-print-directory lp-eco-b-power-report lp-eco-ab-power-report"
+                           " lp-eco-b-report-clock-tree lp-eco-ab-report-clock-tree lp-report-hold-on-setup"
+                           " lp-eco-b-report-hold-on-setup lp-eco-ab-report-hold-on-setup HOLD_PATH_COUNT=40"),
+        ("lp-eco-views", "make --no-print-directory lp-eco-b-views lp-eco-b-check-views"
+                         f" && make --no-print-directory lp-eco-ab-views lp-eco-ab-check-views{MIRROR_TIMED}"),
         ("eco-views", " && ".join(
             f"make --no-print-directory views check-views VIEWS_LAYOUT_DIR=build/eco/{name}/layout"
             f" VIEWS_DIR=build/views/eco_{name}{untimed}" for name, untimed in (
                 ("a", MIRROR_TIMED), ("b", ""), ("a_metal", MIRROR_TIMED)))),
     ],
+    # the release bars against the record of make signoff, in batches of three, each with its peak memory
+    "release": [
+        ("release-base", [f"signoff run signoff/{name}.toml -j 4 --release --out build/release/{name}"
+                          for name in ("astern_cms", "astern_cms_eco_a", "astern_cms_eco_b")]),
+        ("release-levels", [f"signoff run signoff/{name}.toml -j 4 --release --out build/release/{name}"
+                            for name in ("astern_cms_eco_a_metal", "astern_cms_s1250", "astern_cms_r4")]),
+        ("release-lp", [f"signoff run signoff/{name}.toml -j 4 --release --out build/release/{name}"
+                        for name in ("astern_cms_lp", "astern_cms_lp_eco_b", "astern_cms_lp_eco_ab")]),
+    ],
 }
+
+
+def meminfo():
+    fields = {}
+    for line in open("/proc/meminfo"):
+        key, value = line.split(":", 1)
+        fields[key] = int(value.split()[0]) / 1024 / 1024
+    return fields
+
+
+def memory_in_use():
+    fields = meminfo()
+    return fields["MemTotal"] - fields["MemAvailable"]
+
+
+def memory_total():
+    return meminfo()["MemTotal"]
 
 
 def main():
@@ -119,9 +159,14 @@ def main():
             subprocess.call("mkdir -p build", shell=True)
             jobs = [subprocess.Popen(part, shell=True, stdout=open(log, "w"), stderr=subprocess.STDOUT)
                     for part, log in zip(command, logs)]
-            codes = [job.wait() for job in jobs]
+            peak = 0.0
+            while any(job.poll() is None for job in jobs):
+                peak = max(peak, memory_in_use())
+                time.sleep(5)
+            codes = [job.returncode for job in jobs]
             for log in logs:
                 print(open(log).read(), flush=True)
+            print(f"=== {name}: peak memory in use {peak:.1f} of {memory_total():.1f} GB", flush=True)
             status = max(codes)
         else:
             print(f"=== {name}: {command}", flush=True)
