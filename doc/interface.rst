@@ -53,7 +53,7 @@ Ports
      - 1
      - core
      - Mirror flag. Not read by this revision. ECO (a) reads it (see
-       Revisions).
+       Revisions), and so does the second stage of the low-power stepping.
    * - `ing_ready`
      - out
      - 1
@@ -281,7 +281,8 @@ Writes to read-only registers are ignored. Reserved bits read as zero.
      - RO
      - 0x00000000
      - 24:16 sweep index of the read's own slot, bit 0 reserved (bit 0 is
-       SWEEP_OVERRUN in ECO (b), see Revisions)
+       SWEEP_OVERRUN in ECO (b) and in the low-power stepping, see
+       Revisions and Low-power stepping)
    * - 0x02
      - EPOCH
      - RO
@@ -403,10 +404,10 @@ Revisions
 Two functional revisions follow the netlist freeze, each built from the base
 on its own: ECO (a) returns an estimate without an increment for a mirrored
 update, and ECO (b) adds a sticky sweep-overrun bit to STATUS. No revision
-holds both changes. Everything that the sections above state holds for each
-revision except where this section says otherwise. With `ing_mirror` held
-low, ECO (a) behaves at its ports as the base does, and ECO (b) differs from
-the base only in STATUS bit 0.
+of the base holds both changes (the low-power stepping does). Everything that
+the sections above state holds for each revision except where this section
+says otherwise. With `ing_mirror` held low, ECO (a) behaves at its ports as
+the base does, and ECO (b) differs from the base only in STATUS bit 0.
 
 The ID word is the same in the base and in both revisions (0x434D5306 at six
 rows). The ID register has no revision field, since bits 31:8 hold a fixed
@@ -826,3 +827,110 @@ so the HASH words read back as before. The timing at the ports differs from
 the base's only in the clock arrival of the level's own tree, which the
 integration notes give for each corner (Astern-CMS integration notes,
 Low-power implementation).
+
+Low-power stepping
+------------------
+
+The stepping of the low-power part adds the two revisions to the low-power
+implementation in two stages, each built on the routed database of the one
+before. The first stage, `astern_cms_lp_eco_b`, carries ECO (b) alone. The
+second, `astern_cms_lp_eco_ab`, adds ECO (a) to the first and carries both.
+Each stage behaves as the low-power implementation does, except where the
+table below and the sections Mirror without increment (ECO a) and
+Sweep-overrun status (ECO b) say otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 26 26
+
+   * - Level
+     - Changes
+     - `ing_mirror`
+     - STATUS bit 0
+   * - `astern_cms_lp`
+     - none
+     - not read
+     - reserved
+   * - `astern_cms_lp_eco_b`
+     - ECO (b)
+     - not read
+     - SWEEP_OVERRUN
+   * - `astern_cms_lp_eco_ab`
+     - ECO (a) and ECO (b)
+     - mirror flag
+     - SWEEP_OVERRUN
+
+The register map of both stages is the low-power implementation's, with
+STATUS (0x01) laid out as below. The ID word stays 0x434D5306 and every other
+register and reset value is unchanged, so software cannot tell the stages
+apart by a read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 14 12 42
+
+   * - Bits
+     - Field
+     - Access
+     - Reset value
+     - Meaning
+   * - 31:25
+     - reserved
+     - RO
+     - 0
+     -
+   * - 24:16
+     - sweep index
+     - RO
+     - 0
+     - Sweep index of the read's own slot
+   * - 15:1
+     - reserved
+     - RO
+     - 0
+     -
+   * - 0
+     - SWEEP_OVERRUN
+     - RO, write one to clear
+     - 0
+     - A sweep pass has spanned more than 12 epochs
+
+SWEEP_OVERRUN is set on the edge of the 13th epoch advance of a sweep pass.
+A write to STATUS with bit 0 of its data at 1 clears it on the edge that
+executes the write, and a set on that same edge wins. A core reset also
+clears it. A read and a time-reference reset leave it as it is.
+
+In the second stage `ing_mirror` marks a mirrored update. The flag is sampled
+with the packet on its sampling edge, and an update with the flag high
+returns the estimate and heavy flag of a query of its key and writes no
+cell. On queries and register packets the flag has no effect, so a STATUS
+write with the flag high clears SWEEP_OVERRUN, and a STATUS read returns it,
+as with the flag low. In the first stage the flag is not read.
+
+The two changes meet only in the sweep slots. A mirrored update takes the
+sketch slot of its cycle as an update does, so no sweep is issued in that
+slot. A mirrored update in the slot where the sweep of cell 0 would come
+therefore postpones the start of the next pass, and SWEEP_OVERRUN counts the
+epochs of a pass with mirrored updates taken as updates. The cycle in every
+64 that the parser leaves to the sweeper must be free of mirrored updates,
+so a pass still lasts at most 32,768 cycles and the bit is never set with
+EPOCH_LEN at 380 or more. With `ing_mirror` held low the second stage behaves
+at its ports as the first does.
+
+Verification of the second stage covers the cases of ECO (a) and ECO (b)
+and the following ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Case
+     - Expected outcome
+   * - The ECO (b) cases of full traffic and of passes of exactly 12 and 13
+       epochs, with mirrored updates in place of some of the updates
+     - SWEEP_OVERRUN as with those updates unmirrored, and no increment
+       from a mirrored update.
+   * - Clearing writes and reads of STATUS with `ing_mirror` high
+     - As with the flag low.
+   * - Every run of the first stage with `ing_mirror` low
+     - Passes unchanged.
