@@ -515,7 +515,8 @@ ECO_BANK_READS_lp_b := 1
 ECO_FLOORPLAN_SETTINGS_lp_ab := flow/lp/config.mk
 ECO_FLOORPLAN_REFERENCE_lp_ab := build/flow/place/astern_cms.def
 ECO_BANK_READS_lp_ab := 1
-lp_eco_variables = $(LP_VARIABLES) DESIGN_FILE=eco/$(1)/design.json SIGNOFF_CONFIG=signoff/astern_cms_$(2).toml \
+# The design file stays the low-power level's, since it names the RTL of the level's own synthesis.
+lp_eco_variables = $(LP_VARIABLES) SIGNOFF_CONFIG=signoff/astern_cms_$(2).toml \
 	SCAN_NETLIST=build/eco/$(1)/layout/astern_cms.v SCAN_DIR=build/eco/$(1)/scan SIM_DIR=build/eco/$(1)/sim \
 	SIM_BENCH="build/eco/$(1)/src/tb/cms_tb_pkg.sv build/eco/$(1)/src/tb/astern_cms_tb.sv" \
 	VIEWS_LAYOUT_DIR=build/eco/$(1)/layout VIEWS_DIR=build/views/$(2) CLOCK_ODB=build/eco/$(1)/layout/astern_cms.odb \
