@@ -1,9 +1,9 @@
-# equivalence of RTL with RTL: each revision's with the base's, the revision's change held off, the base's with
-# release 1.2's, and the low-power RTL with the frozen RTL
-# Included by the Makefile after tools/eco.mk. The checker takes only a netlist as its candidate, so the base
-# netlist of synthesis stands in for the base RTL: it is proved against the base RTL (link) and against the
+# equivalence of RTL with RTL: each revision's with the RTL that it starts from, the revision's change held off, the
+# base's with release 1.2's, and the low-power RTL with the frozen RTL
+# Included by the Makefile after tools/eco.mk. The checker takes only a netlist as its candidate, so a netlist of
+# synthesis stands in for the RTL that a revision starts from: it is proved against that RTL (link) and against the
 # revision's RTL with the change held off (equiv), both as in the base proofs.
-ECO_EQUIV_REVISIONS := a b
+ECO_EQUIV_REVISIONS := a b lp_b lp_ab
 ECO_EQUIV_THREADS := 4
 
 # budgets
@@ -28,12 +28,13 @@ ECO_EQUIV_HOLD_a := scan_en: 0, ing_mirror: 0
 ECO_EQUIV_FAULT_GOLDEN_a := patched.ref.v
 ECO_EQUIV_FAULT_HOLD_a := scan_en: 0
 
-# revision b: in a copy of the patched RTL the STATUS read takes 0 in place of the overrun bit, and nothing else
-# changes. Bit 0 of every result is still compared, so a pass also shows that the bit reaches the ports by no
-# other path.
+# revisions b and lp_b: in a copy of the patched RTL the STATUS read takes 0 in place of the overrun bit, and
+# nothing else changes. Bit 0 of every result is still compared, so a pass also shows that the bit reaches the
+# ports by no other path.
 ECO_EQUIV_GOLDEN_b := masked.ref.v
 ECO_EQUIV_HOLD_b := scan_en: 0
 ECO_EQUIV_STATUS_READ := ADDRESS_STATUS: local_data = {7'd0, sweep_index, 15'd0, 1'b0};
+ECO_EQUIV_PREPARE_b = $(call eco_equiv_mask,$(1),b)
 
 # The fault case is a copy of the masked RTL whose STATUS read takes 1 in place of the overrun bit, as it reads
 # after an overrun, proved from the reset. With the patched RTL the checker had to find an overrun, an EPOCH_LEN
@@ -43,16 +44,77 @@ ECO_EQUIV_FAULT_GOLDEN_b := set_bit.ref.v
 ECO_EQUIV_FAULT_HOLD_b := scan_en: 0
 ECO_EQUIV_FAULT_RESET_b := $(EQUIV_RESET)
 ECO_EQUIV_FAULT_POINT_b := egr_rdata[0]
-ECO_EQUIV_PREPARE_b = rm -rf $(1)/masked $(1)/set_bit && mkdir -p $(1)/masked $(1)/set_bit && \
-	cp -r $(ECO_BUILD)/b/src/rtl $(1)/masked/ && \
+
+# masked and set-bit copies of a revision's patched RTL in $(1): $(2) revision
+eco_equiv_mask = rm -rf $(1)/masked $(1)/set_bit && mkdir -p $(1)/masked $(1)/set_bit && \
+	cp -r $(ECO_BUILD)/$(2)/src/rtl $(1)/masked/ && \
 	sed -i -e "s/15'd0, overrun_q}/15'd0, 1'b0}/" $(1)/masked/rtl/cms_regs.sv && \
-	test "$$(diff -r $(ECO_BUILD)/b/src/rtl $(1)/masked/rtl | grep -c '^[<>]')" = 2 && \
+	test "$$(diff -r $(ECO_BUILD)/$(2)/src/rtl $(1)/masked/rtl | grep -c '^[<>]')" = 2 && \
 	grep -q -F "$(ECO_EQUIV_STATUS_READ)" $(1)/masked/rtl/cms_regs.sv && \
-	$(call eco_equiv_ref,$(1),masked.ref.v,$(addprefix $(1)/masked/,$(RTL_FILES))) && \
+	$(call eco_equiv_ref,$(1),masked.ref.v,$(call eco_equiv_copy,$(1)/masked,$(2))) && \
 	cp -r $(1)/masked/rtl $(1)/set_bit/ && \
 	sed -i -e "s/15'd0, 1'b0}/15'd0, 1'b1}/" $(1)/set_bit/rtl/cms_regs.sv && \
 	test "$$(diff -r $(1)/masked/rtl $(1)/set_bit/rtl | grep -c '^[<>]')" = 2 && \
-	$(call eco_equiv_ref,$(1),set_bit.ref.v,$(addprefix $(1)/set_bit/,$(RTL_FILES)))
+	$(call eco_equiv_ref,$(1),set_bit.ref.v,$(call eco_equiv_copy,$(1)/set_bit,$(2)))
+
+# a revision's RTL files in a copy of its rtl folder: $(1) folder that holds the copy, $(2) revision
+eco_equiv_copy = $(patsubst $(ECO_BUILD)/$(2)/src/%,$(1)/%,$(call eco_rtl,$(2)))
+
+# the stepping of the low-power part
+# Its first stage starts from the low-power RTL, whose netlist of synthesis is the level's own, and its second from
+# the first stage's patched RTL, whose netlist is the one that the second stage's layout starts from.
+ECO_EQUIV_START_RTL_lp_b = $(LP_EQUIV_FILES)
+ECO_EQUIV_START_NETLIST_lp_b := build/lp/synth/astern_cms.v
+ECO_EQUIV_START_RTL_lp_ab = $(call eco_rtl,lp_b)
+ECO_EQUIV_START_NETLIST_lp_ab := $(ECO_BUILD)/lp_b/synth/astern_cms.v
+eco_equiv_start_rtl = $(call eco_setting,$(1),EQUIV_START_RTL,$(RTL_FILES))
+eco_equiv_start_netlist = $(call eco_setting,$(1),EQUIV_START_NETLIST,$(SYNTH_NETLIST))
+
+ifneq ($(FLOW_DIR),build/lp)
+build/lp/synth/astern_cms.v: FORCE
+	$(MAKE) --no-print-directory $(LP_VARIABLES) build/lp/synth/astern_cms.v
+endif
+
+# first stage: ECO (b) on the low-power RTL, masked as revision b
+ECO_EQUIV_GOLDEN_lp_b := masked.ref.v
+ECO_EQUIV_HOLD_lp_b := scan_en: 0
+ECO_EQUIV_PREPARE_lp_b = $(call eco_equiv_mask,$(1),lp_b)
+
+# The fault case is the patched RTL itself, so that the checker has to set the overrun bit through the sweeper's
+# count of epoch advances before a STATUS read shows it. The checker finds that trace only under a wall budget, and
+# takes several times as long for it on two threads as on four.
+ECO_EQUIV_FAULT_GOLDEN_lp_b := patched.ref.v
+ECO_EQUIV_FAULT_HOLD_lp_b := scan_en: 0
+ECO_EQUIV_FAULT_POINT_lp_b := egr_rdata[0]
+
+# second stage: ECO (a) on the first stage's RTL, the mirror flag held low with the overrun bit live, and free in
+# the fault case
+ECO_EQUIV_GOLDEN_lp_ab := patched.ref.v
+ECO_EQUIV_HOLD_lp_ab := scan_en: 0, ing_mirror: 0
+ECO_EQUIV_FAULT_GOLDEN_lp_ab := patched.ref.v
+ECO_EQUIV_FAULT_HOLD_lp_ab := scan_en: 0
+
+# A mirrored update runs as a query and writes no bank, so the first difference is at a bank macro's write pins
+# in S7, two cycles ahead of the packet's result at the ports.
+ECO_EQUIV_FAULT_PATTERN_lp_ab := Found difference for PO: g_row\[[0-9]+\]\.u_row\.g_bank\[[0-9]+\]\.u_bank\.u_macro\.w
+
+# The mutants are copies of the second stage's RTL in which the sweeper's epoch_advance connection is dropped, as
+# in a bad merge, or tied low, so that the overrun bit never sets. The reference reads the dropped connection as x.
+ECO_EQUIV_SWEEP_ADVANCE := ^\( *\)\.epoch_advance(epoch_advance),$$
+ECO_EQUIV_PREPARE_lp_ab = rm -rf $(1)/mutant $(1)/mutant_tied && mkdir -p $(1)/mutant $(1)/mutant_tied && \
+	cp -r $(ECO_BUILD)/lp_ab/src/rtl $(1)/mutant/ && \
+	sed -i -e '/$(ECO_EQUIV_SWEEP_ADVANCE)/d' $(1)/mutant/rtl/astern_cms.sv && \
+	test "$$(diff -r $(ECO_BUILD)/lp_ab/src/rtl $(1)/mutant/rtl | grep -c '^[<>]')" = 1 && \
+	$(call eco_equiv_ref,$(1),mutant.ref.v,$(call eco_equiv_copy,$(1)/mutant,lp_ab)) && \
+	grep -q -x "undriven u_sweep.epoch_advance" $(1)/in/mutant.ref.v.findings && \
+	cp -r $(ECO_BUILD)/lp_ab/src/rtl $(1)/mutant_tied/ && \
+	sed -i -e "s/$(ECO_EQUIV_SWEEP_ADVANCE)/\1.epoch_advance(1'b0),/" $(1)/mutant_tied/rtl/astern_cms.sv && \
+	test "$$(diff -r $(ECO_BUILD)/lp_ab/src/rtl $(1)/mutant_tied/rtl | grep -c '^[<>]')" = 2 && \
+	$(call eco_equiv_ref,$(1),mutant_tied.ref.v,$(call eco_equiv_copy,$(1)/mutant_tied,lp_ab))
+ECO_EQUIV_JOBS_lp_ab = \
+	$(call eco_equiv_job,$(1),mutant,mutant.ref.v,$(ECO_EQUIV_HOLD_lp_ab),$(EQUIV_PROOF_BUDGET)) && \
+	$(call eco_equiv_job,$(1),mutant_tied,mutant_tied.ref.v,$(ECO_EQUIV_HOLD_lp_ab),$(EQUIV_PROOF_BUDGET)) && \
+	$(call eco_equiv_job,$(1),mutant_tied_search,mutant_tied.ref.v,$(ECO_EQUIV_HOLD_lp_ab),$(EQUIV_FAULT_BUDGET))
 
 # reference in $(1)/in: $(2) file, $(3) sources
 eco_equiv_ref = $(GATESYN) ref --top astern_cms $(addprefix --lib ,$(LAYOUT_LIBS)) \
@@ -65,25 +127,35 @@ eco_equiv_job = sed -e "s|in/astern_cms.ref.v|in/$(3)|g; s|in/astern_cms.placed.
 	-e "s|^threads:.*|threads: $(ECO_EQUIV_THREADS)|; s|^budget_wall_s:.*|$(5)|" \
 	tools/eqcheck.yaml > $(1)/$(2).yaml
 
-# one run, in the real folder as the checker wants: verdict, exit code and time
-eco_equiv_run = cd $$(realpath $(1)) || exit 1; start=$$(date +%s); $(EQCHECK) --config $(2).yaml > $(2).run.log 2>&1; \
+# one run, in the real folder as the checker wants: verdict, exit code, time, and from the report the steps, the
+# threads and the frame of a difference
+eco_equiv_run = cd $$(realpath $(1)) || exit 1; rm -f $(2).json; start=$$(date +%s); $(EQCHECK) --config $(2).yaml > $(2).run.log 2>&1; \
 	status=$$?; grep -h "Verdict:" $(2).run.log | tail -1 | sed 's/^.*\] Verdict:/$(2): verdict:/'; \
-	echo "$(2): eqcheck exit $$status in $$(( $$(date +%s) - start )) s"
+	echo "$(2): eqcheck exit $$status in $$(( $$(date +%s) - start )) s"; \
+	python3 -c "import json, sys; report = json.load(open(sys.argv[1])); used = report['resources']; \
+		print(f'$(2): {used.get(\"steps\", \"uncounted\")} steps, {used[\"hardware_threads\"]} threads; {report[\"why\"]}')" \
+		$(2).json 2> /dev/null || echo "$(2): no report"
+
+# a fault case on another thread count, for instance make eco-equiv-fault-lp_b ECO_EQUIV_FAULT_THREADS=2; the
+# checker found no trace on one
+ECO_EQUIV_FAULT_THREADS := $(ECO_EQUIV_THREADS)
 
 .PRECIOUS: $(ECO_BUILD)/%/equiv/inputs.stamp
-$(ECO_BUILD)/%/equiv/inputs.stamp: $(ECO_BUILD)/%/src.stamp $(SYNTH_NETLIST) tools/eqcheck.yaml tools/eco_equiv.mk
+$(ECO_BUILD)/%/equiv/inputs.stamp: $(ECO_BUILD)/%/src.stamp $$(call eco_equiv_start_netlist,$$*) tools/eqcheck.yaml \
+		tools/eco_equiv.mk
 	rm -rf $(@D)
 	mkdir -p $(@D)/in
-	$(call eco_equiv_ref,$(@D),base.ref.v,$(RTL_FILES))
-	$(call eco_equiv_ref,$(@D),patched.ref.v,$(addprefix $(ECO_BUILD)/$*/src/,$(RTL_FILES)))
+	$(call eco_equiv_ref,$(@D),base.ref.v,$(call eco_equiv_start_rtl,$*))
+	$(call eco_equiv_ref,$(@D),patched.ref.v,$(call eco_rtl,$*))
 	$(call ECO_EQUIV_PREPARE_$*,$(@D))
-	cp -l $(SYNTH_NETLIST) $(@D)/in/base.synth.v
-	cp -rl $(FLOW_DIR)/synth/stages $(@D)/in/stages
+	cp -l $(call eco_equiv_start_netlist,$*) $(@D)/in/base.synth.v
+	cp -rl $(dir $(call eco_equiv_start_netlist,$*))stages $(@D)/in/stages
 	$(call eco_equiv_job,$(@D),link,base.ref.v,scan_en: 0,$(EQUIV_PROOF_BUDGET))
 	$(call eco_equiv_job,$(@D),equiv,$(ECO_EQUIV_GOLDEN_$*),$(ECO_EQUIV_HOLD_$*),$(EQUIV_PROOF_BUDGET))
 	$(call eco_equiv_job,$(@D),fault,$(ECO_EQUIV_FAULT_GOLDEN_$*),$(ECO_EQUIV_FAULT_HOLD_$*),$(EQUIV_FAULT_BUDGET))
 	$(if $(ECO_EQUIV_FAULT_RESET_$*),sed -i -e '$$a $(ECO_EQUIV_FAULT_RESET_$*)' \
 		-e '$$a reset_cycles: $(EQUIV_RESET_CYCLES)' $(@D)/fault.yaml)
+	$(call ECO_EQUIV_JOBS_$*,$(@D))
 	touch $@
 
 .PHONY: $(addprefix eco-equiv-,$(ECO_EQUIV_REVISIONS)) $(addprefix eco-equiv-fault-,$(ECO_EQUIV_REVISIONS))
@@ -91,13 +163,29 @@ $(addprefix eco-equiv-,$(ECO_EQUIV_REVISIONS)): eco-equiv-%: $(ECO_BUILD)/%/equi
 	$(call eco_equiv_run,$(ECO_BUILD)/$*/equiv,link); exit $$status
 	$(call eco_equiv_run,$(ECO_BUILD)/$*/equiv,equiv); exit $$status
 
-# the revision's change in force must differ from the base
+# the revision's change in force must differ from the RTL that it starts from
 $(addprefix eco-equiv-fault-,$(ECO_EQUIV_REVISIONS)): eco-equiv-fault-%: $(ECO_BUILD)/%/equiv/inputs.stamp
+	test $(ECO_EQUIV_FAULT_THREADS) -ge 2
+	sed -i -e "s/^threads:.*/threads: $(ECO_EQUIV_FAULT_THREADS)/" $(ECO_BUILD)/$*/equiv/fault.yaml
 	$(call eco_equiv_run,$(ECO_BUILD)/$*/equiv,fault); test $$status = 1
 	grep -q "Verdict: NOT-EQUIVALENT (exit 1)" $(ECO_BUILD)/$*/equiv/fault.run.log
 	$(if $(ECO_EQUIV_FAULT_POINT_$*),grep -q -F "Found difference for PO: $(ECO_EQUIV_FAULT_POINT_$*) " \
 		$(ECO_BUILD)/$*/equiv/fault.run.log)
+	$(if $(ECO_EQUIV_FAULT_PATTERN_$*),grep -q -E "$(ECO_EQUIV_FAULT_PATTERN_$*)" $(ECO_BUILD)/$*/equiv/fault.run.log)
 	@echo "revision $*: the check failed with the change in force, as it must"
+
+# The second stage's proof must not pass on either mutant. Under its step budget the checker finds no trace of the
+# overrun, so the difference is shown on the tied mutant with a wall budget alone, as for a fault case.
+.PHONY: eco-equiv-mutant-lp_ab
+eco-equiv-mutant-lp_ab: $(ECO_BUILD)/lp_ab/equiv/inputs.stamp
+	test $(ECO_EQUIV_FAULT_THREADS) -ge 2
+	$(call eco_equiv_run,$(ECO_BUILD)/lp_ab/equiv,mutant); test $$status = 1 -o $$status = 2
+	$(call eco_equiv_run,$(ECO_BUILD)/lp_ab/equiv,mutant_tied); test $$status = 1 -o $$status = 2
+	sed -i -e "s/^threads:.*/threads: $(ECO_EQUIV_FAULT_THREADS)/" $(ECO_BUILD)/lp_ab/equiv/mutant_tied_search.yaml
+	$(call eco_equiv_run,$(ECO_BUILD)/lp_ab/equiv,mutant_tied_search); test $$status = 1
+	grep -q "Verdict: NOT-EQUIVALENT (exit 1)" $(ECO_BUILD)/lp_ab/equiv/mutant_tied_search.run.log
+	grep -q -F "Found difference for PO: egr_rdata[0] " $(ECO_BUILD)/lp_ab/equiv/mutant_tied_search.run.log
+	@echo "revision lp_ab: the proof failed on the sweeper without its epoch advances, as it must"
 
 # the base RTL at six rows against the RTL of release 1.2, taken from git
 # The base netlist of synthesis stands in for both RTLs here too. Both proofs run in mode twoway, where each design
