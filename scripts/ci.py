@@ -42,14 +42,22 @@ STEPS = {
             "make --no-print-directory check-bank-reads check-bank-reads-fault r4-check-bank-reads"
             " r4-check-bank-reads-fault check-bank-reads-proof",
             "signoff run signoff/astern_cms_r4.toml -j 4 --only design,bench,mutants,coverage --out build/ci/r4"]),
-        ("eco-metal", "make --no-print-directory eco-a-metal eco-check-a-metal eco-a-metal-faults"
-                      " eco-eqcheck-a-metal-fault"),
+        # the metal-only revision beside the RTL proofs of the low-power stepping and their fault cases
+        ("eco-metal", ["make --no-print-directory eco-a-metal eco-check-a-metal eco-a-metal-faults"
+                       " eco-eqcheck-a-metal-fault",
+                       "make --no-print-directory eco-equiv-lp_b eco-equiv-lp_ab eco-equiv-mutant-lp_ab"]),
         # the low-power level's layout with its floorplan, placement, chain and SLVT checks, equivalence and early
         # sign-off, beside its bench, mutants and coverage
         ("lp", [
             "make --no-print-directory lp-gds lp-congestion-map lp-check-floorplan lp-check-floorplan-reference-fault"
-            " lp-check-place lp-check-scan-final lp-check-slvt lp-check-bank-reads lp-eqcheck lp-early",
-            "signoff run signoff/astern_cms_lp.toml -j 4 --only design,bench,mutants,coverage --out build/ci/lp"]),
+            " lp-check-place lp-check-scan-final lp-check-slvt lp-check-bank-reads lp-eqcheck lp-early"
+            # both stages of its stepping on its routed database, with their chains, netlist proofs and cell counts
+            " && make --no-print-directory eco-lp_b eco-lp_ab eco-check-lp_b eco-check-lp_ab eco-cells-lp_ab"
+            " eco-cells-fault",
+            "signoff run signoff/astern_cms_lp.toml -j 4 --only design,bench,mutants,coverage --out build/ci/lp",
+            "make --no-print-directory eco-src-lp_ab"
+            " && signoff run signoff/astern_cms_lp_eco_b.toml -j 2 --only design,bench --out build/ci/lp_eco_b"
+            " && signoff run signoff/astern_cms_lp_eco_ab.toml -j 2 --only design,bench --out build/ci/lp_eco_ab"]),
     ],
     "signoff": [
         ("layout", "make --no-print-directory gds s1250-gds r4-gds lp-gds"),
@@ -81,7 +89,7 @@ STEPS = {
         ("views", "make --no-print-directory views check-views check-views-fault"),
         ("eco-own-checks", "make --no-print-directory eco-own-a eco-own-b eco-own-a-metal"),
         ("eco-equiv", "make --no-print-directory eco-equiv-a eco-equiv-b check-rows-equiv check-lp-equiv"
-                      " check-lp-equiv-fault"),
+                      " check-lp-equiv-fault eco-equiv-lp_b eco-equiv-lp_ab eco-equiv-mutant-lp_ab"),
         ("s1250-own-checks", "make --no-print-directory s1250-check-scan-final s1250-check-scan-shift s1250-sim-xcheck"
                              " s1250-check-floorplan s1250-check-slvt s1250-check-clock s1250-eqcheck"),
         ("s1250-views", "make --no-print-directory s1250-views s1250-check-views s1250-check-views-fault"),
