@@ -471,3 +471,103 @@ changes. DR-1 holds for it as for the base: `make lp-check-clock` puts its
        area. It found no difference in run R034, and the release run R036
        repeats it. `make lp-check-floorplan-reference-fault` sees it fail on
        a macro moved by one site and a grid stripe moved by one track.
+
+Low-power stepping
+------------------
+
+The stepping of the low-power part (Astern-CMS design specification,
+Low-power stepping) applies ECO (b) to the routed low-power database and then
+ECO (a) to the first stage's. Its plan was reviewed by reading, against the
+requirements (item 7), the low-power layout and its chains, the revisions'
+patches and benches, and the equivalence runs of release 1.4 (run R031). DR-1
+holds for both stages as for the level: `make eco-own-lp_b` and
+`make eco-own-lp_ab` put the 48 macro clock pins 47.8 to 54.2 ps ahead of the
+mean flop at SS and 28.0 to 43.0 ps at FF (runs R037 and R038).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 20 9 25 20 20
+
+   * - Id
+     - Finding
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-26
+     - Fault cases bounded in steps cannot fail.
+     - serious
+     - No trace that shows a difference at a port is shorter than the clear
+       pass of 512 cycles after reset. The checker finds such traces only in
+       the part of its search that a step budget leaves out, so a fault case
+       bounded in steps ends with no answer and fails in every stage.
+     - Passing proofs are bounded in steps, and every fault case has a wall
+       budget alone and runs on two threads or more, which its target
+       refuses to go under.
+     - `make eco-equiv-fault-lp_b` (NOT-EQUIVALENT at `egr_rdata[0]`, frame
+       3,940 to 5,060 in 63 to 71 s on four threads and 14,249 in 253 to 274 s
+       on two) and `make eco-equiv-fault-lp_ab` (a bank's write pin in frame
+       1,068 or 1,069 in 38 to 51 s), in CI and in `make signoff` (run R039).
+   * - DR-27
+     - The second stage's RTL proof had the wrong reference.
+     - serious
+     - Against the low-power RTL with both changes held off, a merged patch
+       that drops the sweeper's `epoch_advance` connection, so that the
+       overrun bit never sets, passes the proof, its netlist proof and both
+       fault cases.
+     - The second stage's RTL, with `ing_mirror` held at 0 and the overrun
+       bit live, is proved equal to the first stage's RTL.
+     - `make eco-equiv-lp_ab` (EQUIVALENT), its fault case with `ing_mirror`
+       free, and `make eco-equiv-mutant-lp_ab`, in which the proof refuses
+       the mutant with the connection dropped (no answer, since the reference
+       reads the open input as unknown) and finds the difference at
+       `egr_rdata[0]` on the mutant with the input tied low (run R039).
+   * - DR-28
+     - ECO (a)'s patches do not apply on top of ECO (b)'s.
+     - serious
+     - Both rewrite the same lines of `cms_sweep.sv` and `astern_cms.sv`,
+       and both bench patches replace the random state, the watchdog test
+       and the combined-run code, so `patch` stops on a reject and no bench
+       holds both `overrun` and `mirror`.
+     - The second stage has its own patch set (eco/lp_ab), written against
+       the first stage's patched copy, with one merged model and bench whose
+       mirror runs predict the overrun bit.
+     - `make eco-src-lp_ab`, the merged model's 44 tests, and the second
+       stage's bench with `overrun` and `mirror` at the revision bars in its
+       sign-off (run R038).
+   * - DR-29
+     - The second stage breaks the chains' spread.
+     - serious
+     - The low-power chains on `core_clk` hold 1,298 or 1,299 flops. The
+       first stage's five flops join chain 6 (1,304), and the mirror flop's
+       nearest leaf is on chain 6 too, which would give 1,305 against 1,298,
+       over the scan check's bound of 6.
+     - Where the nearest leaf's chain would take the spread past the bound,
+       a new flop joins the nearest flop of a chain that keeps it
+       (`ECO_SCAN_SPREAD`). The mirror flop joins chain 1 on a leaf 45.4 um
+       away.
+     - `make eco-check-lp_ab` (chains 1,298 to 1,304) and the scan shift
+       run of `make eco-own-lp_ab` through all eight chains (run R038).
+   * - DR-30
+     - The ECO's hold aim is too close to the hold goal.
+     - minor
+     - The ECO repair aims at 10 ps and accepts any hold of 0 or more after
+       four rounds, so a new path can sign off at 9.0 ps or under.
+     - Both stages repair hold with a margin of 12 ps on the changed nets
+       alone, the nets that the change left as they were held dont_touch,
+       and a stage fails when its extracted hold is under 10 ps
+       (`ECO_HOLD_FLOOR`).
+     - Each stage's log and sign-off's hold goal: the new paths' worst hold
+       at FF is +18.2 ps in the first stage and +18.7 ps in the second, and
+       the block's worst is the level's own +10.7 ps (runs R037 and R038).
+   * - DR-31
+     - The frozen table named no moved or resized cell.
+     - minor
+     - Sign-off's placement keep fails on any changed cell of the start
+       database that `except` does not list, and the first stage moves a
+       hold buffer.
+     - Each stage's table names every new flop and every removed, moved or
+       resized cell with its reason.
+     - Each stage's sign-off (`frozen`, 9 of 9 items), and `make
+       eco-cells-lp_ab`, which lists the cells added, resized or moved
+       against each start (runs R037 and R038).

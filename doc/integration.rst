@@ -1181,6 +1181,78 @@ its smaller bank gates 10 ps left +8.95 ps after extraction (run R034).
 Flat timing at a top may read it 4 to 6 ps worse (Hold margin for flat
 timing), which leaves 4.7 to 6.7 ps, where the base leaves 3.8 to 5.8 ps.
 
+Low-power stepping
+------------------
+
+The stepping of the low-power part is built in two stages on the routed
+low-power database (Astern-CMS design specification, Low-power stepping).
+`astern_cms_lp_eco_b` carries ECO (b) and `astern_cms_lp_eco_ab` carries
+ECO (a) and ECO (b). Both are drop-in replacements for the low-power part:
+the ports, pin shapes, pin order, outline, macro places, grid, clock tree and
+placement are the level's, and only the cells that the stages name differ
+(runs R037 and R038). The register map is the level's with SWEEP_OVERRUN in
+STATUS bit 0 in both stages, and in the second stage `ing_mirror` marks a
+mirrored update (Astern-CMS interface, Low-power stepping). In the first
+stage `ing_mirror` stays unread and may be tied. The ID word is 0x434D5306
+in both, so software must take the stage from the chip's own revision.
+
+The top sees these differences from the low-power part:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Item
+     - Low-power level
+     - First stage
+     - Second stage
+   * - STATUS bit 0
+     - reserved, 0
+     - SWEEP_OVERRUN
+     - SWEEP_OVERRUN
+   * - `ing_mirror`
+     - not read
+     - not read
+     - timed with the ingress bus
+   * - Mean `core_clk` arrival, SS / TT / FF
+     - 282.4 / 211.2 / 172.5 ps
+     - 282.4 / 211.2 / 172.5 ps
+     - 282.4 / 211.2 / 172.5 ps
+   * - Setup at SS, TT and FF (worst in the block)
+     - +44.2, +276.7, +327.7 ps
+     - +56.8, +276.8, +327.2 ps
+     - +56.8, +278.2, +327.5 ps
+   * - Hold at FF (worst in the block)
+     - +10.7 ps
+     - +10.7 ps
+     - +10.7 ps
+   * - Power on the bench workload at TT
+     - 91.88 mW
+     - 91.89 mW
+     - 91.56 mW
+   * - Static IR drop, VDD / VSS, at 1.5 mW a macro
+     - 1.66% / 1.70%
+     - 1.66% / 1.70%
+     - 1.65% / 1.70%
+   * - Cells added, moved or removed against the level
+     - none
+     - 39 added, 1 moved, 3 removed
+     - 47 added, 1 moved, 5 removed
+
+The clock arrivals of both stages are the level's to within 0.1 ps, and so
+are their integration SDCs (`make lp-eco-b-views`, `make lp-eco-ab-views`),
+which the top can take in place of the level's. Under the views the worst
+hold at a port is +15.8 ps (first stage) and +15.9 ps (second) at
+`egr_rdata[20]` at FF, and every port lies within 0.84 ps of flat timing of
+the block at SS, TT and FF. In the second stage `ing_mirror` has the ingress
+bus's input delays. Its worst hold inside the block, at the mirror flop, is
++18.7 ps at FF.
+
+The chains keep their count and order of scan ports. In the first stage
+chain 6 holds 1,304 flops, and in the second chain 1 holds 1,299. The parity
+of each chain must be taken from the chain trace of the stage's routed
+netlist, as for the level.
+
 Rebuilding
 ----------
 
@@ -1218,6 +1290,12 @@ run R034's, built from commit 5e12553.
    * - Low-power implementation
      - `make lp-gds`
      - signoff/astern_cms_lp.toml
+   * - Low-power stepping, first stage (ECO b)
+     - `make eco-lp_b`, after `make lp-gds`
+     - signoff/astern_cms_lp_eco_b.toml
+   * - Low-power stepping, second stage (ECO a and b)
+     - `make eco-lp_ab`, after `make eco-lp_b`
+     - signoff/astern_cms_lp_eco_ab.toml
 
 `make gds` rebuilds the routed base layout from the committed files and runs
 a stage again only when one of its inputs has changed. Each ECO target

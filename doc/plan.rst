@@ -1234,3 +1234,133 @@ and branch.
 The level keeps three weaknesses. It meets the power goal by 0.12 mW. Its
 placement leaves 12 tracks of global-route overflow (run R035). The worst
 setup path passes a hold buffer, 8.6 ps less setup slack than the base keeps.
+
+Low-power stepping
+------------------
+
+The next stepping of the low-power part carries ECO (b), which the
+requirements give to it, and ECO (a), which awaits a customer's approval. It
+is built on the routed low-power database in two stages, each a script on a
+routed database under the ECO rules (ECO readiness), and each signed off, so
+that the stepping can go out with ECO (b) alone or with both:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 28 18
+
+   * - Stage
+     - Starts from
+     - Change
+     - Build
+   * - `astern_cms_lp_eco_b`
+     - the routed low-power database (run R034)
+     - ECO (b), and the hold buffer of the worst setup path moved
+     - `make eco-lp_b`
+   * - `astern_cms_lp_eco_ab`
+     - the first stage's routed database
+     - ECO (a)
+     - `make eco-lp_ab`
+
+Both stages keep the low-power level's limits, its power goal of 92.0 mW and
+its hold goal of 9 ps. Each adds, resizes or moves at most 300 cells against
+its start, and the two together at most 300 against the low-power database
+(`make eco-cells-lp_ab`). The macros, pins, grid and clock buffers stay, and
+each stage's `[frozen]` table keeps placement and the clock tree against its
+start, with M8 and M9, and names every new flop and every removed, moved or
+resized cell.
+
+Repair and chains
+~~~~~~~~~~~~~~~~~
+
+The level draws 91.88 mW, so a stage's repair must stay on the changed
+paths. It aims at 12 ps of hold and 20 ps of setup, as the level does, with
+every net that the change left as it was held dont_touch, and a stage fails
+when its extracted hold is under 10 ps, 1 ps over the goal for the loss that
+sign-off's extraction has shown. A new flop joins the nearest clock leaf and
+the chain of its nearest flop there, unless that chain would then hold more
+than 6 flops over the shortest chain of its clock, the bound of the scan
+check. It then joins the nearest flop of a chain that keeps the bound.
+
+Setup margin
+~~~~~~~~~~~~
+
+In the low-power layout the hold margin of 12 ps took setup at SS from
++70.0 to +44.2 ps, because the hold buffer `hold6138` sits on
+`g_row[5].u_row.result_q[30]` ahead of the repeater that the window sum
+shares with the macros' write data. The first stage gives the buffer's input
+to the repeater and moves the buffer behind it, onto the loads whose setup
+slack lies more than 30 ps over the worst, so that the sum no longer passes
+it and the write data keep their hold time. Every hold buffer on a setup path
+within 30 ps of the worst is treated so, and on the low-power layout there is
+one.
+
+Function and proof
+~~~~~~~~~~~~~~~~~~
+
+The first stage's RTL is the low-power RTL with revision b's patches, and the
+second stage's is the first stage's with patches of its own (eco/lp_ab),
+because ECO (a)'s base patches do not apply on top of ECO (b)'s. The second
+stage's model and bench hold both changes, and its mirror runs predict the
+overrun bit. Each stage's routed netlist is proved equal to its patched RTL.
+The first stage's RTL is proved equal to the low-power RTL with the overrun
+bit masked, and the second stage's, with `ing_mirror` held at 0 and the
+overrun bit live, equal to the first stage's. No trace that shows a
+difference at a port is shorter than the clear pass of 512 cycles after
+reset, so the passing proofs are bounded in the checker's steps and each
+fault case in wall time alone, on two threads or more.
+
+Results
+~~~~~~~
+
+Both stages pass every check and goal of sign-off, and the own checks pass on
+them (runs R037 to R039):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Low-power level
+     - First stage
+     - Second stage
+   * - Power on the bench workload at TT
+     - 91.88 mW
+     - 91.89 mW
+     - 91.56 mW
+   * - Setup at SS, TT and FF
+     - +44.2, +276.7, +327.7 ps
+     - +56.8, +276.8, +327.2 ps
+     - +56.8, +278.2, +327.5 ps
+   * - Hold at FF, TT and SS
+     - +10.7, +19.2, +31.7 ps
+     - +10.7, +19.2, +31.7 ps
+     - +10.7, +19.2, +31.7 ps
+   * - Worst hold of a changed end at FF
+     -
+     - +18.2 ps
+     - +18.7 ps
+   * - Cells added, resized or moved against the start
+     -
+     - 40 (39 added, 1 moved)
+     - 8 (8 added)
+   * - Against the low-power level
+     -
+     - 40
+     - 48
+   * - Chains on `core_clk`
+     - 1,298 to 1,299 flops
+     - 1,298 to 1,304
+     - 1,298 to 1,304
+   * - SLVT share
+     - 1.02%
+     - 1.03%
+     - 1.03%
+   * - IR drop, VDD and VSS
+     - 1.66%, 1.70%
+     - 1.66%, 1.70%
+     - 1.65%, 1.70%
+
+The moved hold buffer gives the first stage 12.6 ps more setup at SS, and its
+worst path now passes no hold buffer. ECO (b) adds 0.013 mW and leaves the
+first stage 0.106 mW under the goal. The second stage draws 0.336 mW less
+than the first, because the workload's mirrored updates write no bank.

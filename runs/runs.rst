@@ -438,6 +438,39 @@ or macros.
      - 25,253 to 37,083
      - 4,416.3 to 6,437.3
      - r036_release
+   * - R037
+     - 7926bd3, low-power stepping, first stage (ECO b)
+     - ECO stage on the routed low-power database, full sign-off
+     - +56.8
+     - 0
+     - +10.7 (FF)
+     - not run (ECO)
+     - 0
+     - 36,415
+     - 6,354.1
+     - r037_stepping_first_stage
+   * - R038
+     - 7926bd3, low-power stepping, second stage (ECO a)
+     - ECO stage on the first stage's database, full sign-off
+     - +56.8
+     - 0
+     - +10.7 (FF)
+     - not run (ECO)
+     - 0
+     - 36,421
+     - 6,354.9
+     - r038_stepping_second_stage
+   * - R039
+     - 868c049, low-power stepping
+     - equivalence of the stages' RTL
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - r039_stepping_equivalence
 
 From R005 on, timing is sign-off's on the extracted layout and DRC is the
 count of markers of sign-off's routing check; cells and area are sign-off's
@@ -460,7 +493,8 @@ a run of the flow either: it proves the derivative's surviving control
 mutant unobservable and adds a check that catches it
 (runs/r032_bank_read_enable.rst). Nor is R031, which records the equivalence
 checker's budgets and the proof of the low-power RTL against the frozen RTL
-(runs/r031_equivalence_budgets.rst).
+(runs/r031_equivalence_budgets.rst), or R039, which records the equivalence of
+the stepping's RTL (runs/r039_stepping_equivalence.rst).
 R033 and R035 ran sign-off's power, slack, clocks and goals checks alone on
 layouts built in folders of their own, and R035's placement trials went no
 further than placement.
