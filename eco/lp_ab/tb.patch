@@ -9,12 +9,12 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 -interface, Revisions), so every run compares it exactly.
 +predicted from the bench's own count of epoch advances in each sweep pass, and an
 +update accepted with `ing_mirror` high is predicted as a query of its key (Astern-CMS
-+interface, Revisions). A mirrored update takes the sweeper's slot as an update does, so
-+the sweep passes, and with them the bit, are those of the same traffic without the
-+flag. Every run compares the bit exactly, the mirror runs included. Filler updates and
-+the updates that hold the sweeper back take the random flag of an idle cycle, so about
-+half of them are mirrored updates in the overrun tests, where the passes must end on
-+the same edges as with updates.
++interface, Revisions and Low-power stepping). A mirrored update takes the sweeper's
++slot as an update does, so the sweep passes, and with them the bit, are those of the
++same traffic without the flag. Every run compares the bit exactly, the mirror runs
++included. Filler updates and the updates that hold the sweeper back take the random
++flag of an idle cycle, so about half of them are mirrored updates in the overrun
++tests, where the passes must end on the same edges as with updates.
  
  `core_clk` runs at the period of the `+period_ns` argument (0.888 ns) and `ref_clk` at
  6.4 ns. Core edges fall on multiples of 4 ps and ref_clk edges 1 ps after one, so the
@@ -26,7 +26,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 -the combined run `overrun`, twelve runs in about 6.7 s in the bench check of sign-off.
 -A packet can be held at the head of the queue for an edge counted from an epoch
 +(`eco/lp_ab/bench_runs.txt`, and the plusargs of its design file) holds ten of them and
-+the combined runs `overrun` and `mirror`, twelve runs in about 8.3 s in the bench
++the combined runs `overrun` and `mirror`, twelve runs in about 7.4 s in the bench
 +check of sign-off. Sign-off takes at most twelve runs, so `random` with seed 2 runs as
 +the first part of `mirror`. `mirror` then runs the six mirror tests, and the eleven base
 +runs and the five short overrun tests again with `+mirror_high`, which sets `ing_mirror`
