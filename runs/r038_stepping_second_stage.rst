@@ -57,8 +57,23 @@ goal but the record, which had no row yet:
    figures: synth_cells=30455 cell_area_um2=6354.9 power_mw=91.558 setup_slack_ns=0.056758 hold_slack_ns=0.010708 eco_cells=8
    SIGNOFF FAIL astern_cms_lp_eco_ab (not signed off): 29 passed; failed: record
 
-The bench and mutant draw kept the revision bars, with the base's two listed
-survivors (testbench notes, Open items). Setup at SS is the first stage's
+The bench's 12 runs pass, 28 of 30 mutants and 20 of 20 control mutants are
+caught, and the runs cover 256 of 256 lines and 91 of 91 branches; the first
+stage's bench gives 28 of 30, 20 of 20, 253 of 253 and 89 of 89. The two
+survivors are the base's listed ones (testbench notes, Open items). Sign-off
+takes at most 12 runs, so `random` with seed 2 runs as the first part of
+`mirror`, which then repeats the base runs and five short overrun tests with
+`ing_mirror` high on queries and register packets. Sign-off's draw puts no
+mutant in the new ECO (a) logic, so faults were made by hand in copies of
+the RTL. A mirrored update in the slot of cell 0 that starts a sweep pass
+survived the first merged bench, and the part `mirror_overrun` was added for
+it: at EPOCH_LEN 8, 16 mirrored updates hold the sweep of cell 0 back across
+the 13th advance. The bench then catches that fault, a sweep index that
+advances on a mirrored slot, the bad merge of DR-27 (638 errors in `mirror`
+alone) and the first stage's RTL, which ignores the flag. No run holds
+`ing_mirror` low throughout: the fillers and pacing updates carry a random
+flag, so the interface's case of every first-stage run with the flag low is
+met only as the runs draw it, as in revision a's bench. Setup at SS is the first stage's
 +56.8 ps on the same path, and hold at FF the level's +10.7 ps. The worst
 hold of a changed end at FF is +18.7 ps, at the mirror flop's data input
 from `ing_mirror`.
