@@ -128,6 +128,16 @@ eco-budget-fault: $(ECO_BUILD)/a/patch.tcl
 	grep -q "FLW-0091.* over the budget of 3" $(ECO_FAULT_DIR)/budget/eco.log
 	@echo "the layout stage stopped over its cell budget, as it must"
 
+# a stage of the stepping must stop when its extracted hold lies under its floor, here one over the start's own
+.PHONY: eco-hold-floor-fault
+eco-hold-floor-fault: ECO_HOLD_FLOOR_lp_ab = 12
+eco-hold-floor-fault: $(ECO_BUILD)/lp_ab/patch.tcl $(ECO_START_lp_ab)
+	rm -rf $(ECO_FAULT_DIR)/hold_floor
+	mkdir -p $(ECO_FAULT_DIR)/hold_floor
+	! $(call ECO_LAYOUT,lp_ab,$(ECO_FAULT_DIR)/hold_floor,$(ECO_CELL_BUDGET))
+	grep -q "FLW-0097.*hold WNS 11\.[0-9] ps" $(ECO_FAULT_DIR)/hold_floor/eco.log
+	@echo "the stage stopped with its hold under a floor of 12 ps, as it must"
+
 # GDS by the flow's own merge step, in a flow variant of its own, merged only when the content of its inputs changed
 # and with its dates at zero, as for the base
 ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
