@@ -53,7 +53,7 @@ STEPS = {
             " lp-check-place lp-check-scan-final lp-check-slvt lp-check-bank-reads lp-eqcheck lp-early"
             # both stages of its stepping on its routed database, with their chains, netlist proofs and cell counts
             " && make --no-print-directory eco-lp_b eco-lp_ab eco-check-lp_b eco-check-lp_ab eco-cells-lp_ab"
-            " eco-cells-fault",
+            " eco-cells-fault eco-hold-floor-fault",
             "signoff run signoff/astern_cms_lp.toml -j 4 --only design,bench,mutants,coverage --out build/ci/lp",
             "make --no-print-directory eco-src-lp_ab"
             " && signoff run signoff/astern_cms_lp_eco_b.toml -j 2 --only design,bench --out build/ci/lp_eco_b"
