@@ -560,6 +560,8 @@ mean flop at SS and 28.0 to 43.0 ps at FF (runs R037 and R038).
      - Each stage's log and sign-off's hold goal: the new paths' worst hold
        at FF is +18.2 ps in the first stage and +18.7 ps in the second, and
        the block's worst is the level's own +10.7 ps (runs R037 and R038).
+       `make eco-hold-floor-fault`, in CI, sees the second stage stop under
+       a floor of 12 ps.
    * - DR-31
      - The frozen table named no moved or resized cell.
      - minor
