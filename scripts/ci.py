@@ -55,8 +55,10 @@ STEPS = {
             " && make --no-print-directory eco-lp_b eco-lp_ab eco-check-lp_b eco-check-lp_ab eco-cells-lp_ab"
             " eco-cells-fault eco-hold-floor-fault",
             "signoff run signoff/astern_cms_lp.toml -j 4 --only design,bench,mutants,coverage --out build/ci/lp",
+            # the stages' patched copies are made in step eco-metal, so these makes find them up to date
             "make --no-print-directory eco-src-lp_ab"
-            " && signoff run signoff/astern_cms_lp_eco_b.toml -j 2 --only design,bench --out build/ci/lp_eco_b"
+            " && signoff run signoff/astern_cms_lp_eco_b.toml -j 2 --only design,bench --out build/ci/lp_eco_b",
+            "make --no-print-directory eco-src-lp_ab"
             " && signoff run signoff/astern_cms_lp_eco_ab.toml -j 2 --only design,bench --out build/ci/lp_eco_ab"]),
     ],
     "signoff": [
@@ -65,20 +67,14 @@ STEPS = {
         # both stages of the low-power stepping, their cell counts against the low-power level and the picture
         ("lp-eco-layout", "make --no-print-directory eco-lp_b eco-lp_ab eco-check-lp_b eco-check-lp_ab eco-cells-lp_b"
                           " eco-cells-lp_ab eco-cells-fault eco-image-lp_ab"),
-        # the five sign-off runs side by side, three jobs each
-        ("signoff", ["signoff run signoff/astern_cms.toml -j 3 --record --out build/signoff/astern_cms",
-                     "signoff run signoff/astern_cms_eco_a.toml -j 3 --record --out build/signoff/astern_cms_eco_a",
-                     "signoff run signoff/astern_cms_eco_b.toml -j 3 --record --out build/signoff/astern_cms_eco_b",
-                     "signoff run signoff/astern_cms_eco_a_metal.toml -j 3 --record"
-                     " --out build/signoff/astern_cms_eco_a_metal",
-                     "signoff run signoff/astern_cms_s1250.toml -j 3 --record --out build/signoff/astern_cms_s1250"]),
-        # the derivative, the low-power level and both stages of its stepping side by side, beside no other run
-        ("signoff-r4-lp", ["signoff run signoff/astern_cms_r4.toml -j 4 --record --out build/signoff/astern_cms_r4",
-                           "signoff run signoff/astern_cms_lp.toml -j 4 --record --out build/signoff/astern_cms_lp",
-                           "signoff run signoff/astern_cms_lp_eco_b.toml -j 4 --record"
-                           " --out build/signoff/astern_cms_lp_eco_b",
-                           "signoff run signoff/astern_cms_lp_eco_ab.toml -j 4 --record"
-                           " --out build/signoff/astern_cms_lp_eco_ab"]),
+        # the nine sign-off runs in three batches of three, four jobs each; five runs of three jobs side by side took
+        # 45.4 GB of the machine's 47.2 GB, and four of four jobs 36.1 GB
+        ("signoff", [f"signoff run signoff/{name}.toml -j 4 --record --out build/signoff/{name}"
+                     for name in ("astern_cms", "astern_cms_eco_a", "astern_cms_eco_b")]),
+        ("signoff-levels", [f"signoff run signoff/{name}.toml -j 4 --record --out build/signoff/{name}"
+                            for name in ("astern_cms_eco_a_metal", "astern_cms_s1250", "astern_cms_r4")]),
+        ("signoff-lp", [f"signoff run signoff/{name}.toml -j 4 --record --out build/signoff/{name}"
+                        for name in ("astern_cms_lp", "astern_cms_lp_eco_b", "astern_cms_lp_eco_ab")]),
         ("scan-chains", "make --no-print-directory check-scan-final"),
         ("scan-shift", "make --no-print-directory check-scan-shift"
                        " SCAN_NETLIST=build/flow/final/astern_cms.v SCAN_DIR=build/scan/final"),
