@@ -77,6 +77,38 @@ astern_cms_lp,setup_slack_ns,0.044223
 astern_cms_lp,synth_cells,30405
 astern_cms_lp,timed_endpoints,40874
 astern_cms_lp,wire_length_um,506014
+astern_cms_lp_eco_ab,bench_latency_cycles,9
+astern_cms_lp_eco_ab,bench_pkts_per_kcycle,1000
+astern_cms_lp_eco_ab,cell_area_um2,6354.88
+astern_cms_lp_eco_ab,core_area_um2,27301
+astern_cms_lp_eco_ab,die_area_um2,28475.6
+astern_cms_lp_eco_ab,eco_cells,8
+astern_cms_lp_eco_ab,excepted_endpoints,20
+astern_cms_lp_eco_ab,exceptions,10
+astern_cms_lp_eco_ab,hold_slack_ns,0.010708
+astern_cms_lp_eco_ab,max_delays_ns,0.888
+astern_cms_lp_eco_ab,period_ns,0.888
+astern_cms_lp_eco_ab,power_mw,91.558
+astern_cms_lp_eco_ab,setup_slack_ns,0.056758
+astern_cms_lp_eco_ab,synth_cells,30455
+astern_cms_lp_eco_ab,timed_endpoints,40898
+astern_cms_lp_eco_ab,wire_length_um,506861
+astern_cms_lp_eco_b,bench_latency_cycles,9
+astern_cms_lp_eco_b,bench_pkts_per_kcycle,1000
+astern_cms_lp_eco_b,cell_area_um2,6354.14
+astern_cms_lp_eco_b,core_area_um2,27301
+astern_cms_lp_eco_b,die_area_um2,28475.6
+astern_cms_lp_eco_b,eco_cells,40
+astern_cms_lp_eco_b,excepted_endpoints,20
+astern_cms_lp_eco_b,exceptions,10
+astern_cms_lp_eco_b,hold_slack_ns,0.010708
+astern_cms_lp_eco_b,max_delays_ns,0.888
+astern_cms_lp_eco_b,period_ns,0.888
+astern_cms_lp_eco_b,power_mw,91.8945
+astern_cms_lp_eco_b,setup_slack_ns,0.056758
+astern_cms_lp_eco_b,synth_cells,30476
+astern_cms_lp_eco_b,timed_endpoints,40894
+astern_cms_lp_eco_b,wire_length_um,506652
 astern_cms_r4,bench_latency_cycles,9
 astern_cms_r4,bench_pkts_per_kcycle,1000
 astern_cms_r4,cell_area_um2,4416.33
