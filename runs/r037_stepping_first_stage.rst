@@ -1,5 +1,5 @@
 R037 Low-power stepping, first stage: ECO (b) on the routed low-power layout
-===========================================================================
+============================================================================
 
 The first stage, `astern_cms_lp_eco_b`, applies ECO (b) to the routed
 database of the low-power level (run R034, DEF e8151aa8...7bcd) as a script

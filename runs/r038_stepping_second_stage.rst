@@ -1,5 +1,5 @@
 R038 Low-power stepping, second stage: ECO (a) on the first stage's layout
-=========================================================================
+==========================================================================
 
 The second stage, `astern_cms_lp_eco_ab`, applies ECO (a) to the routed
 database of the first stage (run R037, DEF 8c50e980...e7ad8) as a script

@@ -1,5 +1,5 @@
 R039 Low-power stepping: equivalence of the stages' RTL
-=====================================================
+=======================================================
 
 Each stage's routed netlist is proved equal to its patched RTL
 (`make eco-eqcheck-lp_b`, `make eco-eqcheck-lp_ab`, both EQUIVALENT in
