@@ -471,6 +471,20 @@ or macros.
      - not run
      - not run
      - r039_stepping_equivalence
+   * - R040
+     - 20810bb, base, three revisions, speed grade, four-row derivative,
+       low-power level and both stages of its stepping
+     - clean rebuild, full sign-off and release runs of the nine
+       configurations
+     - +52.8 (base), +35.7 (speed grade), +111.4 (derivative), +44.2
+       (low-power), +56.8 (both stages)
+     - 0
+     - +5.9 (FF, derivative), +10.7 (FF, low-power and stages)
+     - 12 (low-power)
+     - 0
+     - 25,253 to 37,083
+     - 4,416.3 to 6,437.3
+     - r040_release
 
 From R005 on, timing is sign-off's on the extracted layout and DRC is the
 count of markers of sign-off's routing check; cells and area are sign-off's
