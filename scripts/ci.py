@@ -1,4 +1,6 @@
 #!/usr/bin/env python3
+import os
+import shutil
 import subprocess
 import sys
 import time
@@ -143,6 +145,12 @@ def memory_total():
     return meminfo()["MemTotal"]
 
 
+def disk_free():
+    # free space on the file system that holds the build folder (a link to a cache folder, or a plain folder)
+    os.makedirs("build", exist_ok=True)
+    return shutil.disk_usage(os.path.realpath("build")).free / 1024 ** 3
+
+
 def main():
     suite = sys.argv[1] if len(sys.argv) > 1 else "ci"
     if suite not in STEPS:
@@ -151,6 +159,7 @@ def main():
     selected = sys.argv[2:]
     passed = []
     failed = []
+    print(f"=== free disk at the start: {disk_free():.1f} GB", flush=True)
     for name, command in STEPS[suite]:
         if selected and name not in selected:
             continue
@@ -164,20 +173,23 @@ def main():
             jobs = [subprocess.Popen(part, shell=True, stdout=open(log, "w"), stderr=subprocess.STDOUT)
                     for part, log in zip(command, logs)]
             peak = 0.0
+            lowest = disk_free()
             while any(job.poll() is None for job in jobs):
                 peak = max(peak, memory_in_use())
+                lowest = min(lowest, disk_free())
                 time.sleep(5)
             codes = [job.returncode for job in jobs]
             for log in logs:
                 print(open(log).read(), flush=True)
-            print(f"=== {name}: peak memory in use {peak:.1f} of {memory_total():.1f} GB", flush=True)
+            print(f"=== {name}: peak memory in use {peak:.1f} of {memory_total():.1f} GB, least free disk"
+                  f" {lowest:.1f} GB", flush=True)
             status = max(codes)
         else:
             print(f"=== {name}: {command}", flush=True)
             status = subprocess.call(command, shell=True)
         minutes = (time.time() - start) / 60
         verdict = "PASS" if status == 0 else f"FAIL (exit {status})"
-        print(f"=== {name}: {verdict} in {minutes:.1f} min", flush=True)
+        print(f"=== {name}: {verdict} in {minutes:.1f} min, {disk_free():.1f} GB of disk free", flush=True)
         (passed if status == 0 else failed).append(name)
     if selected and not (passed or failed):
         print("no step matched", " ".join(selected))
