@@ -12,16 +12,14 @@ MIRROR_TIMED = ' VIEWS_UNTIMED="core_clk ref_clk scan_en scan_mode core_rst_n:ho
 STEPS = {
     "ci": [
         ("model", "python3 tests/test_cms_model.py"),
-        ("bench", "signoff run signoff/astern_cms.toml -j 4 --only lock,design,bench --out build/ci/bench"),
-        ("mutants", "signoff run signoff/astern_cms.toml -j 4 --only mutants --out build/ci/mutants"),
-        ("coverage", "signoff run signoff/astern_cms.toml -j 4 --only coverage --out build/ci/coverage"),
-        ("model-check", "make --no-print-directory model-check"),
-        ("sim-random", "make --no-print-directory sim-random"),
-        ("sim-xcheck", "make --no-print-directory sim-xcheck"),
-        ("sim-faults", "make --no-print-directory sim-fault-cases"),
+        # the bench with the simulator's own runs after it, beside the mutants and the coverage
+        ("bench-mutants-coverage", [
+            "signoff run signoff/astern_cms.toml -j 4 --only lock,design,bench --out build/ci/bench"
+            " && make --no-print-directory model-check && make --no-print-directory sim-random"
+            " && make --no-print-directory sim-xcheck && make --no-print-directory sim-fault-cases",
+            "signoff run signoff/astern_cms.toml -j 4 --only mutants --out build/ci/mutants",
+            "signoff run signoff/astern_cms.toml -j 4 --only coverage --out build/ci/coverage"]),
         ("flow", "make --no-print-directory ci-flow"),
-        ("rows-equiv", "make --no-print-directory check-rows-equiv check-rows-equiv-fault check-lp-equiv"
-                       " check-lp-equiv-fault"),
         ("scan-chains", "make --no-print-directory check-scan-final"),
         ("scan-shift", "make --no-print-directory check-scan-shift check-scan-shift-fault"
                        " SCAN_NETLIST=build/flow/final/astern_cms.v SCAN_DIR=build/scan/final"),
@@ -44,10 +42,13 @@ STEPS = {
             "make --no-print-directory check-bank-reads check-bank-reads-fault r4-check-bank-reads"
             " r4-check-bank-reads-fault check-bank-reads-proof",
             "signoff run signoff/astern_cms_r4.toml -j 4 --only design,bench,mutants,coverage --out build/ci/r4"]),
-        # the metal-only revision beside the RTL proofs of the low-power stepping and their fault cases
-        ("eco-metal", ["make --no-print-directory eco-a-metal eco-check-a-metal eco-a-metal-faults"
-                       " eco-eqcheck-a-metal-fault",
-                       "make --no-print-directory eco-equiv-lp_b eco-equiv-lp_ab eco-equiv-mutant-lp_ab"]),
+        # the metal-only revision beside the RTL proofs of the low-power stepping, of the base at six rows against
+        # release 1.2 and of the low-power RTL against the frozen RTL, with their fault cases
+        ("eco-metal-equiv", ["make --no-print-directory eco-a-metal eco-check-a-metal eco-a-metal-faults"
+                             " eco-eqcheck-a-metal-fault",
+                             "make --no-print-directory eco-equiv-lp_b eco-equiv-lp_ab eco-equiv-mutant-lp_ab",
+                             "make --no-print-directory check-rows-equiv check-rows-equiv-fault check-lp-equiv"
+                             " check-lp-equiv-fault"]),
         # the low-power level's layout with its floorplan, placement, chain and SLVT checks, equivalence and early
         # sign-off, beside its bench, mutants and coverage
         ("lp", [
