@@ -485,6 +485,17 @@ or macros.
      - 25,253 to 37,083
      - 4,416.3 to 6,437.3
      - r040_release
+   * - R041
+     - 310152f, the nine configurations
+     - CI on a full disk, CI in ten steps, make signoff in three batches
+     - as R040
+     - 0
+     - as R040
+     - as R040
+     - 0
+     - as R040
+     - as R040
+     - r041_ci_disk_and_batches
 
 From R005 on, timing is sign-off's on the extracted layout and DRC is the
 count of markers of sign-off's routing check; cells and area are sign-off's
@@ -508,7 +519,10 @@ mutant unobservable and adds a check that catches it
 (runs/r032_bank_read_enable.rst). Nor is R031, which records the equivalence
 checker's budgets and the proof of the low-power RTL against the frozen RTL
 (runs/r031_equivalence_budgets.rst), or R039, which records the equivalence of
-the stepping's RTL (runs/r039_stepping_equivalence.rst).
+the stepping's RTL (runs/r039_stepping_equivalence.rst), or R041, which
+records a CI run stopped on a full disk, CI in ten steps and make signoff in
+three batches of three on byte-equal layouts
+(runs/r041_ci_disk_and_batches.rst).
 R033 and R035 ran sign-off's power, slack, clocks and goals checks alone on
 layouts built in folders of their own, and R035's placement trials went no
 further than placement.
