@@ -56,6 +56,11 @@ clone's size on disk.
        `nice -n 5`
      - 16.6 GB with that batch
      - 10.5 GB
+   * - 02d72cc
+     - 10 passed, 0 failed
+     - 30.6 min, alone on the machine
+     - 7.7 GB
+     - 10.5 GB
 
 At 7d2f2d4 the steps took, in minutes: model 0.0, bench 1.6, mutants 2.5,
 coverage 1.6, the simulator's four runs 0.3, flow 5.6, the proofs of the
@@ -67,8 +72,9 @@ stepping 10.4. At 310152f the base's bench, mutants and coverage with the
 simulator's runs took 2.3, flow 5.8, chains, shift and SLVT 0.4, the
 revisions' benches with the speed grade and derivative 8.0, the revisions'
 layouts with the derivative's bench 5.2, the metal-only revision with all
-RTL proofs 5.1, and the low-power level with the stepping 9.3. The 36.2
-minutes were measured under load; CI at 310152f was not timed alone.
+RTL proofs 5.1, and the low-power level with the stepping 9.3. At 02d72cc,
+whose CI is that of 310152f (the commits between change the record and the
+README), alone: 1.6, 3.9, 0.4, 6.3, 4.6, 5.0 and 9.0 minutes.
 
 make signoff
 ------------
