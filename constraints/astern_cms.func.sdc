@@ -62,7 +62,8 @@ set_output_delay {*}$ref_outside -min 0 [get_ports {scan_out[7]}]
 if {[info exists ::env(FLOW_SCAN_EN_FREE)]} {
   set_input_delay {*}$core_outside -max 400 [get_ports scan_en]
   set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
-  # scan_en is held low in functional operation and changes only in test, so its setup is checked in shift mode alone.
+  # scan_en changes only in test, where both clocks run at the 10 ns shift period, so its setup is timed in shift
+  # mode against the test ports' budget and not at the functional periods.
   set_false_path -setup -from [get_ports scan_en]
 }
 

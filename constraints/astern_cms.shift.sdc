@@ -13,8 +13,6 @@ set_clock_uncertainty -hold 8 [get_clocks ref_clk]
 # shift mode
 # scan_mode bypasses the reset synchronizers during test.
 set_case_analysis 1 [get_ports scan_mode]
-# scan_en selects the scan input of every scan flop and opens every clock gate while shifting.
-set_case_analysis 1 [get_ports scan_en]
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
@@ -36,6 +34,12 @@ set_input_delay {*}$ref_outside -max 4000 [get_ports {scan_in[7]}]
 set_input_delay {*}$ref_outside -min 0 [get_ports {scan_in[7]}]
 set_output_delay {*}$ref_outside -max 4000 [get_ports {scan_out[7]}]
 set_output_delay {*}$ref_outside -min 0 [get_ports {scan_out[7]}]
+
+# scan_en selects the scan input of every scan flop and opens every clock gate. The tester changes it between the
+# last shift edge and the capture edge and back, so it has the test ports' budget, and each SE pin must see it
+# before the next edge of its clock.
+set_input_delay {*}$core_outside -max 4000 [get_ports scan_en]
+set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
 
 # functional ports, held to the same budget while shifting
 set ingress [get_ports {ing_valid ing_key[*] ing_handle[*] ing_type[*] ing_mirror}]
