@@ -430,6 +430,56 @@ report-clock-tree-fault:
 	grep -q "FLW-0142.* drivers are partly annotated" $(TREE_FAULT_DIR)/other/SS.log
 	@echo "the clock tree report failed on missing parasitics and on another layout's, as it must"
 
+# scan_en in shift mode at SS on a routed layout and the parasitics that its own sign-off extracted: the SE pins of
+# scan flops and clock gates that it reaches, the latest arrival after the port and the worst setup slack
+SCAN_EN_NAME := $(basename $(notdir $(SIGNOFF_CONFIG)))
+SCAN_EN_ODB ?= $(FINAL_ODB)
+SCAN_EN_SPEF ?= build/signoff/$(SCAN_EN_NAME)/parasitics/SS.spef
+SCAN_EN_SDC ?= $(SHIFT_SDC)
+SCAN_EN_DIR ?= build/scan_en
+SCAN_EN_LOG ?= $(SCAN_EN_DIR)/$(SCAN_EN_NAME).log
+.PHONY: report-scan-en report-scan-en-all report-scan-en-fault
+report-scan-en:
+	mkdir -p $(dir $(SCAN_EN_LOG))
+	SCAN_EN_ODB=$(SCAN_EN_ODB) SCAN_EN_SPEF=$(SCAN_EN_SPEF) SHIFT_SDC=$(SCAN_EN_SDC) CORNER=SS \
+		LIB_FILES="$(call corner_libs,SS)" $(LAYOUT_SHELL) -threads 4 -exit flow/report_scan_en.tcl \
+		> $(SCAN_EN_LOG) 2>&1 || (tail -5 $(SCAN_EN_LOG); exit 1)
+	grep "^SCAN_EN" $(SCAN_EN_LOG)
+	grep -q "^SCAN_EN SS worst setup" $(SCAN_EN_LOG)
+
+# every signed-off layout, each line of the table led by its configuration
+SCAN_EN_LAYOUTS := astern_cms:build/flow/final astern_cms_eco_a:build/eco/a/layout astern_cms_eco_b:build/eco/b/layout \
+	astern_cms_eco_a_metal:build/eco/a_metal/layout astern_cms_s1250:build/s1250/final astern_cms_r4:build/r4/final \
+	astern_cms_lp:build/lp/final astern_cms_lp_eco_b:build/eco/lp_b/layout astern_cms_lp_eco_ab:build/eco/lp_ab/layout
+report-scan-en-all:
+	$(foreach layout,$(SCAN_EN_LAYOUTS),$(MAKE) --no-print-directory report-scan-en \
+		SIGNOFF_CONFIG=signoff/$(word 1,$(subst :, ,$(layout))).toml \
+		SCAN_EN_ODB=$(word 2,$(subst :, ,$(layout)))/astern_cms.odb \
+		$(if $(filter astern_cms_s1250%,$(layout)),CORE_CLK_PERIOD=800) && ) true
+	for layout in $(SCAN_EN_LAYOUTS); do name=$${layout%%:*}; sed "s/^SCAN_EN SS/$$name/" $(SCAN_EN_DIR)/$$name.log \
+		| grep "^$$name "; done | tee $(SCAN_EN_DIR)/summary.txt
+
+# the report must fail on scan_en held at 1 as the former shift constraints did, on parasitics of another layout and
+# on a missing layout
+SCAN_EN_FAULT_DIR := $(SCAN_EN_DIR)/faults
+SCAN_EN_FAULT_SPEF ?= build/signoff/astern_cms_s1250/parasitics/SS.spef
+report-scan-en-fault:
+	mkdir -p $(SCAN_EN_FAULT_DIR)
+	sed -e '/^set_input_delay .*\[get_ports scan_en\]$$/d' \
+		-e 's/^set_case_analysis 1 \[get_ports scan_mode\]$$/&\nset_case_analysis 1 [get_ports scan_en]/' \
+		$(SHIFT_SDC) > $(SCAN_EN_FAULT_DIR)/held.sdc
+	grep -q "^set_case_analysis 1 \[get_ports scan_en\]" $(SCAN_EN_FAULT_DIR)/held.sdc
+	! $(MAKE) --no-print-directory report-scan-en SCAN_EN_SDC=$(SCAN_EN_FAULT_DIR)/held.sdc \
+		SCAN_EN_LOG=$(SCAN_EN_FAULT_DIR)/held.log > /dev/null 2>&1
+	grep -q "FLW-0168.* no setup check from scan_en" $(SCAN_EN_FAULT_DIR)/held.log
+	! $(MAKE) --no-print-directory report-scan-en SCAN_EN_SPEF=$(SCAN_EN_FAULT_SPEF) \
+		SCAN_EN_LOG=$(SCAN_EN_FAULT_DIR)/spef.log > /dev/null 2>&1
+	grep -q "FLW-0162.* drivers are partly annotated" $(SCAN_EN_FAULT_DIR)/spef.log
+	! $(MAKE) --no-print-directory report-scan-en SCAN_EN_ODB=$(SCAN_EN_FAULT_DIR)/missing.odb \
+		SCAN_EN_LOG=$(SCAN_EN_FAULT_DIR)/odb.log > /dev/null 2>&1
+	grep -q "FLW-0160.*missing.odb does not exist" $(SCAN_EN_FAULT_DIR)/odb.log
+	@echo "the scan_en report failed on scan_en held at 1, another layout's parasitics and a missing layout, as it must"
+
 # power of a signed-off layout by class of cell and by unit, from sign-off's table of instance power and the netlist
 # that it timed, added up to sign-off's figures, with the write-data cone of the hash matrix words. POWER_TABLE,
 # POWER_FIGURES and POWER_NETLIST point it at another build.

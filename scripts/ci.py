@@ -116,6 +116,8 @@ STEPS = {
             f"make --no-print-directory views check-views VIEWS_LAYOUT_DIR=build/eco/{name}/layout"
             f" VIEWS_DIR=build/views/eco_{name}{untimed}" for name, untimed in (
                 ("a", MIRROR_TIMED), ("b", ""), ("a_metal", MIRROR_TIMED)))),
+        # scan_en in shift mode at SS on every layout, for the test program
+        ("scan-en", "make --no-print-directory report-scan-en-all report-scan-en-fault"),
     ],
     # the release bars against the record of make signoff, in batches of three, each with its peak memory
     "release": [
