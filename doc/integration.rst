@@ -367,6 +367,11 @@ cell on every input and 5 fF on every output.
      - `ref_clk` at 10 ns
      - 4000 / 0
      - 4000 / 0
+   * - `scan_en`
+     - shift
+     - `core_clk` at 10 ns
+     - 4000 / 0
+     -
 
 For the top this means that the parser's register must reach an ingress pin
 within 400 ps of its clock edge, and that the path from an egress pin to the
@@ -379,11 +384,18 @@ budget. The ingress budget assumes an adjacent parser. The minimum delays of
 before it, and that the top must meet the hold of its own capturing register
 from an egress pin without help from the block.
 
-`scan_en` and `scan_mode` are held by case analysis in both signed-off modes
-(0 in functional mode, 1 in shift mode), so no path from them is timed. They
-are static during functional operation and during a shift, and the time that
-`scan_en` takes to settle between the last shift edge and the capture edge
-is not checked by the block's sign-off.
+`scan_mode` is held by case analysis in both signed-off modes (0 in
+functional mode, 1 in shift mode), so no path from it is timed: it is set
+before a test and stays steady through it. `scan_en` is held at 0 in
+functional mode. In shift mode it has the test ports' budget, and sign-off
+times it from the port to the SE pin of every scan flop and clock gate
+against the next edge of that register's clock. This is a requirement on
+the test program: with both clocks at the 10 ns shift period, `scan_en`
+changes after the last shift edge and again after the capture edge, at the
+port no earlier than the block's mean `core_clk` arrival after that edge and
+no later than 4 ns after it, and the next edge of either clock comes at
+least one shift period after the edge that the change follows. Each layout's
+margin is given under Test and scan.
 
 Test and scan
 -------------

@@ -396,7 +396,12 @@ Test mode
 With `scan_mode` high, both reset synchronizers are bypassed, so the reset
 pins reach the registers directly. With `scan_en` high, the clock gates are
 open and the eight scan chains shift, seven on `core_clk` and one on
-`ref_clk`.
+`ref_clk`. Both clocks run at 10 ns in test. `scan_mode` stays steady during
+a test. `scan_en` changes between the last shift edge and the capture edge
+and back, at the port no earlier than the block's mean `core_clk` arrival
+after an edge and at most 4 ns after it, so that every scan flop and clock
+gate sees the new value before the next edge (Astern-CMS integration notes,
+Port budgets).
 
 Revisions
 ---------

@@ -191,17 +191,20 @@ running. A reference reset alone stops the ticks. It returns the toggle to 0
 on the third `ref_clk` edge after the assertion, which loses that edge's tick
 when the toggle was 0 and never adds one.
 
-In `func` mode `scan_en` and `scan_mode` are held at 0. In `shift` mode both
-are 1 and both clocks run at 10 ns. Registers that load on an enable are
-clock-gated in groups of eight or more through `cms_clock_gate`, whose test
-enable is `scan_en`. Scan uses eight chains, seven on `core_clk` and one on
-`ref_clk`, so that no chain mixes clocks. The chains are stitched by location
-after global placement, and again by clock leaf once the tree is built: each
-chain takes every flop of a leaf in a row, nearest flop first, and the leaves
-in strips from south to north, so that a shift connection crosses from one
-leaf to another only 459 times in 9,083 and needs no hold buffer otherwise
-(run R009). At six rows the seven `core_clk` chains hold 1,298 or 1,299
-flops each, and the `ref_clk` chain 3.
+In `func` mode `scan_en` and `scan_mode` are held at 0. In `shift` mode
+`scan_mode` is 1, both clocks run at 10 ns, and `scan_en` is timed from its
+port to the SE pin of every scan flop and clock gate with the test ports'
+input budget of 4 ns, so that the capture edge and the first shift edge after
+it see it settled. Registers that load on an enable are clock-gated in groups
+of eight or more through `cms_clock_gate`, whose test enable is `scan_en`.
+Scan uses eight chains, seven on `core_clk` and one on `ref_clk`, so that no
+chain mixes clocks. The chains are stitched by location after global
+placement, and again by clock leaf once the tree is built: each chain takes
+every flop of a leaf in a row, nearest flop first, and the leaves in strips
+from south to north, so that a shift connection crosses from one leaf to
+another only 459 times in 9,083 and needs no hold buffer otherwise (run R009).
+At six rows the seven `core_clk` chains hold 1,298 or 1,299 flops each, and
+the `ref_clk` chain 3.
 
 Size
 ----
@@ -455,6 +458,9 @@ Budgets
    * - Egress
      - Output delay 355 ps against the mean clock arrival, so about 450 ps
        from the egress register to its pin
+   * - Shift
+     - 10 ns on both clocks, 4 ns input and output delay on every port,
+       `scan_en` timed to the SE pin of every scan flop and clock gate
    * - SRAM read
      - 240 ps clock to output (derated) from a clock 50 ps early, then bank
        select and the read register
