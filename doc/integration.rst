@@ -286,8 +286,9 @@ Resets
 
 Both resets are active low, asserted asynchronously and released through a
 two-stage synchronizer in their own domain followed by two more register
-stages. Both clocks must run while a reset is asserted (Astern-CMS interface,
-Resets).
+stages. Both clocks must run while a reset is asserted, and both resets must
+be asserted after power-up, each for its minimum length with both clocks
+running (Astern-CMS interface, Resets).
 
 .. list-table::
    :header-rows: 1

@@ -12,9 +12,9 @@ when `ing_valid` and `ing_ready` are both high at a rising edge of `core_clk`.
 That edge is the packet's sampling edge, and its result is launched on the
 ninth rising edge after it. There is no back-pressure: a packet presented
 while `ing_ready` is low is dropped and gives no result, so the parser must
-wait for `ing_ready`. The parser leaves at least one cycle in every 64 free
-of updates and queries for the sweeper, and that cycle may still carry a
-register packet.
+wait for `ing_ready`. The parser leaves at least one cycle in any 64
+consecutive cycles free of updates and queries for the sweeper, and that cycle
+may still carry a register packet.
 
 Ports
 -----
@@ -157,10 +157,10 @@ Packet formats
      - address in bits 7:0
      - the register's value in `egr_rdata`
 
-Key bits 31:8 and 95:64 of a register packet are ignored. The fields of a
-result that its packet does not produce are zero, so a register packet
-returns `egr_estimate` = 0 and `egr_heavy` = 0, and an update or query
-returns `egr_rdata` = 0.
+Key bits 31:8 and 95:64 of a register packet, and bits 63:32 of a register
+read, are ignored. The fields of a result that its packet does not produce are
+zero, so a register packet returns `egr_estimate` = 0 and `egr_heavy` = 0, and
+an update or query returns `egr_rdata` = 0.
 
 Sketch function
 ---------------
@@ -229,11 +229,11 @@ counter and the epoch number change on edge 4. An update or query samples the
 epoch number in the cycle after its sampling edge, so a packet accepted on
 edge 4 or later uses the new epoch.
 
-The sweeper rewrites every cell at least once in 12 epochs when `EPOCH_LEN`
-is at least 380 and the parser leaves one cycle in every 64 free of updates
-and queries. Smaller values are accepted for test, and then the guarantee
-does not hold. A cell that is not rewritten within 15 epochs aliases its age,
-and its counts are then cleared late.
+The sweeper rewrites every cell at least once in 12 epochs when `EPOCH_LEN` is
+at least 380 and the parser leaves at least one cycle in any 64 consecutive
+cycles free of updates and queries. Smaller values are accepted for test, and
+then the guarantee does not hold. A cell that is not rewritten within 15
+epochs aliases its age, and its counts are then cleared late.
 
 Sweeper and clear pass
 ----------------------
@@ -352,7 +352,9 @@ Resets
 
 `core_rst_n` and `ref_rst_n` are asserted asynchronously and released
 synchronously, each through a synchronizer in its own domain followed by two
-more register stages. Both clocks must run while a reset is asserted.
+more register stages. Both clocks must run while a reset is asserted. Both
+resets must be asserted after power-up, each for its minimum length with both
+clocks running.
 
 .. list-table::
    :header-rows: 1
@@ -363,9 +365,9 @@ more register stages. Both clocks must run while a reset is asserted.
      - Effect
    * - `core_rst_n` alone
      - 4 `core_clk` cycles
-     - On the third `core_clk` edge after the assertion (the fourth when the
-       assertion comes too close to the first edge for the synchronizer to
-       settle), the pipeline is emptied,
+     - On the third or the fourth `core_clk` edge after the assertion (the
+       fourth when the assertion reaches the first register stage after the
+       synchronizer too late for the first edge), the pipeline is emptied,
        `ing_ready` and `egr_valid` fall, and every register returns to its
        reset value, epoch number and tick count included. Results already
        launched stay whole. The clear pass follows the release. Ticks that
@@ -385,10 +387,10 @@ more register stages. Both clocks must run while a reset is asserted.
        the fifth `core_clk` edge after the release of `core_rst_n`, the edge
        on which the counter leaves its reset.
 
-A packet accepted in the at most four cycles between the assertion of
-`core_rst_n` and the reset reaching the pipeline is discarded and gives no
-result. No packet is accepted while `ing_ready` is low, and none is dropped
-while it is high.
+A packet accepted between the assertion of `core_rst_n` and the edge on which
+the reset takes effect, that edge included, is discarded and gives no result,
+so up to four accepted packets are discarded. No packet is accepted while
+`ing_ready` is low, and none is dropped while it is high.
 
 Test mode
 ---------
@@ -447,10 +449,10 @@ force for it, and it writes no cell.
      - As with the flag low.
 
 A mirrored update is still an update packet for the sweeper. It takes the
-sketch slot of its cycle, so no sweep is issued in that slot, and the cycle
-in every 64 that the parser leaves to the sweeper must be free of mirrored
-updates too. Latency, throughput and the order of results are those of the
-base.
+sketch slot of its cycle, so no sweep is issued in that slot, and the cycle in
+any 64 consecutive cycles that the parser leaves to the sweeper must be free
+of mirrored updates too. Latency, throughput and the order of results are
+those of the base.
 
 The ordering rule of Sketch function holds with a mirrored update in the
 place of a query. A mirrored update sees the result of every update, sweep
@@ -626,10 +628,10 @@ EPOCH_LEN and the tick count are at their reset values, and 512 ticks take
 about 3,700 core cycles, far more than the 516 from the release to the first
 pass.
 
-With EPOCH_LEN at 380 or more and one cycle in every 64 left to the sweeper,
-a pass lasts at most 512 x 64 = 32,768 cycles (29.13 us) and spans at most 12
-epochs, so the bit is never set. At the reset value of 512 a pass spans at
-most 9 epochs.
+With EPOCH_LEN at 380 or more and at least one cycle in any 64 consecutive
+cycles left to the sweeper, a pass lasts at most 512 x 64 = 32,768 cycles
+(29.13 us) and spans at most 12 epochs, so the bit is never set. At the reset
+value of 512 a pass spans at most 9 epochs.
 
 In the example below a pass starts in the slot of edge s in epoch 5, and the
 epochs advance on edges a1 < a2 < ... before the next sweep of cell 0.
@@ -916,11 +918,11 @@ The two changes meet only in the sweep slots. A mirrored update takes the
 sketch slot of its cycle as an update does, so no sweep is issued in that
 slot. A mirrored update in the slot where the sweep of cell 0 would come
 therefore postpones the start of the next pass, and SWEEP_OVERRUN counts the
-epochs of a pass with mirrored updates taken as updates. The cycle in every
-64 that the parser leaves to the sweeper must be free of mirrored updates,
-so a pass still lasts at most 32,768 cycles and the bit is never set with
-EPOCH_LEN at 380 or more. With `ing_mirror` held low the second stage behaves
-at its ports as the first does.
+epochs of a pass with mirrored updates taken as updates. The cycle in any 64
+consecutive cycles that the parser leaves to the sweeper must be free of
+mirrored updates, so a pass still lasts at most 32,768 cycles and the bit is
+never set with EPOCH_LEN at 380 or more. With `ing_mirror` held low the second
+stage behaves at its ports as the first does.
 
 Verification of the second stage covers the cases of ECO (a) and ECO (b)
 and the following ones.

@@ -49,15 +49,15 @@ no update or query and rewrites one cell of every row in it, at the sweep
 index. A sweep clears the stale segments and writes the cell back with the
 current tag, so it never changes a window count.
 
-The parser leaves at least one slot in 64 free of updates and queries. One
-pass over 512 cells then takes at most 512 x 64 = 32,768 cycles, or 29.13 us
-at 1.125 GHz. The block is specified to rewrite every cell within 12 epochs,
-which leaves three epochs of margin below the aliasing limit for a pass that
-starts just after a cell's previous sweep. The epoch must therefore last at
-least 29.13 us / 12 = 2.427 us, which is 379.3 periods of the 6.4 ns time
-reference. The minimum `EPOCH_LEN` is 380 ticks. The reset value is 512 ticks
-(3.28 us), with which a pass takes at most 8.9 epochs and the window of four
-epochs spans 13.1 us.
+The parser leaves at least one slot in any 64 consecutive cycles free of
+updates and queries. One pass over 512 cells then takes at most 512 x 64 =
+32,768 cycles, or 29.13 us at 1.125 GHz. The block is specified to rewrite
+every cell within 12 epochs, which leaves three epochs of margin below the
+aliasing limit for a pass that starts just after a cell's previous sweep. The
+epoch must therefore last at least 29.13 us / 12 = 2.427 us, which is 379.3
+periods of the 6.4 ns time reference. The minimum `EPOCH_LEN` is 380 ticks.
+The reset value is 512 ticks (3.28 us), with which a pass takes at most 8.9
+epochs and the window of four epochs spans 13.1 us.
 
 After a core reset the sweeper runs a clear pass that writes a zero cell with
 tag 0 into every cell in 512 consecutive cycles, with `ing_ready` low. Normal
@@ -184,12 +184,18 @@ and only the last one resets the logic. The reset then acts on one timed edge
 everywhere, and a result at the egress is either whole or absent. In scan mode
 `scan_mode` bypasses the synchronizers.
 
-A core reset takes effect on the third `core_clk` edge after the assertion at
-the latest and needs one more edge to clear the synchronous registers, so the
-minimum length of each reset is four cycles of its own clock, with the clock
-running. A reference reset alone stops the ticks. It returns the toggle to 0
-on the third `ref_clk` edge after the assertion, which loses that edge's tick
-when the toggle was 0 and never adds one.
+A core reset takes effect on the third or the fourth `core_clk` edge after the
+assertion (the fourth when the assertion reaches the first plain stage too
+late for the first edge, since the pin's path to the synchronizer is bounded
+to one core period), so up to four accepted packets are discarded, and it
+needs one more edge to clear the synchronous registers. The minimum length of
+each reset is four cycles of its own clock, with the clock running, so that
+the pin is still low on the edge where the reset takes effect; the
+synchronizer and the plain stages then hold the reset for four more edges
+after the release, which gives the edge that completes the clear. A reference
+reset alone stops the ticks. It returns the toggle to 0 on the third `ref_clk`
+edge after the assertion, which loses that edge's tick when the toggle was 0
+and never adds one.
 
 In `func` mode `scan_en` and `scan_mode` are held at 0. In `shift` mode
 `scan_mode` is 1, both clocks run at 10 ns, and `scan_en` is timed from its
