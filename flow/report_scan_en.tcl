@@ -38,8 +38,10 @@ if {$port eq "NULL" || [$port getNet] eq "NULL"} {
 }
 set queue [list [$port getNet]]
 set seen([[$port getNet] getName]) 1
+set depth([[$port getNet] getName]) 0
 set buffers 0
 set sinks {}
+set cells {}
 set gates 0
 set flops 0
 set others {}
@@ -56,14 +58,17 @@ while {[llength $queue]} {
       set next [[$inst findITerm Y] getNet]
       if {$next ne "NULL" && ![info exists seen([$next getName])]} {
         set seen([$next getName]) 1
+        set depth([$next getName]) [expr {$depth([$net getName]) + 1}]
         lappend queue $next
       }
     } elseif {$pin eq "SE" && [string match ICG* $master]} {
       incr gates
       dict set sinks "[plain [$inst getName]]/SE" gate
+      dict set cells "[plain [$inst getName]]/SE" $depth([$net getName])
     } elseif {$pin eq "SE" && [string match SDF* $master]} {
       incr flops
       dict set sinks "[plain [$inst getName]]/SE" flop
+      dict set cells "[plain [$inst getName]]/SE" $depth([$net getName])
     } else {
       lappend others "[plain [$inst getName]]/$pin ($master)"
     }
@@ -74,6 +79,8 @@ if {$flops == 0 || $gates == 0} {
 }
 puts [format "SCAN_EN %s SE pins %d (scan flops %d, clock gates %d), buffers and inverters %d, other loads %d" \
   $corner [dict size $sinks] $flops $gates $buffers [llength $others]]
+puts [format "SCAN_EN %s buffers and inverters from the port to an SE pin: %d to %d" $corner \
+  [tcl::mathfunc::min {*}[dict values $cells]] [tcl::mathfunc::max {*}[dict values $cells]]]
 foreach other $others {
   puts "SCAN_EN $corner other load $other"
 }
@@ -114,7 +121,8 @@ foreach pin [dict keys $sinks] {
   if {$worst eq {} || $slack < [lindex $worst 2]} { set worst [list $pin $arrival $slack] }
 }
 puts [format "SCAN_EN %s port arrival %.1f ps" $corner $start]
-puts [format "SCAN_EN %s latest SE pin %s (%s): %.1f ps after the port, slack %.1f ps" $corner [lindex $latest 0] \
-  [dict get $sinks [lindex $latest 0]] [expr {[lindex $latest 1] - $start}] [lindex $latest 2]]
+puts [format "SCAN_EN %s latest SE pin %s (%s, %d cells from the port): %.1f ps after the port, slack %.1f ps" $corner \
+  [lindex $latest 0] [dict get $sinks [lindex $latest 0]] [dict get $cells [lindex $latest 0]] \
+  [expr {[lindex $latest 1] - $start}] [lindex $latest 2]]
 puts [format "SCAN_EN %s worst setup at SE pin %s (%s): %.1f ps after the port, slack %.1f ps" $corner \
   [lindex $worst 0] [dict get $sinks [lindex $worst 0]] [expr {[lindex $worst 1] - $start}] [lindex $worst 2]]
