@@ -436,12 +436,14 @@ SCAN_EN_NAME := $(basename $(notdir $(SIGNOFF_CONFIG)))
 SCAN_EN_ODB ?= $(FINAL_ODB)
 SCAN_EN_SPEF ?= build/signoff/$(SCAN_EN_NAME)/parasitics/SS.spef
 SCAN_EN_SDC ?= $(SHIFT_SDC)
+SCAN_EN_PASS_CELLS ?=
 SCAN_EN_DIR ?= build/scan_en
 SCAN_EN_LOG ?= $(SCAN_EN_DIR)/$(SCAN_EN_NAME).log
 .PHONY: report-scan-en report-scan-en-all report-scan-en-fault
 report-scan-en:
 	mkdir -p $(dir $(SCAN_EN_LOG))
 	SCAN_EN_ODB=$(SCAN_EN_ODB) SCAN_EN_SPEF=$(SCAN_EN_SPEF) SHIFT_SDC=$(SCAN_EN_SDC) CORNER=SS \
+		SCAN_EN_PASS_CELLS="$(SCAN_EN_PASS_CELLS)" \
 		LIB_FILES="$(call corner_libs,SS)" $(LAYOUT_SHELL) -threads 4 -exit flow/report_scan_en.tcl \
 		> $(SCAN_EN_LOG) 2>&1 || (tail -5 $(SCAN_EN_LOG); exit 1)
 	grep "^SCAN_EN" $(SCAN_EN_LOG)
@@ -459,8 +461,8 @@ report-scan-en-all:
 	for layout in $(SCAN_EN_LAYOUTS); do name=$${layout%%:*}; sed "s/^SCAN_EN SS/$$name/" $(SCAN_EN_DIR)/$$name.log \
 		| grep "^$$name "; done | tee $(SCAN_EN_DIR)/summary.txt
 
-# the report must fail on scan_en held at 1 as the former shift constraints did, on parasitics of another layout and
-# on a missing layout
+# the report must fail on scan_en held at 1 as the former shift constraints did, on inverters that it does not
+# follow, on parasitics of another layout and on a missing layout
 SCAN_EN_FAULT_DIR := $(SCAN_EN_DIR)/faults
 SCAN_EN_FAULT_SPEF ?= build/signoff/astern_cms_s1250/parasitics/SS.spef
 report-scan-en-fault:
@@ -472,13 +474,17 @@ report-scan-en-fault:
 	! $(MAKE) --no-print-directory report-scan-en SCAN_EN_SDC=$(SCAN_EN_FAULT_DIR)/held.sdc \
 		SCAN_EN_LOG=$(SCAN_EN_FAULT_DIR)/held.log > /dev/null 2>&1
 	grep -q "FLW-0168.* no setup check from scan_en" $(SCAN_EN_FAULT_DIR)/held.log
+	! $(MAKE) --no-print-directory report-scan-en SCAN_EN_PASS_CELLS="^(BUF|HB)" \
+		SCAN_EN_LOG=$(SCAN_EN_FAULT_DIR)/inverters.log > /dev/null 2>&1
+	grep -q "FLW-0169.* neither a buffer, an inverter nor an SE pin" $(SCAN_EN_FAULT_DIR)/inverters.log
 	! $(MAKE) --no-print-directory report-scan-en SCAN_EN_SPEF=$(SCAN_EN_FAULT_SPEF) \
 		SCAN_EN_LOG=$(SCAN_EN_FAULT_DIR)/spef.log > /dev/null 2>&1
 	grep -q "FLW-0162.* drivers are partly annotated" $(SCAN_EN_FAULT_DIR)/spef.log
 	! $(MAKE) --no-print-directory report-scan-en SCAN_EN_ODB=$(SCAN_EN_FAULT_DIR)/missing.odb \
 		SCAN_EN_LOG=$(SCAN_EN_FAULT_DIR)/odb.log > /dev/null 2>&1
 	grep -q "FLW-0160.*missing.odb does not exist" $(SCAN_EN_FAULT_DIR)/odb.log
-	@echo "the scan_en report failed on scan_en held at 1, another layout's parasitics and a missing layout, as it must"
+	@echo "the scan_en report failed on scan_en held at 1, inverters not followed, another layout's parasitics and a"
+	@echo "missing layout, as it must"
 
 # power of a signed-off layout by class of cell and by unit, from sign-off's table of instance power and the netlist
 # that it timed, added up to sign-off's figures, with the write-data cone of the hash matrix words. POWER_TABLE,

@@ -30,6 +30,11 @@ proc plain {name} {
 }
 
 # the net of scan_en, from the port through buffers and inverters to its loads
+# SCAN_EN_PASS_CELLS, a pattern of the cell names that pass the net on, serves the report's fault case.
+set pass_cells {^(BUF|INV|HB|CKINV)}
+if {[info exists ::env(SCAN_EN_PASS_CELLS)] && $::env(SCAN_EN_PASS_CELLS) ne ""} {
+  set pass_cells $::env(SCAN_EN_PASS_CELLS)
+}
 # Each SE pin is a sink: of a scan flop or of a clock gate. Any other load is listed.
 set block [ord::get_db_block]
 set port [$block findBTerm scan_en]
@@ -53,7 +58,7 @@ while {[llength $queue]} {
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
     set pin [[$iterm getMTerm] getName]
-    if {[regexp {^(BUF|INV|HB)} $master]} {
+    if {[regexp $pass_cells $master]} {
       incr buffers
       set next [[$inst findITerm Y] getNet]
       if {$next ne "NULL" && ![info exists seen([$next getName])]} {
@@ -74,16 +79,43 @@ while {[llength $queue]} {
     }
   }
 }
+if {[llength $others]} {
+  utl::error FLW 169 "scan_en drives [llength $others] pins that are neither a buffer, an inverter nor an SE pin, for\
+    instance [lindex $others 0]"
+}
 if {$flops == 0 || $gates == 0} {
   utl::error FLW 164 "scan_en reaches $flops scan flop and $gates clock gate SE pins"
 }
-puts [format "SCAN_EN %s SE pins %d (scan flops %d, clock gates %d), buffers and inverters %d, other loads %d" \
-  $corner [dict size $sinks] $flops $gates $buffers [llength $others]]
+puts [format "SCAN_EN %s SE pins %d (scan flops %d, clock gates %d), buffers and inverters %d" \
+  $corner [dict size $sinks] $flops $gates $buffers]
 puts [format "SCAN_EN %s buffers and inverters from the port to an SE pin: %d to %d" $corner \
   [tcl::mathfunc::min {*}[dict values $cells]] [tcl::mathfunc::max {*}[dict values $cells]]]
-foreach other $others {
-  puts "SCAN_EN $corner other load $other"
+
+# every SE pin of a scan flop or clock gate is on the net, or tied to a constant (spare cells)
+set tied 0
+set missed {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match SDF* $master] && ![string match ICG* $master]} { continue }
+  set name "[plain [$inst getName]]/SE"
+  if {[dict exists $sinks $name]} { continue }
+  set net [[$inst findITerm SE] getNet]
+  if {$net ne "NULL" && [regexp {^(GROUND|POWER)$} [$net getSigType]]} {
+    incr tied
+    continue
+  }
+  set drivers [lmap iterm [expr {$net eq "NULL" ? {} : [$net getITerms]}] \
+    { expr {[$iterm isOutputSignal] ? [[$iterm getInst] getMaster] : [continue]} }]
+  if {[llength $drivers] == 1 && [string match TIE* [[lindex $drivers 0] getName]]} {
+    incr tied
+    continue
+  }
+  lappend missed $name
 }
+if {[llength $missed]} {
+  utl::error FLW 170 "[llength $missed] SE pins are neither on the scan_en net nor tied, for instance [lindex $missed 0]"
+}
+puts [format "SCAN_EN %s SE pins tied to a constant: %d" $corner $tied]
 
 # worst setup check of each endpoint from scan_en, one line each: endpoint, required, arrival, slack
 with_output_to_variable text {
