@@ -475,6 +475,69 @@ in ECO (b) (run R013). The other chains keep their base lengths. The parity
 of each chain must be taken from the trace of the revision's own routed
 netlist.
 
+`scan_en` reaches the SE pin of every scan flop and clock gate through a
+tree of buffers and inverters that the flow's design repair builds for slew,
+capacitance and fanout; the SE pins of the spare flops are tied. Under the
+shift constraints at SS, on the parasitics of each layout's own sign-off
+run, `make report-scan-en-all` gives the following (run R042). The slack is
+the margin at SS beyond the 4 ns bound of Port budgets, which is the bound
+that the test program must keep.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 12 18 18
+
+   * - Layout
+     - SE pins (scan flops and clock gates)
+     - Cells at most
+     - Latest SE pin after the port (ps)
+     - Worst setup slack (ps)
+   * - Base
+     - 9,342 (9,092 and 250)
+     - 18
+     - 1,646.8
+     - 4,190.9
+   * - ECO (a)
+     - 9,343 (9,093 and 250)
+     - 18
+     - 1,646.7
+     - 4,190.9
+   * - ECO (b)
+     - 9,347 (9,097 and 250)
+     - 18
+     - 1,646.8
+     - 4,191.0
+   * - ECO (a), metal-only
+     - 9,343 (9,093 and 250)
+     - 18
+     - 1,646.8
+     - 4,188.6
+   * - Speed grade
+     - 9,342 (9,092 and 250)
+     - 16
+     - 1,329.3
+     - 4,538.2
+   * - Four-row derivative
+     - 6,465 (6,291 and 174)
+     - 16
+     - 1,196.4
+     - 4,575.0
+   * - Low-power level
+     - 9,342 (9,092 and 250)
+     - 14
+     - 1,302.1
+     - 4,558.2
+   * - Stepping, first stage
+     - 9,347 (9,097 and 250)
+     - 14
+     - 1,301.3
+     - 4,558.1
+   * - Stepping, second stage
+     - 9,348 (9,098 and 250)
+     - 14
+     - 1,299.9
+     - 4,555.4
+
 Power and IR drop
 -----------------
 

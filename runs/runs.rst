@@ -496,6 +496,17 @@ or macros.
      - as R040
      - as R040
      - r041_ci_disk_and_batches
+   * - R042
+     - b3d31f7, the nine configurations
+     - clean rebuild and full sign-off with `scan_en` timed in shift mode
+     - as R040
+     - 0
+     - as R040
+     - as R040
+     - 0
+     - as R040
+     - as R040
+     - r042_scan_en_shift_timing
 
 From R005 on, timing is sign-off's on the extracted layout and DRC is the
 count of markers of sign-off's routing check; cells and area are sign-off's
@@ -522,7 +533,9 @@ checker's budgets and the proof of the low-power RTL against the frozen RTL
 the stepping's RTL (runs/r039_stepping_equivalence.rst), or R041, which
 records a CI run stopped on a full disk, CI in ten steps and make signoff in
 three batches of three on byte-equal layouts
-(runs/r041_ci_disk_and_batches.rst).
+(runs/r041_ci_disk_and_batches.rst). R042 rebuilt the nine layouts byte-equal to
+R040's and signed them off under the new shift-mode constraints
+(runs/r042_scan_en_shift_timing.rst).
 R033 and R035 ran sign-off's power, slack, clocks and goals checks alone on
 layouts built in folders of their own, and R035's placement trials went no
 further than placement.
