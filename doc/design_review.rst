@@ -104,8 +104,8 @@ and the test or run that covers it. Names of testbench runs are the
      - The toggle is forced to 0 at assertion. If it was 1, the core sees an
        edge early, and the tick that would have followed is lost.
      - The interface specification states the direction. The toggle is
-       cleared through the reset's synchronizer on the third `ref_clk` edge,
-       so the assertion can lose one tick and never adds one.
+       cleared through the reset's synchronizer on the third or the fourth
+       `ref_clk` edge, so the assertion can lose one tick and never adds one.
      - Testbench run `ref_reset`: the reference reset alone in mid-traffic
        with the toggle at 0 and at 1, with the epoch checked by register
        reads.

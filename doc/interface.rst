@@ -374,18 +374,21 @@ clocks running.
        arrive during the reset are lost.
    * - `ref_rst_n` alone
      - 4 `ref_clk` cycles
-     - Ticks continue on the first two `ref_clk` edges after the assertion.
-       On the third edge the tick register is forced to 0, which gives that
-       edge's tick if the register was 1 and loses it if it was 0, so the
-       assertion can lose one tick and never adds one. No tick follows until
-       the release. The first tick after the release comes on the fifth
-       `ref_clk` edge. Packets flow without a break.
+     - The tick register is forced to 0 on the third or the fourth `ref_clk`
+       edge after the assertion (the fourth when the assertion reaches the
+       first register stage after the synchronizer too late for the first
+       edge), and the edges before it still tick. That edge gives its tick if
+       the register was 1 and loses it if it was 0, so the assertion can lose
+       one tick and never adds one. No tick follows until the release. The
+       first tick after the release comes on the fifth `ref_clk` edge.
+       Packets flow without a break.
    * - Both
      - 4 cycles of each clock
-     - As each reset alone. Ticks from the first two `ref_clk` edges after
-       the assertion are counted when they reach the tick counter on or after
-       the fifth `core_clk` edge after the release of `core_rst_n`, the edge
-       on which the counter leaves its reset.
+     - As each reset alone. Ticks from the `ref_clk` edges before the one
+       that forces the tick register, and that edge's tick when it gives one,
+       are counted when they reach the tick counter on or after the fifth
+       `core_clk` edge after the release of `core_rst_n`, the edge on which
+       the counter leaves its reset.
 
 A packet accepted between the assertion of `core_rst_n` and the edge on which
 the reset takes effect, that edge included, is discarded and gives no result,

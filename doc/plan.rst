@@ -184,18 +184,21 @@ and only the last one resets the logic. The reset then acts on one timed edge
 everywhere, and a result at the egress is either whole or absent. In scan mode
 `scan_mode` bypasses the synchronizers.
 
-A core reset takes effect on the third or the fourth `core_clk` edge after the
-assertion (the fourth when the assertion reaches the first plain stage too
-late for the first edge, since the pin's path to the synchronizer is bounded
-to one core period), so up to four accepted packets are discarded, and it
-needs one more edge to clear the synchronous registers. The minimum length of
-each reset is four cycles of its own clock, with the clock running, so that
-the pin is still low on the edge where the reset takes effect; the
+A reset takes effect on the third or the fourth edge of its own clock after
+the assertion: the fourth when the assertion reaches the first plain stage
+too late for the first edge, and no later, since each pin's path to its
+synchronizer is bounded to one core period, no longer than either clock's
+period. A core reset takes effect on the third or the fourth `core_clk` edge,
+so up to four accepted packets are discarded, and it needs one more edge to
+clear the synchronous registers. A reference reset alone stops the ticks. It
+returns the toggle to 0 on the third or the fourth `ref_clk` edge after the
+assertion, and the edges before it still tick; that edge loses its tick when
+the toggle was 0 and never adds one. The minimum length of each reset is four
+cycles of its own clock, with the clock running, so that the pin is still low
+on the edge where the reset takes effect, the fourth at the latest; the
 synchronizer and the plain stages then hold the reset for four more edges
-after the release, which gives the edge that completes the clear. A reference
-reset alone stops the ticks. It returns the toggle to 0 on the third `ref_clk`
-edge after the assertion, which loses that edge's tick when the toggle was 0
-and never adds one.
+after the release, which gives a core reset the edge that completes the clear
+and a reference reset its first tick on the fifth `ref_clk` edge.
 
 In `func` mode `scan_en` and `scan_mode` are held at 0. In `shift` mode
 `scan_mode` is 1, both clocks run at 10 ns, and `scan_en` is timed from its

@@ -39,8 +39,9 @@ FIRST_CLEAR_EDGE = 5
 FIRST_CLEAR_EDGE_SCAN = 1
 
 # ticks: the counter changes on core edge 4 after a ref_clk edge, the tick register is
-# forced to 0 on the third ref_clk edge after the assertion of ref_rst_n and toggles again
-# on the fifth after the release
+# forced to 0 on the third ref_clk edge after the assertion of ref_rst_n (the edge of a
+# zero-delay simulation; the interface allows the fourth) and toggles again on the fifth
+# after the release
 TRANSFER_EDGES = 4
 REF_ASSERT_EDGES = 3
 REF_RELEASE_EDGES = 5
